@@ -1,0 +1,12 @@
+Tonalite-UBC
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   floorplan
+   verification
+   models
+   design_review
