@@ -244,7 +244,11 @@ word with ``grant_last`` ends a frame. A frame is accepted only when
 ``grant_last`` comes on its 256th word. Otherwise (``grant_last`` early, or a
 256th word without it) every word up to and including the next
 ``grant_last`` is discarded, the sticky ``GRANT_ERROR`` flag is set, and the
-next frame starts at address 0. A discarded frame never plays.
+next frame starts at address 0. A discarded frame never plays. Words that
+follow a reset are counted from address 0, so the tail of a frame cut by a
+reset is always shorter than 256 words and is discarded. A frame is ready in
+the cycle after its last word is written, so a ``sym_start`` in the same
+cycle as that word does not start it.
 
 The loader writes only a free buffer. With both buffers holding frames
 (one playing, one ready), ``grant_ready`` stays low until the playing frame

@@ -323,7 +323,10 @@ With ``from_active`` there is no swap and the active registers simply go
 on. Otherwise, at the boundary the outgoing state moves to the write-back
 side, where its last pilot update can still land (pilot 28 is 4 cycles
 before the boundary and the loop latency is at most 6, so boundary plus 2),
-and it is written to the state SRAM in the following cycles. Reads and
+and it is written to the state SRAM no earlier than boundary plus 3. Pilot
+updates land in pilot order, and the late update of the outgoing leaf goes to
+the write-back side whenever the boundary swapped, even when the next
+subchannel has the same leaf with burst start. Reads and
 writes of a single-port SRAM never fall in one cycle; a write waits for a
 cycle without a read. A fetch of a leaf whose write-back has not reached the
 SRAM is served from the write-back register.

@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed twice against the specification by working concrete
+cases through it. Every finding below has a failing case, and the
+specification now carries its fix. A run marked "not built yet" must exist
+before sign-off.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - In ``scan_shift`` the reset synchronizers are bypassed, so shifting 1s
+       through ``pair_rst`` on the ring chain clears the pair in mid-shift.
+     - high
+     - ``test_mode`` takes the pair's reset from ``rst_dsp_n`` alone and
+       turns the clamps off.
+     - scan shift simulation through every chain, ring chain shifting random
+       data (not built yet)
+   * - R2
+     - Configuration loaded on toggle edges is lost or stale after a reset of
+       one domain, depending on the parity of earlier writes.
+     - high
+     - Four-phase handshake per register and a full reload after a reset of
+       either domain.
+     - resets
+   * - R3
+     - ``pair_iso`` set asynchronously while branches 2 and 3 were still in
+       the mask, so the combiner added clamped bits.
+     - high
+     - ``ubc_pair_ctrl`` on ``clk_dsp`` sequences mask, clamps and reset from
+       one request bit.
+     - pair, resets (ring reset alone in four-branch traffic)
+   * - R4
+     - The shadow copied from the active state at edge 6 missed the last
+       pilot updates, and a leaf on all 16 subchannels lost 15 of 128 updates
+       a symbol.
+     - high
+     - No swap with ``from_active``, outgoing state in the write-back
+       register until boundary plus 2, loop latency in the pipeline table.
+     - leaf_patterns, leaf pipeline model
+   * - R5
+     - A registered ``out_ready`` cannot hold a word in the cycle it falls,
+       so words are lost, doubled or sent at half rate.
+     - high
+     - ``out_ready`` drives the load enable of a two-entry skid at the pins,
+       the grant loader keeps a two-entry skid.
+     - backpressure
+   * - R6
+     - The sweep left gain at zero, and an all-zero power sum had no
+       reciprocal rule.
+     - high
+     - The sweep sets gain to unity, and below the power floor the output is
+       zero I and Q at full rate.
+     - resets, first_symbol
+   * - R7
+     - Stacked SRAMs faced each other across 50 um channels, with 262 and 266
+       nets leaving sideways.
+     - medium
+     - Every macro pin edge faces a logic band at least 100 um deep.
+     - partition placement and global route, with the congestion map in its
+       run record
+   * - R8
+     - FIFO overflow had no outcome, and the grant port took one word beyond
+       the last free slot.
+     - medium
+     - The newest subcarrier is dropped and counted, the grant loader has a
+       two-entry skid.
+     - backpressure (exact drop count), workload (frames back to back)
+   * - R9
+     - The ``VDD_AON`` and ``VDD_SW`` split fell inside the output channel.
+     - medium
+     - The split is at the west edge of branch 2.
+     - top grid and IR drop at sign-off, floorplan check of straps against
+       the region
+   * - R10
+     - Two grant reads per slot left subchannel 7's shadow about 224 cycles
+       after its read, against 8.
+     - low
+     - One read per subchannel, 14 cycles ahead.
+     - bench assertion in every run, leaf pipeline model
+   * - R11
+     - SRAM input hold at slow is 1.04 to 1.25 ns, so about one delay cell per
+       pin is needed and none was budgeted.
+     - low
+     - Budget of 1.25 ns at slow and 0.65 ns at fast, room in the pin band,
+       BIST through the functional port.
+     - sign-off hold at the fast and slow corners
+   * - R12
+     - Sign-off's size check allows 1.5 times the locked cell count, three
+       times the estimate.
+     - low
+     - None. The locked values are ceilings, and ``SMOOTH_TAPS`` is set to
+       meet the estimate.
+     - synthesis record
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A sequencer that predicts the boundary by counting cycles reads the
+       grant 14 cycles before a subcarrier that has not arrived. Gapless
+       traffic passes, but after a gap the leaves swap on the wrong
+       subcarrier.
+     - high
+     - A 14-stage sample delay line in ``ubc_branch_in``, and the grant read
+       triggered by the arrival of subcarrier 0 at the port.
+     - review_a (gaps before boundaries), workload, leaf pipeline model
+   * - S2
+     - After a pair restart with one leaf on the whole band the sequencer
+       kept sending ``from_active``, so the pair never loaded the leaf and
+       ran on reset values.
+     - high
+     - Each branch uses ``from_active`` and ``from_writeback`` only against
+       its own valid state. Both are invalid after reset, so the first
+       subchannel loads from the swept SRAM, and ``init_done`` follows that
+       load.
+     - review_a, leaf pipeline model
+   * - S3
+     - A ``clk_dsp`` reset of about 30 ns can fall between two 40 ns ring
+       samples, so no reload is sent and the block stays blocked. A second
+       reset during a reload does the same.
+     - high
+     - The status bit means "copy incomplete". The copy's reset sets it, it
+       clears only when every register has been loaded since, and the
+       stations repeat the full reload while it is set.
+     - review_a
+   * - S4
+     - A ``clk_dsp`` reset during a grant load, with the MAC holding its
+       word, put that word at address 0 and shifted the next frame.
+     - high
+     - A frame is accepted only if ``grant_last`` comes on word 256.
+       Otherwise everything through ``grant_last`` is discarded, the sticky
+       ``GRANT_ERROR`` is set, and the next frame starts at address 0.
+     - review_b, grant frame model
+   * - S5
+     - Symbol boundaries vanished from the output when subcarrier 0 was not
+       sent (guard subchannel 0, or dropped at a full FIFO).
+     - medium
+     - The symbol start stays pending until a subcarrier of that symbol
+       enters the output FIFO.
+     - review_b
+   * - S6
+     - The pair could not be turned off while the FFT stream was idle,
+       because the mask changed only at a symbol boundary.
+     - medium
+     - The mask changes at a boundary, or at once when no symbol is in
+       progress (64 idle cycles and empty pipelines). A symbol that stops
+       midway then ends.
+     - review_b
