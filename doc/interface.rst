@@ -213,9 +213,11 @@ The four streams must be aligned. The top compares ``valid`` and
 ``sym_start`` of every stream in the combiner mask with those of stream 0 in
 every cycle; a difference sets ``ALIGN_ERROR``. The subcarrier count, the slot
 count and the grant reads follow stream 0 alone. While streams are
-misaligned the output is not specified, but the rate is kept and nothing
-locks up; after the streams are aligned again, the output matches the
-reference model from the second ``sym_start`` on.
+misaligned the output and the leaf states it touches are not specified,
+but the rate is kept and nothing locks up. After the streams are aligned
+again and ``rst_dsp_n`` has been pulsed, the output matches the reference
+model. Likewise, a ``sym_start`` that cuts a subchannel short leaves that
+subchannel's output and its leaf's stored state unspecified.
 
 Grant stream
 ------------

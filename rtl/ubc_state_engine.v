@@ -1,0 +1,359 @@
+// Leaf state fetch and write-back of one branch.
+// For each subchannel the broadcast is registered at edge 3, the leaf's word
+// is read from the 64x64 state SRAM at edge 4, and from edge 6 the shadow
+// holds what the phase loop takes at the boundary: continue the active state,
+// load a state (from the SRAM, the write-back register or the initial
+// values), or guard. We use the sequencer's hazard flags only where our own
+// active and write-back registers agree with them. The outgoing leaf's final
+// state comes back from the phase loop into the write-back register and is
+// written to the SRAM in the next cycle without a read.
+module ubc_state_engine (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+    input         bc_valid,
+    input  [5:0]  bc_leaf,
+    input         bc_guard,
+    input         bc_burst,
+    input         bc_from_active,
+    input         bc_from_writeback,
+    input         d3_first,
+    input         boundary,
+    input         sym_seen,
+    input         cfg_complete,
+    input         coef_sweep_done,
+    output        fetch,
+    output        fetch_guard,
+    output [5:0]  fetch_leaf,
+    output        nx_valid,
+    output [1:0]  nx_mode,
+    output [15:0] nx_phase,
+    output [15:0] nx_rate,
+    output [15:0] nx_gain,
+    input         wb_valid,
+    input  [15:0] wb_phase,
+    input  [15:0] wb_rate,
+    input  [15:0] wb_gain,
+    output        init_done,
+    input         bist_en,
+    input         bist_cs,
+    input         bist_wen,
+    input         bist_ren,
+    input  [5:0]  bist_addr,
+    input         bist_data,
+    output [63:0] bist_dout
+);
+
+localparam [1:0]  MODE_CONTINUE = 2'd0;
+localparam [1:0]  MODE_LOAD = 2'd1;
+localparam [1:0]  MODE_GUARD = 2'd2;
+localparam [15:0] UNITY_GAIN = 16'd16384;
+localparam [15:0] FLAGS_WRITTEN = 16'h0001;
+
+// Broadcast input register (edge 3)
+reg       bc_reg_valid;
+reg [5:0] bc_reg_leaf;
+reg       bc_reg_guard;
+reg       bc_reg_burst;
+reg       bc_reg_from_active;
+reg       bc_reg_from_writeback;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        bc_reg_valid <= 1'b0;
+        bc_reg_leaf <= 6'd0;
+        bc_reg_guard <= 1'b0;
+        bc_reg_burst <= 1'b0;
+        bc_reg_from_active <= 1'b0;
+        bc_reg_from_writeback <= 1'b0;
+    end else begin
+        bc_reg_valid <= bc_valid;
+        bc_reg_leaf <= bc_leaf;
+        bc_reg_guard <= bc_guard;
+        bc_reg_burst <= bc_burst;
+        bc_reg_from_active <= bc_from_active;
+        bc_reg_from_writeback <= bc_from_writeback;
+    end
+end
+
+// Sweep of the state SRAM
+reg       sweeping;
+reg [5:0] sweep_address;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        sweeping <= 1'b1;
+        sweep_address <= 6'd0;
+    end else if (sweeping) begin
+        sweep_address <= sweep_address + 6'd1;
+        if (sweep_address == 6'd63) begin
+            sweeping <= 1'b0;
+        end
+    end
+end
+
+// Until both sweeps are over, the configuration is complete and a symbol has
+// started, every subchannel is treated as guard. The SRAMs then stay as swept
+// and the first leaf after that is loaded from them.
+reg ready;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        ready <= 1'b0;
+    end else begin
+        ready <= !sweeping && coef_sweep_done && cfg_complete && sym_seen;
+    end
+end
+
+// Fetch request (cycle after edge 3)
+assign fetch = bc_reg_valid || d3_first;
+assign fetch_guard = !(bc_reg_valid && !bc_reg_guard && ready);
+assign fetch_leaf = bc_reg_leaf;
+
+wire read_request = fetch && !fetch_guard && !bc_reg_burst;
+
+// Active and outgoing leaf
+reg        active_valid;
+reg [5:0]  active_leaf;
+reg        outgoing_valid;
+reg [5:0]  outgoing_leaf;
+
+// Write-back register and pending SRAM write
+reg        writeback_valid;
+reg [5:0]  writeback_leaf;
+reg        write_pending;
+reg [15:0] writeback_phase;
+reg [15:0] writeback_rate;
+reg [15:0] writeback_gain;
+
+wire capture = wb_valid && outgoing_valid;
+wire write_request = write_pending && !read_request && !sweeping;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        writeback_valid <= 1'b0;
+        writeback_leaf <= 6'd0;
+        write_pending <= 1'b0;
+    end else if (capture) begin
+        writeback_valid <= 1'b1;
+        writeback_leaf <= outgoing_leaf;
+        write_pending <= 1'b1;
+    end else if (write_request) begin
+        write_pending <= 1'b0;
+    end
+end
+
+wire writeback_clk;
+
+ubc_clock_gate u_writeback_gate (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(scan_en),
+    .gclk(writeback_clk)
+);
+
+always @(posedge writeback_clk) begin
+    writeback_phase <= wb_phase;
+    writeback_rate <= wb_rate;
+    writeback_gain <= wb_gain;
+end
+
+// State SRAM
+wire        sram_men = sweeping || read_request || write_request;
+wire        sram_wen = sweeping || write_request;
+wire        sram_ren = read_request && !sweeping;
+wire [5:0]  sram_addr = sweeping ? sweep_address : (read_request ? bc_reg_leaf : writeback_leaf);
+wire [63:0] sweep_word = {16'h0000, UNITY_GAIN, 16'h0000, 16'h0000};
+wire [63:0] writeback_word = {FLAGS_WRITTEN, writeback_gain, writeback_rate, writeback_phase};
+wire [63:0] sram_din = sweeping ? sweep_word : writeback_word;
+wire [63:0] sram_dout;
+
+ubc_sram_64x64 u_state_sram (
+    .clk(clk),
+    .men(sram_men),
+    .wen(sram_wen),
+    .ren(sram_ren),
+    .addr(sram_addr),
+    .din(sram_din),
+    .bm({64{1'b1}}),
+    .dout(sram_dout),
+    .bist_en(bist_en),
+    .bist_cs(bist_cs),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data)
+);
+
+assign bist_dout = sram_dout;
+
+// Fetch pipeline (edges 4 and 5)
+// A write-back captured or still waiting when the SRAM is read makes the read
+// data older than the write-back register, so the fetch is then served from
+// the register even without the sequencer's flag.
+reg       fetch1_event;
+reg       fetch1_guard;
+reg       fetch1_burst;
+reg       fetch1_from_active;
+reg       fetch1_from_writeback;
+reg       fetch1_unwritten;
+reg [5:0] fetch1_leaf;
+reg       fetch2_event;
+reg       fetch2_guard;
+reg       fetch2_burst;
+reg       fetch2_from_active;
+reg       fetch2_from_writeback;
+reg       fetch2_unwritten;
+reg [5:0] fetch2_leaf;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        fetch1_event <= 1'b0;
+        fetch1_guard <= 1'b1;
+        fetch1_burst <= 1'b0;
+        fetch1_from_active <= 1'b0;
+        fetch1_from_writeback <= 1'b0;
+        fetch1_unwritten <= 1'b0;
+        fetch1_leaf <= 6'd0;
+        fetch2_event <= 1'b0;
+        fetch2_guard <= 1'b1;
+        fetch2_burst <= 1'b0;
+        fetch2_from_active <= 1'b0;
+        fetch2_from_writeback <= 1'b0;
+        fetch2_unwritten <= 1'b0;
+        fetch2_leaf <= 6'd0;
+    end else begin
+        fetch1_event <= fetch;
+        fetch1_guard <= fetch_guard;
+        fetch1_burst <= bc_reg_burst;
+        fetch1_from_active <= bc_reg_from_active;
+        fetch1_from_writeback <= bc_reg_from_writeback;
+        fetch1_unwritten <= write_pending || capture;
+        fetch1_leaf <= bc_reg_leaf;
+        fetch2_event <= fetch1_event;
+        fetch2_guard <= fetch1_guard;
+        fetch2_burst <= fetch1_burst;
+        fetch2_from_active <= fetch1_from_active;
+        fetch2_from_writeback <= fetch1_from_writeback;
+        fetch2_unwritten <= fetch1_unwritten || capture;
+        fetch2_leaf <= fetch1_leaf;
+    end
+end
+
+// Own checks of the hazard flags
+wire active_hit = active_valid && (active_leaf == fetch2_leaf);
+wire writeback_hit = writeback_valid && (writeback_leaf == fetch2_leaf);
+wire use_continue = !fetch2_guard && !fetch2_burst && fetch2_from_active && active_hit;
+wire use_writeback = writeback_hit && (fetch2_from_writeback || fetch2_unwritten);
+
+wire [1:0] select_mode = fetch2_guard ? MODE_GUARD : (use_continue ? MODE_CONTINUE : MODE_LOAD);
+
+// Shadow registers (edge 6)
+reg        shadow_valid;
+reg [1:0]  shadow_mode;
+reg [5:0]  shadow_leaf;
+reg [15:0] shadow_phase;
+reg [15:0] shadow_rate;
+reg [15:0] shadow_gain;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        shadow_valid <= 1'b0;
+        shadow_mode <= MODE_GUARD;
+        shadow_leaf <= 6'd0;
+    end else if (fetch2_event) begin
+        shadow_valid <= 1'b1;
+        shadow_mode <= select_mode;
+        shadow_leaf <= fetch2_leaf;
+    end else if (boundary) begin
+        shadow_valid <= 1'b0;
+    end
+end
+
+wire shadow_clk;
+
+ubc_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(fetch2_event),
+    .test_enable(scan_en),
+    .gclk(shadow_clk)
+);
+
+always @(posedge shadow_clk) begin
+    if (fetch2_burst) begin
+        shadow_phase <= 16'h0000;
+        shadow_rate <= 16'h0000;
+        shadow_gain <= UNITY_GAIN;
+    end else if (use_writeback) begin
+        shadow_phase <= writeback_phase;
+        shadow_rate <= writeback_rate;
+        shadow_gain <= writeback_gain;
+    end else begin
+        shadow_phase <= sram_dout[15:0];
+        shadow_rate <= sram_dout[31:16];
+        shadow_gain <= sram_dout[47:32];
+    end
+end
+
+// Boundary (edge 14)
+wire taken_continue = shadow_valid && (shadow_mode == MODE_CONTINUE);
+wire taken_load = shadow_valid && (shadow_mode == MODE_LOAD);
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        active_valid <= 1'b0;
+        active_leaf <= 6'd0;
+        outgoing_valid <= 1'b0;
+        outgoing_leaf <= 6'd0;
+    end else if (boundary) begin
+        active_valid <= taken_continue || taken_load;
+        active_leaf <= shadow_leaf;
+        outgoing_valid <= active_valid && !taken_continue;
+        outgoing_leaf <= active_leaf;
+    end else if (capture) begin
+        outgoing_valid <= 1'b0;
+    end
+end
+
+// Ready for the combiner
+reg init_done_flag;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        init_done_flag <= 1'b0;
+    end else if (boundary && taken_load) begin
+        init_done_flag <= 1'b1;
+    end
+end
+
+// Shadow latency check: a broadcast registered at edge 3 must have its shadow
+// by edge 8, which is 8 cycles after the grant read.
+reg       latency_open;
+reg [2:0] latency_count;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        latency_open <= 1'b0;
+        latency_count <= 3'd0;
+    end else begin
+        assert (!(latency_open && latency_count >= 3'd5));
+        if (bc_reg_valid) begin
+            latency_open <= 1'b1;
+            latency_count <= 3'd1;
+        end else if (latency_open && fetch2_event) begin
+            latency_open <= 1'b0;
+            latency_count <= 3'd0;
+        end else if (latency_open && latency_count != 3'd7) begin
+            latency_count <= latency_count + 3'd1;
+        end
+    end
+end
+
+assign nx_valid = shadow_valid;
+assign nx_mode = shadow_mode;
+assign nx_phase = shadow_phase;
+assign nx_rate = shadow_rate;
+assign nx_gain = shadow_gain;
+assign init_done = init_done_flag;
+
+endmodule
