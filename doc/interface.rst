@@ -294,9 +294,9 @@ Ring
 ----
 
 The ring is an 8-bit daisy chain on ``clk_ring`` through five stations, in
-the order top (station 4), branch 0, 1, 2, 3. Each station registers the
-byte, so ``ring_out`` shows a byte five cycles after it entered
-``ring_in``. Every station is on ``VDD_AON`` in the top, so the ring works
+the order top (station 4), branch 0, 1, 2, 3. The port register and each
+station register the byte, so ``ring_out`` shows a byte six ``clk_ring``
+cycles after it was presented at ``ring_in``. Every station is on ``VDD_AON`` in the top, so the ring works
 with the pair off.
 
 A frame is four bytes in four consecutive cycles with ``ring_in_valid`` high;
@@ -318,13 +318,17 @@ ignored by every station.
    * - 3
      - data bits 7:0
 
-The addressed station sets the acknowledge bit when the address exists. On a
-read it replaces bytes 2 and 3 with the register's value; on a write to a
-writable register it takes bytes 2 and 3. Other stations pass the frame
-unchanged. A write to a read-only register is acknowledged and ignored.
+The addressed station sets the acknowledge bit on every read or write frame
+(byte 0 has left the station before the address arrives, so the address is
+not checked for it). On a read it replaces bytes 2 and 3 with the register's
+value, or with 0 for an address that does not exist; on a write to a writable
+register it takes bytes 2 and 3. A write to a read-only or missing address is
+ignored. Other stations pass the frame unchanged.
 
 During ``rst_ring_n`` the ring registers hold their defaults, nothing is
-taken and ``ring_out_valid`` is low.
+taken and ``ring_out_valid`` is low. A reset ends when its synchronizer
+releases, two edges of its clock after the pin rises; that holds for both
+domains.
 
 Registers
 ---------
@@ -496,9 +500,12 @@ Test access port
 An IEEE 1149.1-style TAP on ``clk_ring`` (TCK) with the standard 16-state
 controller, reset by ``rst_ring_n`` and by five cycles of ``tap_tms`` high.
 There is no TRST pin. The instruction register is 4 bits and captures
-``0101``. ``tap_tdo`` is the least significant bit of the selected shift
-register as it stood after the last rising edge, held in a register, so it
-changes on the rising edge and not on the falling edge that 1149.1 gives.
+``0101``. ``tap_tms`` and ``tap_tdi`` are registered at the pins, so the
+controller steps at edge k+1 on the values sampled at edge k, and
+``tap_tdo``, registered at the same edge, shows bit 0 of the selected shift
+register after that step. Compared with a standard 1149.1 TAP every response
+comes one ``clk_ring`` cycle later, and ``tap_tdo`` changes on the rising
+edge, not the falling one.
 Shift registers shift toward bit 0 and take ``tap_tdi`` into their top bit.
 
 .. list-table::
