@@ -264,7 +264,12 @@ the frame before it has ended (after its slot 127). The slot advances at every
 ``sym_start``. When a frame ends and no frame is ready, every subchannel
 plays as guard and the sticky ``UNDERRUN`` flag is set, until a ``sym_start``
 finds a ready frame. After reset, symbols play as guard, without the flag,
-until the first frame is ready.
+until the first frame is ready. A frame's slot 127 is over at the next
+``sym_start``, which frees its buffer and, in the same cycle, starts the ready
+frame. When both buffers hold ready frames (both loaded before the first
+``sym_start``), the older plays first. ``UNDERRUN`` is set at every
+``sym_start`` that finds no ready frame once a frame has played, so it comes
+back if it is cleared during an underrun.
 
 Output stream
 -------------
@@ -280,8 +285,8 @@ A word is transferred in a cycle with ``out_valid`` and ``out_ready`` both
 high (valid/ready; ``out_valid`` never depends on ``out_ready`` in the same
 cycle and a word, once offered, stays until taken). ``out_ready`` drives the
 load enable of a two-entry skid stage at the pins and is also registered for
-the 16-entry FIFO behind it. A subcarrier that arrives at a full FIFO is
-dropped: it is the newest that is lost, the 16-bit saturating ``DROP_COUNT``
+the 16-entry FIFO behind it. A subcarrier that arrives at a full FIFO (16 entries
+and none leaving in that cycle) is dropped: it is the newest that is lost, the 16-bit saturating ``DROP_COUNT``
 counts it and the sticky ``DROP`` flag is set. Every subcarrier that enters the
 output stage is either sent exactly once, in order, or counted as dropped.
 With ``out_ready`` high in every cycle nothing is ever dropped (the
@@ -483,7 +488,7 @@ No symbol is in progress when no valid subcarrier has entered the top's
 sample port for 64 cycles and the branch and combiner pipelines hold no
 valid subcarrier. A symbol that stops in the middle is then over; when its
 stream resumes without ``sym_start``, those subcarriers are outside any
-symbol.
+symbol and set ``ALIGN_ERROR``.
 
 ``rst_dsp_n`` sets ``pair_iso`` and ``pair_rst`` at once, so the clamps are on
 from power-up and while ``clk_dsp`` is in reset. With ``test_mode`` high the
