@@ -142,8 +142,8 @@ Pilot j (0 to 7) of subchannel s is at position ``4j``. Its symbol is
 
 .. code-block:: text
 
-   r_i = (p_i * x_i + p_q * x_q) >>> 1
-   r_q = (p_i * x_q - p_q * x_i) >>> 1          (12 bits each)
+   r_i = sat_12((p_i * x_i + p_q * x_q) >>> 1)
+   r_q = sat_12((p_i * x_q - p_q * x_i) >>> 1)
 
 Smoothing and channel estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,261 @@
+// Phase and gain loop of the leaf at the equalizer.
+// At each subchannel boundary the state engine's descriptor continues the
+// active state, loads a new one or marks the subchannel as guard, and a state
+// that is left goes back to the state engine. Each pilot's phase error, which
+// the equalizer takes from the derotated pilot, updates phase, rate and gain
+// 6 cycles after the pilot entered the equalizer. A group gets the state as
+// it stood before the last two updates, so we keep the state before the
+// latest update as well.
+module ubc_phase_loop (
+    input         clk,
+    input         rst_n,
+    input         scan_en,
+    input         eq_valid,
+    input  [3:0]  eq_pos,
+    input  [1:0]  eq_subch,
+    input         eq_insym,
+    input         eq_first,
+    input         nx_valid,
+    input  [1:0]  nx_mode,
+    input  [15:0] nx_phase,
+    input  [15:0] nx_rate,
+    input  [15:0] nx_gain,
+    input  [15:0] pilot_error,
+    input  [15:0] loop_gain,
+    input         freeze,
+    input  [11:0] error_limit,
+    output [15:0] group_phase,
+    output [15:0] group_gain,
+    output        group_live,
+    output [1:0]  pilot_symbol,
+    output        wb_valid,
+    output [15:0] wb_phase,
+    output [15:0] wb_rate,
+    output [15:0] wb_gain
+);
+
+// Loop fields
+wire [3:0]  shift_p = loop_gain[3:0];
+wire [3:0]  shift_i = loop_gain[7:4];
+wire [3:0]  shift_gr = loop_gain[11:8];
+wire [3:0]  shift_ge = loop_gain[15:12];
+wire signed [13:0] limit = {2'd0, error_limit};
+
+// Subcarrier entering the equalizer
+wire       in_pilot = eq_valid & eq_insym & (eq_pos[1:0] == 2'd0);
+// 3j is -j modulo 4
+wire [1:0] in_symbol = eq_subch - eq_pos[3:2];
+
+// Boundary descriptor
+// A boundary that neither continues a live state nor loads one is guard,
+// and so is one without a descriptor.
+reg  active_live;
+wire take_load = nx_valid & (nx_mode == 2'd1);
+wire take_continue = nx_valid & (nx_mode == 2'd0) & active_live;
+wire seq_break = eq_first & ~take_continue;
+wire next_live = eq_first ? (take_load | take_continue) : active_live;
+
+// Pilot pipeline
+// Index k holds the pilot that entered the equalizer k edges ago. A break
+// marks every pilot in flight as outgoing, so that its update lands in the
+// write-back register; one already outgoing at a second break is dropped.
+reg [5:0] update_live;
+reg [5:0] update_out;
+reg [1:0] update_symbol [0:3];
+integer   stage;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        update_live <= 6'd0;
+        update_out <= 6'd0;
+    end else begin
+        update_live[0] <= in_pilot & next_live;
+        update_out[0] <= 1'b0;
+        for (stage = 1; stage <= 5; stage = stage + 1) begin
+            update_live[stage] <= update_live[stage-1] & ~(update_out[stage-1] & seq_break);
+            update_out[stage] <= update_out[stage-1] | seq_break;
+        end
+    end
+end
+
+always @(posedge clk) begin
+    update_symbol[0] <= in_symbol;
+    for (stage = 1; stage <= 3; stage = stage + 1) begin
+        update_symbol[stage] <= update_symbol[stage-1];
+    end
+end
+
+// Phase error, stage 5
+/* verilator lint_off UNUSEDSIGNAL */
+wire signed [15:0] error_raw = pilot_error;
+/* verilator lint_on UNUSEDSIGNAL */
+wire signed [13:0] error_quarter = error_raw[15:2];
+wire signed [13:0] error = (error_quarter > limit) ? limit :
+                           (error_quarter < -limit) ? -limit : error_quarter;
+// |e| is at most 4095, so 13 bits of each step are enough.
+wire signed [13:0] error_mag = error[13] ? -error : error;
+/* verilator lint_off UNUSEDSIGNAL */
+wire signed [13:0] error_rate_full = error >>> shift_i;
+wire signed [13:0] error_phase_full = error >>> shift_p;
+wire [13:0]        error_gain_full = error_mag >> shift_ge;
+/* verilator lint_on UNUSEDSIGNAL */
+
+reg signed [12:0] step_rate;
+reg signed [12:0] step_phase;
+reg [11:0]        step_gain;
+wire              step_clk;
+
+ubc_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(update_live[4]),
+    .test_enable(scan_en),
+    .gclk(step_clk)
+);
+
+always @(posedge step_clk) begin
+    step_rate <= error_rate_full[12:0];
+    step_phase <= error_phase_full[12:0];
+    step_gain <= error_gain_full[11:0];
+end
+
+// Update, landing at stage 6
+reg signed [15:0] active_rate;
+reg [15:0] active_phase;
+reg [15:0] active_gain;
+reg [15:0] previous_phase;
+reg [15:0] previous_gain;
+reg [15:0] outgoing_phase;
+reg signed [15:0] outgoing_rate;
+reg [15:0] outgoing_gain;
+
+wire land = update_live[5];
+wire land_out = update_out[5];
+wire land_active = land & ~land_out;
+wire land_writeback = land & land_out;
+
+wire [15:0]        base_phase = land_out ? outgoing_phase : active_phase;
+wire signed [15:0] base_rate = land_out ? outgoing_rate : active_rate;
+wire [15:0]        base_gain = land_out ? outgoing_gain : active_gain;
+
+wire signed [16:0] rate_step = {{4{step_rate[12]}}, step_rate};
+wire signed [16:0] rate_sum = base_rate + rate_step;
+wire signed [15:0] rate_next = (rate_sum > 17'sd32767) ? 16'sh7FFF :
+                               (rate_sum < -17'sd32768) ? 16'sh8000 : rate_sum[15:0];
+wire [15:0]        phase_next = base_phase + rate_next + {{3{step_phase[12]}}, step_phase};
+wire signed [17:0] gain_gap = 18'sd16384 - {2'b00, base_gain};
+wire signed [17:0] gain_pull = gain_gap >>> shift_gr;
+wire signed [18:0] gain_base = {3'b000, base_gain};
+wire signed [18:0] gain_step = {7'd0, step_gain};
+wire signed [18:0] gain_sum = gain_base + gain_pull - gain_step;
+wire [15:0]        gain_next = gain_sum[18] ? 16'd0 :
+                               (gain_sum > 19'sd65535) ? 16'hFFFF : gain_sum[15:0];
+
+wire [15:0]        updated_phase = freeze ? base_phase : phase_next;
+wire signed [15:0] updated_rate = freeze ? base_rate : rate_next;
+wire [15:0]        updated_gain = freeze ? base_gain : gain_next;
+
+// Active state and the state before its latest update
+wire active_load = land_active | seq_break;
+wire active_clk;
+
+ubc_clock_gate u_active_gate (
+    .clk(clk),
+    .enable(active_load),
+    .test_enable(scan_en),
+    .gclk(active_clk)
+);
+
+always @(posedge active_clk) begin
+    if (seq_break) begin
+        active_phase <= nx_phase;
+        active_rate <= nx_rate;
+        active_gain <= nx_gain;
+        previous_phase <= nx_phase;
+        previous_gain <= nx_gain;
+    end else begin
+        active_phase <= updated_phase;
+        active_rate <= updated_rate;
+        active_gain <= updated_gain;
+        previous_phase <= active_phase;
+        previous_gain <= active_gain;
+    end
+end
+
+// Outgoing state
+wire leave = seq_break & active_live;
+wire outgoing_load = leave | land_writeback;
+wire outgoing_clk;
+
+ubc_clock_gate u_outgoing_gate (
+    .clk(clk),
+    .enable(outgoing_load),
+    .test_enable(scan_en),
+    .gclk(outgoing_clk)
+);
+
+always @(posedge outgoing_clk) begin
+    if (leave) begin
+        outgoing_phase <= land_active ? updated_phase : active_phase;
+        outgoing_rate <= land_active ? updated_rate : active_rate;
+        outgoing_gain <= land_active ? updated_gain : active_gain;
+    end else begin
+        outgoing_phase <= updated_phase;
+        outgoing_rate <= updated_rate;
+        outgoing_gain <= updated_gain;
+    end
+end
+
+// Write-back handshake
+// The outgoing state is final once no outgoing pilot is left in flight.
+reg  outgoing_wait;
+reg  outgoing_done;
+wire outgoing_in_flight = |(update_live[4:1] & update_out[4:1]);
+wire outgoing_final = outgoing_wait & ~seq_break & ~outgoing_in_flight;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        active_live <= 1'b0;
+        outgoing_wait <= 1'b0;
+        outgoing_done <= 1'b0;
+    end else begin
+        active_live <= next_live;
+        outgoing_wait <= leave | (outgoing_wait & ~outgoing_final);
+        outgoing_done <= outgoing_final;
+    end
+end
+
+// Phase and gain of the group, with its pilot
+// While the previous pilot's update is in flight, the active state is the
+// one before the last two updates. Within a symbol that pilot can only sit
+// at index 3 to 5, but a sym_start can bring the next pilot a cycle after it.
+wire       previous_in_flight = |(update_live & ~update_out);
+wire       held_load = in_pilot & next_live;
+wire [15:0] lagged_phase = previous_in_flight ? active_phase : previous_phase;
+wire [15:0] lagged_gain = previous_in_flight ? active_gain : previous_gain;
+
+reg [15:0] held_phase;
+reg [15:0] held_gain;
+wire       held_clk;
+
+ubc_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(held_load),
+    .test_enable(scan_en),
+    .gclk(held_clk)
+);
+
+always @(posedge held_clk) begin
+    held_phase <= (eq_first & take_load) ? nx_phase : lagged_phase;
+    held_gain <= (eq_first & take_load) ? nx_gain : lagged_gain;
+end
+
+assign group_phase = held_phase;
+assign group_gain = held_gain;
+assign group_live = active_live;
+assign pilot_symbol = update_symbol[3];
+assign wb_valid = outgoing_done;
+assign wb_phase = outgoing_phase;
+assign wb_rate = outgoing_rate;
+assign wb_gain = outgoing_gain;
+
+endmodule
