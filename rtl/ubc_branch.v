@@ -5,7 +5,7 @@
 // is. Every input comes from a top register and every output leaves from a
 // register here, so each crossing of the partition edge is one cycle.
 module ubc_branch #(
-    parameter SMOOTH_TAPS = 4
+    parameter SMOOTH_TAPS = 2
 ) (
     input         clk_dsp,
     input         rst_n,

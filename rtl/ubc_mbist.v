@@ -180,7 +180,18 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-assign done = (state == FINISHED);
+// Registered, since done crosses to clk_ring and a state decode could glitch
+reg done_flag;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        done_flag <= 1'b0;
+    end else begin
+        done_flag <= (state == FINISHED);
+    end
+end
+
+assign done = done_flag;
 assign fail = fail_flag;
 assign bist_en = (state != IDLE);
 assign bist_cs = testing ? memory_select : {MEMS{1'b0}};

@@ -336,7 +336,7 @@ always @(posedge clk or negedge rst_n) begin
         latency_open <= 1'b0;
         latency_count <= 3'd0;
     end else begin
-        assert (!(latency_open && latency_count >= 3'd5));
+        assert (latency_open !== 1'b1 || latency_count < 3'd5);
         if (bc_reg_valid) begin
             latency_open <= 1'b1;
             latency_count <= 3'd1;
