@@ -1,0 +1,173 @@
+# Tonalite-UBC: synthesis, layout, checks and sign-off of both levels.
+# The tools and their command lines are in tools/tools.mk.
+
+include tools/tools.mk
+
+BUILD ?= build
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))$(2)))')
+BRANCH_RTL := $(call design_list,ubc_branch,["files"])
+TOP_RTL := $(call design_list,ubc_top,["files"])
+BENCH_FILES := $(call design_list,ubc_top,["bench"]["files"])
+
+BRANCH_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Units whose cells are counted at synthesis
+BRANCH_UNITS = ubc_branch_in ubc_state_engine ubc_coef_store ubc_pilot_est ubc_equalizer \
+  ubc_phase_loop ubc_mbist ubc_cfg_sink
+TOP_UNITS = ubc_sample_in ubc_grant_loader ubc_burst_seq ubc_combiner ubc_pair_ctrl ubc_clamp \
+  ubc_ring_node ubc_tap ubc_mbist
+
+# Trial sizes of the partition, such as make synth BRANCH_PARAMETERS=SMOOTH_TAPS=5.
+# What the top builds is the default of rtl/ubc_branch.v.
+BRANCH_PARAMETERS ?=
+
+BRANCH_SDC = constraints/ubc_branch.func.sdc constraints/ubc_branch.common.sdc
+TOP_SDC = constraints/ubc_top.four_branch.sdc constraints/ubc_top.common.sdc \
+  constraints/ubc_top.functional.sdc
+BRANCH_SYNTH = $(BUILD)/synth/ubc_branch
+TOP_SYNTH = $(BUILD)/synth/ubc_top
+BRANCH_FLOW = $(BUILD)/ubc_branch/flow
+TOP_FLOW = $(BUILD)/ubc_top/flow
+BRANCH_RESULTS = $(call flow_results,ubc_branch,$(BRANCH_FLOW))
+TOP_RESULTS = $(call flow_results,ubc_top,$(TOP_FLOW))
+BRANCH_EQ = $(BUILD)/equivalence/ubc_branch
+BRANCH_VIEWS = $(BUILD)/ubc_branch/views
+
+.PHONY: all synth place eqcheck early bench bench-mutants sim model check ci views signoff clean FORCE
+all: synth
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds their hashes and is rewritten only when these differ, and the
+# stage's result depends on the stamp alone. $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+synth: $(BRANCH_SYNTH)/ubc_branch.v $(TOP_SYNTH)/ubc_top.v
+
+$(BRANCH_SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synth.tcl tools/tools.mk,$(BRANCH_PARAMETERS))
+
+$(BRANCH_SYNTH)/ubc_branch.v: $(BRANCH_SYNTH)/inputs.sha
+	$(call synthesize,ubc_branch,$(@D),$(BRANCH_RTL),$(word 1,$(BRANCH_SDC)),$(BRANCH_MACROS),,$(BRANCH_PARAMETERS),$(BRANCH_UNITS),rst_n)
+
+# The partition is a hardened block, so the top is synthesized around it
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,)
+
+$(TOP_SYNTH)/ubc_top.v: $(TOP_SYNTH)/inputs.sha
+	$(call synthesize,ubc_top,$(@D),$(TOP_RTL),$(word 1,$(TOP_SDC)),$(TOP_MACROS),ubc_branch,,$(TOP_UNITS),rst_dsp_n rst_ring_n)
+
+# Layout of the partition through placement, scan stitched
+place: $(BRANCH_RESULTS)/3_place.def
+
+$(BRANCH_FLOW)/place.sha: FORCE $(BRANCH_SYNTH)/ubc_branch.v
+	$(call stamp,$(BRANCH_SYNTH)/ubc_branch.v $(BRANCH_SDC) $(wildcard flow/ubc_branch/*),)
+
+$(BRANCH_RESULTS)/3_place.def: $(BRANCH_FLOW)/place.sha
+	rm -rf $(BRANCH_FLOW)/results $(BRANCH_FLOW)/logs $(BRANCH_FLOW)/reports $(BRANCH_FLOW)/objects
+	$(call layout_flow,ubc_branch,$(BRANCH_FLOW),$(BRANCH_SYNTH)/ubc_branch.v,$(word 1,$(BRANCH_SDC)),place)
+
+# Equivalence of the partition's last netlist, the placed one with its scan
+# chains, with its RTL
+eqcheck: $(BRANCH_EQ)/passed
+
+$(BRANCH_EQ)/placed.sha: FORCE $(BRANCH_RESULTS)/3_place.def
+	$(call stamp,$(BRANCH_RESULTS)/3_place.odb,)
+
+$(BRANCH_EQ)/placed/ubc_branch.v: $(BRANCH_EQ)/placed.sha
+	mkdir -p $(@D)
+	$(call placed_netlist,$(BRANCH_RESULTS)/3_place.odb,$@)
+
+$(BRANCH_EQ)/inputs.sha: FORCE $(BRANCH_EQ)/placed/ubc_branch.v
+	$(call stamp,$(BRANCH_RTL) $(BRANCH_EQ)/placed/ubc_branch.v tools/equivalence_job.py tools/tools.mk,)
+
+$(BRANCH_EQ)/passed: $(BRANCH_EQ)/inputs.sha
+	$(call equivalence,ubc_branch,$(BRANCH_EQ)/job,$(BRANCH_RTL),$(BRANCH_EQ)/placed/ubc_branch.v,$(BRANCH_SYNTH)/stages,$(BRANCH_MACROS),clk_dsp)
+	cp $< $@
+
+# Constraints and taps before routing: the partition on its placed DEF, and
+# the top, which CI does not place, on its synthesized netlist
+early: $(BRANCH_RESULTS)/3_place.def $(TOP_SYNTH)/ubc_top.v
+	signoff run signoff/ubc_branch.toml --early $(BRANCH_RESULTS)/3_place.def --out $(BUILD)/signoff/ubc_branch.early
+	signoff run signoff/ubc_top.toml --early $(TOP_SYNTH)/ubc_top.v --out $(BUILD)/signoff/ubc_top.early
+
+# Testbench on the RTL at both levels, and with mutants
+bench:
+	signoff run signoff/ubc_branch.toml --only lock,design,bench --out $(BUILD)/signoff/ubc_branch.bench
+	signoff run signoff/ubc_top.toml --only lock,design,bench --out $(BUILD)/signoff/ubc_top.bench
+
+bench-mutants:
+	signoff run signoff/ubc_branch.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ubc_branch.bench
+	signoff run signoff/ubc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ubc_top.bench
+
+# One run of the bench on the RTL in four states, such as make sim TEST=pair
+TEST ?= workload
+sim:
+	$(call simulate,$(TOP_RTL) $(BENCH_FILES),ubc_tb,+test=$(TEST) +period_ns=7.27)
+
+# Protocol models
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"
+	@false
+endif
+
+# Placed partition and flow settings against the floorplan and scan targets
+check: $(BRANCH_RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $(BRANCH_RESULTS)/3_place.def \
+	  --record $(BRANCH_FLOW)/reports/ihp-sg13g2/ubc_branch/base/floorplan_size.json
+
+# What CI runs on every landing, in order
+ci:
+	$(MAKE) bench-mutants
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check
+
+# Both levels to GDS, the partition's views for the top, and the whole
+# sign-off of each level, outside CI
+$(BRANCH_FLOW)/final.sha: FORCE $(BRANCH_SYNTH)/ubc_branch.v
+	$(call stamp,$(BRANCH_SYNTH)/ubc_branch.v $(BRANCH_SDC) $(wildcard flow/ubc_branch/*),)
+
+$(BRANCH_RESULTS)/6_final.def: $(BRANCH_FLOW)/final.sha
+	rm -rf $(BRANCH_FLOW)/results $(BRANCH_FLOW)/logs $(BRANCH_FLOW)/reports $(BRANCH_FLOW)/objects
+	$(call layout_flow,ubc_branch,$(BRANCH_FLOW),$(BRANCH_SYNTH)/ubc_branch.v,$(word 1,$(BRANCH_SDC)),finish)
+
+views: $(BRANCH_VIEWS)/ubc_branch_slow.lib
+
+$(BRANCH_VIEWS)/ubc_branch_slow.lib: $(BRANCH_FLOW)/final.sha $(BRANCH_RESULTS)/6_final.def
+	$(call abstract_view,$(BRANCH_RESULTS),fast,$(call cell_lib,fast_1p32V_m40C) $(call sram_libs,$(BRANCH_MACROS),fast_1p32V_m55C),6_final)
+	$(call abstract_view,$(BRANCH_RESULTS),typ,$(call cell_lib,typ_1p20V_25C) $(call sram_libs,$(BRANCH_MACROS),typ_1p20V_25C),6_final)
+	$(call abstract_view,$(BRANCH_RESULTS),slow,$(call cell_lib,slow_1p08V_125C) $(call sram_libs,$(BRANCH_MACROS),slow_1p08V_125C),6_final)
+	mkdir -p $(@D)
+	cp $(BRANCH_RESULTS)/ubc_branch.lef $(BRANCH_RESULTS)/ubc_branch_fast.lib $(BRANCH_RESULTS)/ubc_branch_typ.lib $(@D)
+	cp $(BRANCH_RESULTS)/6_final.gds $(@D)/ubc_branch.gds
+	cp $(BRANCH_RESULTS)/ubc_branch_slow.lib $@
+
+$(TOP_FLOW)/final.sha: FORCE $(TOP_SYNTH)/ubc_top.v $(BRANCH_VIEWS)/ubc_branch_slow.lib
+	$(call stamp,$(TOP_SYNTH)/ubc_top.v $(TOP_SDC) $(wildcard flow/ubc_top/*) $(wildcard $(BRANCH_VIEWS)/*),)
+
+$(TOP_RESULTS)/6_final.def: $(TOP_FLOW)/final.sha
+	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
+	$(call layout_flow,ubc_top,$(TOP_FLOW),$(TOP_SYNTH)/ubc_top.v,$(word 1,$(TOP_SDC)),finish,BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)))
+
+signoff: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	signoff run signoff/ubc_branch.toml
+	signoff run signoff/ubc_top.toml
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/ubc_branch $(BUILD)/ubc_top $(BUILD)/equivalence $(BUILD)/signoff
+
+FORCE:
