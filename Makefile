@@ -38,7 +38,7 @@ TOP_RESULTS = $(call flow_results,ubc_top,$(TOP_FLOW))
 BRANCH_EQ = $(BUILD)/equivalence/ubc_branch
 BRANCH_VIEWS = $(BUILD)/ubc_branch/views
 
-.PHONY: all synth place eqcheck early bench bench-mutants sim model check ci views signoff clean FORCE
+.PHONY: all synth place equivalence early bench bench-mutants sim model check ci views signoff clean FORCE
 all: synth
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -78,7 +78,7 @@ $(BRANCH_RESULTS)/3_place.def: $(BRANCH_FLOW)/place.sha
 
 # Equivalence of the partition's last netlist, the placed one with its scan
 # chains, with its RTL
-eqcheck: $(BRANCH_EQ)/passed
+equivalence: $(BRANCH_EQ)/passed
 
 $(BRANCH_EQ)/placed.sha: FORCE $(BRANCH_RESULTS)/3_place.def
 	$(call stamp,$(BRANCH_RESULTS)/3_place.odb,)
@@ -132,7 +132,7 @@ check: $(BRANCH_RESULTS)/3_place.def
 ci:
 	$(MAKE) bench-mutants
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
 
