@@ -87,3 +87,10 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_st
 define simulate
 	$(POPPY) sim -nospecify --threads $(FLOW_THREADS) $(SIM_MODELS) $(1) --top $(2) $(3)
 endef
+
+# Presence of every tool that CI calls
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator yosys openroad klayout; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
