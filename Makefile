@@ -126,7 +126,12 @@ endif
 # Placed partition and flow settings against the floorplan and scan targets
 check: $(BRANCH_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $(BRANCH_RESULTS)/3_place.def \
+	  --config flow/ubc_branch/config.mk \
 	  --record $(BRANCH_FLOW)/reports/ihp-sg13g2/ubc_branch/base/floorplan_size.json
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	  --config flow/ubc_branch/config.mk --record none > $(BUILD)/check_bad_case.log 2>&1
+	@echo "check_floorplan fails on tests/cases/floorplan_bad.def as it must"
+	@tail -n 3 $(BUILD)/check_bad_case.log
 
 # What CI runs on every landing, in order
 ci:

@@ -1,0 +1,338 @@
+Floorplan
+=========
+
+The block is one die, three times as wide as it is high. The four branch
+partitions stand in a row against its north edge, ``u_branch0`` at the west
+end, and all of the top's own logic lives in a strip along the south edge.
+Each partition is hardened once and placed four times, so everything the top
+sees of it (size, pins, supply pins) comes from one abstract.
+
+.. image:: images/ubc_branch_placed.png
+   :width: 400
+
+The picture is ``ubc_branch`` after detailed placement: the state SRAM along
+the north edge, the two coefficient SRAMs below it, the TopMetal1 straps of
+the grid and the pin zone in the middle of the south edge.
+
+Partition
+---------
+
+Size
+~~~~
+
+The core is sized from the synthesized netlist at the specification's
+starting utilization of 52%, counting standard cells and SRAMs alike. The
+flow does this itself in ``flow/ubc_branch/floorplan.tcl`` on every run, so
+the figures below follow the netlist. For the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after synthesis
+     - 246,357 um2 (16,445 cells)
+   * - two ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (596.48 x 118.78 um)
+     - 141,700 um2
+   * - one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36 um)
+     - 50,489 um2
+   * - core area at 52%
+     - 438,546 / 0.52 = 843,358 um2, a square of 918.4 um
+   * - core, rounded up to whole sites and rows
+     - 918.72 x 918.54 um (1,914 sites of 0.48 um, 243 rows of 3.78 um)
+   * - starting utilization
+     - 52.0%
+   * - die
+     - 928.32 x 926.10 um
+
+The core is rounded up, so the utilization never lands above 52%. The die adds
+a margin of 4.8 um (ten sites) east and west and one row north and south,
+which keeps the rails, the SRAM straps and the cells off the partition edge,
+so that only the TopMetal1 straps become supply pins. Scan flops, repair and
+port buffers raise the placed utilization to 58.1%.
+
+SRAM rows and logic bands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three SRAMs are placed by ``macros.tcl``, which finds them by their
+masters. Each keeps its pins on its south edge (orientation ``R0``), facing a
+band of logic, and the macros alternate between the east and the west edge of
+the core so that each band joins the next one beside a macro. Coordinates are
+of the die, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - placed
+     - x
+     - y
+   * - state SRAM ``u_state_engine/u_state_sram``
+     - against the north and east edges
+     - 139.04 to 923.52
+     - 857.96 to 922.32
+   * - even coefficient SRAM ``u_coef_store/u_even_sram``
+     - against the west edge
+     - 4.80 to 601.28
+     - 585.90 to 704.68
+   * - odd coefficient SRAM ``u_coef_store/u_odd_sram``
+     - against the east edge
+     - 327.04 to 923.52
+     - 313.74 to 432.52
+
+The heights add up as follows. The macros take 64.36 + 2 x 118.78 = 301.92 um
+of the 918.54 um core. Each gap below a pin edge is the logic band of 130 um
+plus a halo of 10 um on either side, 150 um, and snapping the next macro down
+to a row makes it 153.3 um. That leaves 310.0 um below the odd SRAM, of
+which 300.0 um is logic. The design review asks for a band of at least
+100 um (R7). At
+100 um the band between the two coefficient SRAMs overflowed at global route,
+because it carries the whole north to south traffic past their ends as well
+as the even SRAM's pins, and 130 um cleared it (``runs/layout-band-depth.rst``).
+
+Beside the macros the bands join through 134 um of core west of the state
+SRAM and 322 um east of the even and west of the odd coefficient SRAM.
+The placer puts the state engine's fetch logic and the phase loop in the band
+under the state SRAM and the coefficient logic between and below the
+coefficient SRAMs. The equalizer, the largest unit with 12,500 cells, fills
+the west half from the bottom band up past the odd SRAM, and the pilot
+estimator and the input stage sit near the pins.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - size
+     - why
+   * - placement halo on every side of each SRAM (rows are cut back)
+     - 10 um
+     - pin access and the straps' connections
+   * - routing obstruction, Metal1 to Metal5, in the margin beside each SRAM
+       that stands flush with the core
+     - 4.8 um east and west, 3.78 um north
+     - the router otherwise takes the narrow strip for a channel past the
+       macro and overflows it
+   * - read registers in the first two rows under each SRAM, below their pins
+     - 160 registers
+     - the SRAM's clock to output is 5.4 to 5.5 ns at slow in these runs, so
+       the read stage has about 1.2 ns and no room for a stretched wire
+
+The net from each ``A_DOUT`` pin to its register is marked don't-touch. The
+SRAM Liberty gives these outputs a capacitance limit of ``6.4e-14`` pF, which
+no wire meets, and repair would otherwise put a buffer in front of every read
+register.
+
+Pins
+~~~~
+
+All 122 signal pins lie in one zone of 240 um in the middle of the south edge
+(x from 344.16 to 584.16 um). They are placed by the pin placer within
+stretches that ``pins.tcl`` gives each interface, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stretch
+     - ports
+     - pins
+     - width (um)
+   * - samples
+     - ``smp_*``
+     - 26
+     - 56
+   * - control and test
+     - every port not named in another stretch (``rst_n``, ``test_mode``,
+       ``scan_*``, ``cfg_*``, ``bist_*``, ``init_done``, ``cfg_complete``)
+     - 36
+     - 60
+   * - clock
+     - ``clk_dsp``
+     - 1
+     - 8
+   * - leaf broadcast
+     - ``bc_*``
+     - 10
+     - 26
+   * - returns to the combiner
+     - ``ret_*``
+     - 49
+     - 90
+
+Pins alternate between Metal2 and Metal4 at no less than four tracks (1.92 um)
+on one layer, so a stretch holds about one pin per 0.96 um. The widths give
+every stretch at least 1.7 times the slots it needs. The order matches the
+south strip of the top, where the samples arrive from the west and the
+returns go to the combiner.
+
+Power grid
+~~~~~~~~~~
+
+The partition has one supply net, ``VDD``, with its ground ``VSS``.
+``pdn.tcl`` builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+   * - Metal1
+     - rails of 0.44 um along every row
+   * - TopMetal1
+     - straps of 3.2 um, a ``VDD`` and ``VSS`` pair every 50.4 um (25.2 um
+       apart), run to the north and south edges, where they are the
+       partition's supply pins
+   * - Metal5, over each SRAM
+     - straps of 4.0 um every 20 um, ``VDD`` and ``VSS`` 10 um apart, from
+       8 um above the macro's south edge
+   * - vias
+     - Metal1 to TopMetal1 at every crossing, SRAM Metal4 pins to Metal5, and
+       Metal5 to TopMetal1
+
+The SRAMs bring ``VDD!`` (the lower 38.8 um), ``VDDARRAY!`` (from 45.5 um up)
+and ``VSS!`` up as Metal4 columns. The offset of 8 um puts ``VDD`` straps at
+8, 28 and 48 um over the 64x64, so one crosses each of its ``VDD!`` and
+``VDDARRAY!`` columns, and at 8 to 108 um over the 256x48s. Both ``VDD!``
+and ``VDDARRAY!`` are joined to ``VDD``. The top feeds the partition by
+crossing its TopMetal1 straps with TopMetal2.
+
+As an estimate, with 20% activity on every net the placed partition draws
+27 mW at slow, and the static drop with the straps as sources is 0.12% on
+``VDD`` and 0.16% on ``VSS``, against the partition's share of 0.8% at the
+workload's power. The workload's own activity and the top's feed are for
+sign-off.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access, under the
+Metal5 and TopMetal1 grid. Tracks are 0.48 um apart across and 0.42 um apart
+up and down on Metal1 to Metal5, the grid of the cells' pins. The global
+router keeps back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5,
+which leaves Metal2 and Metal3 to pin access.
+
+Scan
+~~~~
+
+Every flop is replaced by its scan twin after the floorplan
+(``scan_replace.tcl``). After the first global placement ``scan_stitch.tcl``
+sorts the scan flops by x and cuts them into the four chains of
+``scan_in[3:0]`` and ``scan_out[3:0]``, each a strip of about a quarter of
+the core. A chain climbs the west half of its strip and comes back down the
+east half, in bands of 20 um, so both of its ends lie near the pin zone. The
+last flop's output replaces the tie that held ``scan_out`` low. A chain never
+ends on the first stage of a synchronizer. With 2,301 flops the chains hold
+575 and 576 flops, against the limit of 1,600. The partition has one clock
+and one supply, so no chain crosses a domain. ``scan_en`` gets its buffer
+tree from design-rule repair, with a fanout of at most 8. The chains are set
+by ``SCAN_CHAINS = clk_dsp:0-3``, with the ports on the south side.
+
+Checks
+~~~~~~
+
+The flow stops after global placement on a constraint that matches nothing,
+an endpoint or input with no bound, an SRAM that is not fixed, leaves the core,
+sits off the manufacturing grid, overlaps another or faces its pins away from
+the south, and on an unconnected supply pin or grid (``place_checks.tcl``).
+After detailed placement it checks the grid again with the cells on their
+rows and writes ``3_place.def``.
+
+``scripts/check_floorplan.py`` then holds that DEF and ``config.mk`` to the
+targets above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds
+   * - utilization
+     - starting utilization 52% within 0.5 points, from the flow's record of
+       the synthesized area, and a core that matches the record
+   * - keep-outs
+     - no cell and no row in a macro's halo, halo at least 5 um
+   * - bands
+     - the band of ``BRANCH_MACRO_BAND`` (130 um, never under 100) below
+       every pin edge with no macro in it, the state SRAM against the north
+       edge, neighbouring macros flush with opposite sides
+   * - macros
+     - fixed, inside the core, orientation ``N`` or ``FN``
+   * - pins
+     - every signal pin on the south edge within the 240 um zone, supply pins
+       on TopMetal1 alone
+   * - chains
+     - four chains from ``scan_in`` to ``scan_out`` through every scan flop,
+       none over 1,600 flops, none ending on a synchronizer's first stage,
+       every flop clocked from ``clk_dsp``, ``scan_en`` reaching every flop
+       with no net over a fanout of 8
+   * - layers
+     - signal routing Metal1 to Metal5 with Metal5 on top, grid wires on
+       Metal1, Metal5 and TopMetal1 alone, no decap cells in the fill
+
+``make check`` runs it on the last placement. The case in
+``tests/cases/floorplan_bad.def`` (an SRAM with its pins facing north and a
+pin on the east edge) must fail:
+``python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --record none``.
+
+Abstract
+~~~~~~~~
+
+``flow/ubc_branch/abstract.tcl`` writes the partition's LEF and a Liberty view
+of one corner in a session of its own, from the flow's SDC with the
+``set_driving_cell`` lines taken out (they name the slow library and would be
+counted into every arc). ``ABSTRACT_STAGE`` picks the database: at
+``3_place`` the clock pin still carries the whole clock net (4.6 pF at slow),
+so those views serve the top's floorplan, not its timing, and at
+``6_final`` the views take the propagated clock and the extracted wires.
+
+Top
+---
+
+The top's floorplan is built by ``flow/ubc_top`` from the partition's
+abstract, so its sizes follow the partition. With the partition above
+(928.32 x 926.10 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - channels between partitions, 30 um in whole sites
+     - 30.24 um (the specification allows 40)
+   * - margins, 10 um in whole sites and rows
+     - 10.08 um east and west, 11.34 um north and south
+   * - core width
+     - 4 x 928.32 + 3 x 30.24 = 3,804.00 um
+   * - die width
+     - 3,824.16 um
+   * - south strip, from the 3:1 ratio in whole rows
+     - 3,824.16 / 3 - 2 x 11.34 - 926.10 = 325.9 um, so 86 rows or 325.08 um
+   * - die height
+     - 926.10 + 325.08 + 2 x 11.34 = 1,273.86 um (3.002:1)
+
+The partitions stand against the north edge of the core, ``u_branch0`` at
+the west end, so that their pin zones face the strip. The strip holds the two
+grant SRAMs (784.48 x 118.78 um each) flush with its south edge, mirrored so
+that their pins face north, on either side of a gap of 160 um for the grant
+pins, and above them a band of at least 100 um of logic for the sequencer and
+the combiner (118.78 + 100 = 218.8 of the 325.1 um). Synthesis gives the top
+14,166 cells and 276,490 um2 of them besides the SRAMs, about a quarter of
+the strip that the SRAMs leave.
+
+Only the channel between branches 1 and 2 holds top cells, and only at its
+north end, where the output skid registers stand at the north pins, and
+below them it carries only the output bus. The other channels are closed, and the one
+between branches 2 and 3 lies in the ``VDD_SW`` region, which covers the
+partition row from the west edge of branch 2 to the east edge of the core.
+Samples enter on the west edge within the strip's height and ``clk_dsp`` at
+the south-west corner. The ring, test access, test and reset pins take the
+west part of the south edge, the grant pins the gap between the grant SRAMs,
+the output pins the north edge over the output channel, and each partition's
+scan pins the south edge straight below it.
+
+The top grid has TopMetal1 straps in the strip and the channels and
+TopMetal2 straps over the whole die. Over the partition row the TopMetal2
+straps cross the partitions' TopMetal1 supply pins, with ``VDD_SW`` and
+``VSS`` over the switched region and ``VDD_AON`` and ``VSS`` elsewhere, and
+the ``VSS`` straps are bridged across the region's edge.

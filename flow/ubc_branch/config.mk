@@ -1,0 +1,81 @@
+# Branch partition, ubc_branch
+
+export DESIGN_NAME = ubc_branch
+export DESIGN_NICKNAME = ubc_branch
+export PLATFORM = ihp-sg13g2
+
+BRANCH_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(BRANCH_FLOW_DIR)/../..)
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/ubc_branch/ubc_branch.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ubc_branch.func.sdc
+export CHECK_SDC := $(SDC_FILE)
+
+# Memories
+BRANCH_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(BRANCH_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(BRANCH_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(BRANCH_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(BRANCH_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(BRANCH_MACROS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Cells
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The core size is derived from the synthesized area in floorplan.tcl, so no
+# CORE_UTILIZATION or CORE_AREA is given here.
+export BRANCH_START_UTILIZATION = 52
+export PRE_FLOORPLAN_TCL = $(BRANCH_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(BRANCH_FLOW_DIR)/scan_replace.tcl
+export MAKE_TRACKS = $(BRANCH_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(BRANCH_FLOW_DIR)/fastroute.tcl
+export BRANCH_PIN_ZONE = 240
+export PRE_IO_PLACEMENT_TCL = $(BRANCH_FLOW_DIR)/pins.tcl
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+
+# Macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(BRANCH_FLOW_DIR)/macros.tcl
+export BRANCH_MACRO_BAND = 130
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(BRANCH_FLOW_DIR)/keepout.tcl
+
+# Power grid
+export PDN_TCL = $(BRANCH_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BRANCH_FLOW_DIR)/global_place.tcl
+export CHECK_MACRO_ORIENTS = RM_IHPSG13_1P_*:R0,MY
+export POST_RESIZE_TCL = $(BRANCH_FLOW_DIR)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(BRANCH_FLOW_DIR)/detail_place.tcl
+
+# Scan chains, stitched after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BRANCH_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk_dsp:0-3
+export SCAN_PORT_SIDE = south
+export SCAN_MAX_FLOPS = 1600
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+# Decap cells break rule M1.b of the kit's deck, so the fill is fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
