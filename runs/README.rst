@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that decided something, failed ones too. Each row names
+its record in this folder. Figures are at the slow corner
+(slow_1p08V_125C) unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 8 8 8 9 8 9 14
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-first
+     - c014566
+     - synthesis, both levels
+     - +0.07 / +0.12 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 443,506 / 463,434
+     - synth-first.rst
+   * - layout-band-depth, 100 um band
+     - before c014566
+     - trial global route
+     - 
+     - 
+     - 
+     - 469 gcells
+     - 
+     - 
+     - layout-band-depth.rst
+   * - layout-band-depth, 130 um band
+     - before c014566
+     - trial global route
+     - 
+     - 
+     - 
+     - 31 gcells
+     - 
+     - 
+     - layout-band-depth.rst
+   * - layout-place-repair, first placement
+     - before c014566
+     - placement
+     - -0.91
+     - -21.9
+     - 
+     - 
+     - 
+     - 493,916
+     - layout-place-repair.rst
+   * - layout-place-repair, with repair
+     - before c014566
+     - placement
+     - +0.87
+     - 0
+     - 
+     - 
+     - 
+     - 492,403
+     - layout-place-repair.rst
+   * - layout-branch-place
+     - 5011f85
+     - placement, trial global route
+     - +0.78 (+0.68 at route)
+     - 0
+     - -0.54 (ideal clocks)
+     - 19 gcells
+     - not run
+     - 490,291
+     - layout-branch-place.rst
