@@ -38,7 +38,7 @@ TOP_RESULTS = $(call flow_results,ubc_top,$(TOP_FLOW))
 BRANCH_EQ = $(BUILD)/equivalence/ubc_branch
 BRANCH_VIEWS = $(BUILD)/ubc_branch/views
 
-.PHONY: all synth place equivalence early bench bench-mutants sim model check ci views signoff clean FORCE
+.PHONY: all synth place place-top equivalence early bench bench-mutants sim model check ci views signoff clean FORCE
 all: synth
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -140,6 +140,29 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check
+
+# The top through placement, on views written from the placed partition.
+# They serve the top's floorplan and placement only: the partition's clock
+# tree is not built yet, so its timing arcs are estimates.
+place-top: $(TOP_RESULTS)/3_place.def
+
+$(BRANCH_VIEWS)/placed.sha: FORCE $(BRANCH_RESULTS)/3_place.def
+	$(call stamp,$(BRANCH_RESULTS)/3_place.def flow/ubc_branch/abstract.tcl,)
+
+$(BRANCH_VIEWS)/ubc_branch.lef: $(BRANCH_VIEWS)/placed.sha
+	$(call abstract_view,$(BRANCH_RESULTS),fast,$(call cell_lib,fast_1p32V_m40C) $(call sram_libs,$(BRANCH_MACROS),fast_1p32V_m55C),3_place)
+	$(call abstract_view,$(BRANCH_RESULTS),typ,$(call cell_lib,typ_1p20V_25C) $(call sram_libs,$(BRANCH_MACROS),typ_1p20V_25C),3_place)
+	$(call abstract_view,$(BRANCH_RESULTS),slow,$(call cell_lib,slow_1p08V_125C) $(call sram_libs,$(BRANCH_MACROS),slow_1p08V_125C),3_place)
+	mkdir -p $(@D)
+	cp $(BRANCH_RESULTS)/ubc_branch_fast.lib $(BRANCH_RESULTS)/ubc_branch_typ.lib $(BRANCH_RESULTS)/ubc_branch_slow.lib $(@D)
+	cp $(BRANCH_RESULTS)/ubc_branch.lef $@
+
+$(TOP_FLOW)/place.sha: FORCE $(TOP_SYNTH)/ubc_top.v $(BRANCH_VIEWS)/ubc_branch.lef
+	$(call stamp,$(TOP_SYNTH)/ubc_top.v $(TOP_SDC) $(wildcard flow/ubc_top/*) $(BRANCH_VIEWS)/ubc_branch.lef,)
+
+$(TOP_RESULTS)/3_place.def: $(TOP_FLOW)/place.sha
+	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
+	$(call layout_flow,ubc_top,$(TOP_FLOW),$(TOP_SYNTH)/ubc_top.v,$(word 1,$(TOP_SDC)),place,BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)))
 
 # Both levels to GDS, the partition's views for the top, and the whole
 # sign-off of each level, outside CI

@@ -129,17 +129,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
-# The chip grid feeds the TopMetal2 straps at these taps alone. Four on
-# VDD_AON are spread over the west half and four on VDD_SW over the switched
-# region, each at the centre of an equal stretch, and six on VSS over the
-# whole width. VDD_AON feeds the south strip and branches 0 and 1, so its
-# taps sit on the strap nearest the middle of the die's height. The VDD_SW
-# taps sit on the strap nearest the middle of the partition row, and the VSS
-# taps on the VSS strap nearest the middle of the die that spans both halves.
-# The straps are those of the placed floorplan with a die of 3831.84 x
-# 1277.64 um, so the taps must move with the grid.
+# The chip grid feeds the TopMetal2 straps at these taps alone: four on
+# VDD_AON in the west half, four on VDD_SW over the switched region and six
+# on VSS over the whole width, evenly spaced in x, two rows in y. They are
+# the taps that flow/ubc_top/pdn.tcl reports (reports/grid_taps.csv) for the
+# die of 3824.16 x 1273.86 um, so they move with the grid.
 [power]
 mode = "four_branch"
-sources.VDD_AON = [["TopMetal2", 241.1, 646.42], ["TopMetal2", 723.4, 646.42], ["TopMetal2", 1205.7, 646.42], ["TopMetal2", 1687.9, 646.42]]
-sources.VDD_SW = [["TopMetal2", 2167.4, 806.42], ["TopMetal2", 2640.1, 806.42], ["TopMetal2", 3112.7, 806.42], ["TopMetal2", 3585.4, 806.42]]
-sources.VSS = [["TopMetal2", 319.3, 626.42], ["TopMetal2", 958.0, 626.42], ["TopMetal2", 1596.6, 626.42], ["TopMetal2", 2235.2, 626.42], ["TopMetal2", 2873.9, 626.42], ["TopMetal2", 3512.5, 626.42]]
+sources.VDD_AON = [["TopMetal2", 478.02, 166.42], ["TopMetal2", 478.02, 806.42], ["TopMetal2", 1434.06, 166.42], ["TopMetal2", 1434.06, 806.42]]
+sources.VDD_SW = [["TopMetal2", 2390.10, 566.42], ["TopMetal2", 2390.10, 1046.42], ["TopMetal2", 3346.14, 566.42], ["TopMetal2", 3346.14, 1046.42]]
+sources.VSS = [["TopMetal2", 637.36, 186.42], ["TopMetal2", 637.36, 786.42], ["TopMetal2", 1912.08, 186.42], ["TopMetal2", 1912.08, 786.42], ["TopMetal2", 3186.80, 186.42], ["TopMetal2", 3186.80, 786.42]]
