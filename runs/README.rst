@@ -79,3 +79,43 @@ its record in this folder. Figures are at the slow corner
      - not run
      - 490,291
      - layout-branch-place.rst
+   * - toplayout-placement-repair, slew repair alone
+     - 248980a
+     - placement
+     - -1.22
+     - -8.35
+     - -0.34 (ideal clocks)
+     - 
+     - 
+     - 
+     - toplayout-placement-repair.rst
+   * - toplayout-clamps-and-scan-pins, scan pins west
+     - 248980a
+     - placement
+     - -2.95
+     - -14.84
+     - 
+     - 
+     - 
+     - 
+     - toplayout-clamps-and-scan-pins.rst
+   * - toplayout-output-channel, skid in the channel
+     - 248980a
+     - trial global route
+     - 
+     - 
+     - 
+     - failed
+     - 
+     - 
+     - toplayout-output-channel.rst
+   * - toplayout-top-place
+     - 248980a
+     - placement, trial global route
+     - +0.73 (+0.89 at route)
+     - 0
+     - -0.42 (fast, ideal clocks)
+     - 168 edges
+     - not run
+     - 358,077
+     - toplayout-top-place.rst
