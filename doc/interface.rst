@@ -349,6 +349,14 @@ reload. A write and the transfer of the same register may overlap: the
 transfer in flight completes with the old value and a new transfer follows,
 so the copy always ends with the last value written.
 
+The cycle at which a new value takes effect is set by the synchronizers and
+is not tied to the sample stream. A change of ``LOOP_GAIN`` or ``LOOP_CTRL``
+changes every later update of the leaf states, so its result is exact only
+when it is made while the branch processes no pilot (no valid subcarrier at
+the ports for 40 ``clk_dsp`` cycles, until the transfer has completed); a
+change of ``POWER_FLOOR`` is exact from the first symbol that starts after
+the transfer.
+
 Status registers are read-only. They are mirrored from ``clk_dsp`` into the
 station continuously; a read returns a value at most 16 ``clk_ring`` cycles
 old.
