@@ -1,0 +1,2263 @@
+// Self-checking top testbench of ubc_top
+`timescale 1ns/1ps
+
+module ubc_tb;
+  import ubc_ref_pkg::*;
+
+  localparam longint SETTLE = 1100;          // dsp cycles for a register transfer to land
+  localparam int MAX_HYPOTHESES = 2048;
+  localparam int FRAMES = 24;
+
+  // Clocks and resets
+  real period_ns = 7.27;
+  logic clk_dsp = 0;
+  logic clk_ring = 0;
+  bit dsp_clock_stop = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  logic rst_dsp_n = 0;
+  logic rst_ring_n = 0;
+
+  // Sample ports
+  logic [11:0] fft_i [4];
+  logic [11:0] fft_q [4];
+  logic fft_valid [4];
+  logic fft_sym_start [4];
+
+  // Grant, output, ring and test ports
+  logic [63:0] grant_data = 0;
+  logic grant_valid = 0;
+  logic grant_last = 0;
+  wire grant_ready;
+  wire [13:0] out_i;
+  wire [13:0] out_q;
+  wire [5:0] out_leaf;
+  wire [3:0] out_subch;
+  wire out_sym_start;
+  wire out_valid;
+  logic out_ready = 1;
+  logic [7:0] ring_in_data = 0;
+  logic ring_in_valid = 0;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  wire ring_pair_off;
+  logic tap_tms = 1;
+  logic tap_tdi = 0;
+  wire tap_tdo;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [19:0] scan_in = 0;
+  wire [19:0] scan_out;
+
+  ubc_top dut (
+    .clk_dsp(clk_dsp),
+    .clk_ring(clk_ring),
+    .rst_dsp_n(rst_dsp_n),
+    .rst_ring_n(rst_ring_n),
+    .fft0_i(fft_i[0]),
+    .fft0_q(fft_q[0]),
+    .fft0_valid(fft_valid[0]),
+    .fft0_sym_start(fft_sym_start[0]),
+    .fft1_i(fft_i[1]),
+    .fft1_q(fft_q[1]),
+    .fft1_valid(fft_valid[1]),
+    .fft1_sym_start(fft_sym_start[1]),
+    .fft2_i(fft_i[2]),
+    .fft2_q(fft_q[2]),
+    .fft2_valid(fft_valid[2]),
+    .fft2_sym_start(fft_sym_start[2]),
+    .fft3_i(fft_i[3]),
+    .fft3_q(fft_q[3]),
+    .fft3_valid(fft_valid[3]),
+    .fft3_sym_start(fft_sym_start[3]),
+    .grant_data(grant_data),
+    .grant_valid(grant_valid),
+    .grant_last(grant_last),
+    .grant_ready(grant_ready),
+    .out_i(out_i),
+    .out_q(out_q),
+    .out_leaf(out_leaf),
+    .out_subch(out_subch),
+    .out_sym_start(out_sym_start),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_pair_off(ring_pair_off),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run selection and bookkeeping
+  logic [63:0] frame_mem [FRAMES][FRAME_WORDS];
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  ubc_ref_model model;
+  ubc_random stimulus_random;
+  ubc_random ready_random;
+  ubc_random grant_random;
+
+  int value_errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors - value_errors <= 40)
+      $display("ERROR %t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // Mismatched words come in runs, so only the first few are printed
+  function automatic void fail_value(string message);
+    value_errors++;
+    errors++;
+    if (value_errors <= 12)
+      $display("ERROR %t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // The grant entries around a word, to read a mismatch by
+  function automatic void print_context(ubc_word word);
+    string line;
+    if (word.frame < 0)
+      return;
+    for (int slot = (word.slot > 0 ? word.slot - 1 : 0); slot <= word.slot; slot++) begin
+      line = $sformatf("frame %0d slot %0d:", word.frame, slot);
+      for (int s = 0; s < SUBCHANNELS; s++) begin
+        logic [7:0] field;
+        field = frame_mem[word.frame][2 * slot + s / 8][8 * (s % 8) +: 8];
+        if (field[7])
+          line = {line, " --"};
+        else
+          line = {line, $sformatf(" %0d", field[5:0]), field[6] ? "b" : ""};
+      end
+      $display("  %s", line);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %t cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // Clock generation
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.27;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_dsp || !dsp_clock_stop)
+        clk_dsp = ~clk_dsp;
+    end
+  end
+
+  // clk_ring at 40 ns with a phase that is no fraction of the clk_dsp period
+  initial begin
+    #13.7;
+    forever begin
+      clk_ring = 1;
+      #20.0;
+      clk_ring = 0;
+      #20.0;
+    end
+  end
+
+  always @(posedge clk_dsp)
+    cycle <= cycle + 1;
+
+  always @(posedge clk_ring)
+    ring_cycle <= ring_cycle + 1;
+
+  // Channels and stimulus
+
+  int channel_amplitude [4][64];
+  int channel_phase [4][64];
+  int channel_slope [4][64];
+  int channel_drift [64];
+  int noise_level = 6;
+
+  // Each leaf has its own carrier offset, seen as a phase step from one
+  // symbol to the next, so the phase loop has real work at every pilot
+  function automatic void make_channels();
+    for (int leaf = 0; leaf < 64; leaf++) begin
+      if (stimulus_random.chance(50))
+        channel_drift[leaf] = stimulus_random.range(-2500, 2500);
+      else
+        channel_drift[leaf] = stimulus_random.range(-400, 400);
+      for (int b = 0; b < 4; b++) begin
+        if (stimulus_random.chance(30))
+          channel_amplitude[b][leaf] = stimulus_random.range(120, 400);
+        else
+          channel_amplitude[b][leaf] = stimulus_random.range(400, 1100);
+        channel_phase[b][leaf] = stimulus_random.range(0, 65535);
+        channel_slope[b][leaf] = stimulus_random.range(-24, 24);
+      end
+    end
+  endfunction
+
+  function automatic int clip_sample(int value);
+    if (value > 2047)
+      return 2047;
+    if (value < -2047)
+      return -2047;
+    return value;
+  endfunction
+
+  function automatic void make_sample(int b, int leaf, int symbol, int position, int d_i, int d_q,
+                                      output int x_i, output int x_q);
+    int c;
+    int s;
+    int amplitude;
+    int phase;
+    amplitude = channel_amplitude[b][leaf];
+    phase = (channel_phase[b][leaf] + symbol * channel_drift[leaf] + position * channel_slope[b][leaf]) & 65535;
+    rotation(phase, c, s);
+    x_i = clip_sample(((amplitude * (d_i * c - d_q * s)) >>> 12) + stimulus_random.range(-noise_level, noise_level));
+    x_q = clip_sample(((amplitude * (d_i * s + d_q * c)) >>> 12) + stimulus_random.range(-noise_level, noise_level));
+  endfunction
+
+  // Stream plan: a queue of segments, each expanded into cycles when it starts
+  typedef struct {
+    bit idle;
+    int length;
+    int extra;
+    int gap_mode;
+  } segment_t;
+
+  segment_t segments [$];
+  bit plan_valid [$];
+  bit plan_sym [$];
+  bit auto_symbols = 0;
+  int symbol_length = SYMBOL_LENGTH;
+  int gap_mode = 0;
+  int since_sym_start = 1000;
+  int stream_symbol = 0;
+
+  // Stream of each branch: 0 aligned, 1 one cycle late, 2 unrelated random
+  int stream_mode [4] = '{0, 0, 0, 0};
+  bit stream_kill [4] = '{0, 0, 0, 0};
+  bit last_valid [4];
+  bit last_sym [4];
+  int last_i [4];
+  int last_q [4];
+
+  function automatic void expand_segment(segment_t segment);
+    int gap;
+    if (segment.idle) begin
+      for (int k = 0; k < segment.length; k++) begin
+        plan_valid.push_back(0);
+        plan_sym.push_back(0);
+      end
+      return;
+    end
+    for (int n = 0; n < segment.length + segment.extra; n++) begin
+      // Gaps before boundaries, symbol starts and pilots
+      gap = 0;
+      if (segment.gap_mode == 1 && n < segment.length) begin
+        if (n % SUBCHANNEL_LENGTH == 0 && stimulus_random.chance(60))
+          gap = stimulus_random.range(1, 6);
+        else if (n % SUBCHANNEL_LENGTH == 31 && stimulus_random.chance(40))
+          gap = stimulus_random.range(1, 4);
+        else if (n % 4 == 0 && stimulus_random.chance(15))
+          gap = stimulus_random.range(1, 3);
+        else if (n % 4 == 1 && stimulus_random.chance(10))
+          gap = 1;
+      end
+      for (int k = 0; k < gap; k++) begin
+        plan_valid.push_back(0);
+        plan_sym.push_back(0);
+      end
+      plan_valid.push_back(1);
+      plan_sym.push_back(n == 0);
+    end
+  endfunction
+
+  function automatic void queue_symbols(int count, int length, int extra, int gaps);
+    segment_t segment;
+    for (int k = 0; k < count; k++) begin
+      segment.idle = 0;
+      segment.length = length;
+      segment.extra = (k == count - 1) ? extra : 0;
+      segment.gap_mode = gaps;
+      segments.push_back(segment);
+    end
+  endfunction
+
+  function automatic void queue_idle(int cycles);
+    segment_t segment;
+    segment.idle = 1;
+    segment.length = cycles;
+    segment.extra = 0;
+    segment.gap_mode = 0;
+    segments.push_back(segment);
+  endfunction
+
+  // Cycles until the next planned symbol start, counted from the cycle driven last
+  function automatic int cycles_to_sym_start();
+    return plan_valid.size();
+  endfunction
+
+  int x_i [BRANCHES];
+  int x_q [BRANCHES];
+
+  function automatic void drive_stream();
+    bit valid;
+    bit sym;
+    int d_i;
+    int d_q;
+    int subchannel;
+    int offset;
+    int p_i;
+    int p_q;
+    segment_t segment;
+
+    if (plan_valid.size() == 0) begin
+      if (segments.size() == 0 && auto_symbols)
+        queue_symbols(1, symbol_length, 0, gap_mode);
+      if (segments.size() > 0) begin
+        segment = segments.pop_front();
+        expand_segment(segment);
+      end
+    end
+    if (plan_valid.size() > 0) begin
+      valid = plan_valid.pop_front();
+      sym = plan_sym.pop_front();
+    end else begin
+      valid = 0;
+      sym = 0;
+    end
+    if (sym) begin
+      stream_symbol++;
+      since_sym_start = 0;
+    end else
+      since_sym_start++;
+
+    // Model: position, playback and the grant entry of this subcarrier
+    model.cycle = cycle;
+    model.advance(valid, sym);
+
+    // Samples of the aligned streams
+    subchannel = model.position / SUBCHANNEL_LENGTH;
+    offset = model.position % SUBCHANNEL_LENGTH;
+    if (model.in_symbol && offset % 4 == 0) begin
+      pilot_symbol(subchannel, offset / 4, p_i, p_q);
+      d_i = p_i;
+      d_q = p_q;
+    end else begin
+      d_i = stimulus_random.chance(50) ? 1 : -1;
+      d_q = stimulus_random.chance(50) ? 1 : -1;
+    end
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (valid)
+        make_sample(b, model.entry_leaf, stream_symbol, model.position, d_i, d_q, x_i[b], x_q[b]);
+      else begin
+        x_i[b] = stimulus_random.range(-2047, 2047);
+        x_q[b] = stimulus_random.range(-2047, 2047);
+      end
+    end
+    model.process(x_i, x_q);
+
+    // Drive the ports, each stream in its mode
+    for (int b = 0; b < BRANCHES; b++) begin
+      bit drive_valid;
+      bit drive_sym;
+      int drive_i;
+      int drive_q;
+      drive_valid = valid;
+      drive_sym = sym;
+      drive_i = x_i[b];
+      drive_q = x_q[b];
+      if (stream_mode[b] == 1 && b != 0) begin
+        drive_valid = last_valid[b];
+        drive_sym = last_sym[b];
+        drive_i = last_i[b];
+        drive_q = last_q[b];
+      end else if (stream_mode[b] == 2 && b != 0) begin
+        drive_valid = stimulus_random.chance(80);
+        drive_sym = drive_valid && stimulus_random.chance(2);
+        drive_i = stimulus_random.range(-2047, 2047);
+        drive_q = stimulus_random.range(-2047, 2047);
+      end
+      if (stream_kill[b]) begin
+        drive_valid = 0;
+        drive_sym = 0;
+        stream_kill[b] = 0;
+      end
+      last_valid[b] = valid;
+      last_sym[b] = sym;
+      last_i[b] = x_i[b];
+      last_q[b] = x_q[b];
+      fft_valid[b] = drive_valid;
+      fft_sym_start[b] = drive_sym;
+      fft_i[b] = drive_i[11:0];
+      fft_q[b] = drive_q[11:0];
+    end
+  endfunction
+
+  // Grant frames and the MAC
+
+  function automatic void frame_entry(int frame, int slot, int subchannel, int leaf, bit burst, bit guard);
+    logic [7:0] field;
+    field = {guard, burst, 6'(leaf)};
+    frame_mem[frame][2 * slot + subchannel / 8][8 * (subchannel % 8) +: 8] = field;
+  endfunction
+
+  function automatic int frame_leaf(int frame, int slot, int subchannel);
+    logic [7:0] field;
+    field = frame_mem[frame][2 * slot + subchannel / 8][8 * (subchannel % 8) +: 8];
+    return field[7] ? -1 : int'(field[5:0]);
+  endfunction
+
+  function automatic void frame_guard(int frame, int first, int last);
+    for (int slot = first; slot <= last; slot++)
+      for (int s = 0; s < SUBCHANNELS; s++)
+        frame_entry(frame, slot, s, 0, 0, 1);
+  endfunction
+
+  // Random leaves from low to high, each unlike the subchannel played before it
+  function automatic void frame_random(int frame, int first, int last, int low, int high,
+                                       int burst_percent, int guard_percent, int used);
+    int previous;
+    int leaf;
+    previous = -1;
+    if (first > 0)
+      previous = frame_leaf(frame, first - 1, used - 1);
+    for (int slot = first; slot <= last; slot++)
+      for (int s = 0; s < SUBCHANNELS; s++) begin
+        if (s >= used) begin
+          frame_entry(frame, slot, s, stimulus_random.range(low, high), 0, 0);
+          continue;
+        end
+        if (stimulus_random.chance(guard_percent)) begin
+          frame_entry(frame, slot, s, 0, 0, 1);
+          previous = -1;
+          continue;
+        end
+        // The last leaf of a small pool is played as leaf 63, so the ends of
+        // the state and coefficient SRAMs are used too
+        do begin
+          leaf = stimulus_random.range(low, high);
+          if (leaf == high && high < 56 && use_leaf_63)
+            leaf = 63;
+        end while (leaf == previous && high > low);
+        frame_entry(frame, slot, s, leaf, stimulus_random.chance(burst_percent), 0);
+        previous = leaf;
+      end
+  endfunction
+
+  bit use_leaf_63 = 1;
+
+  function automatic void frame_one_leaf(int frame, int slot, int leaf, int burst_at);
+    for (int s = 0; s < SUBCHANNELS; s++)
+      frame_entry(frame, slot, s, leaf, s == burst_at, 0);
+  endfunction
+
+  function automatic void frame_pattern(int frame, int slot, int pattern [16], int burst_at, int guard_at);
+    for (int s = 0; s < SUBCHANNELS; s++)
+      frame_entry(frame, slot, s, pattern[s], s == burst_at, s == guard_at);
+  endfunction
+
+  typedef struct {
+    int frame;
+    int length;
+    int last_at;
+    int valid_percent;
+    bit collide;
+  } mac_job_t;
+
+  mac_job_t mac_jobs [$];
+  bit mac_busy = 0;
+  mac_job_t mac_job;
+  int mac_word = 0;
+  int mac_taken_while_full = 0;
+  bit mac_pending = 0;
+  bit mac_restarts = 1;
+  longint mac_first_taken_cycle [FRAMES];
+  int frames_completed = 0;
+
+  function automatic void queue_frame(int frame, int valid_percent = 100);
+    mac_job_t job;
+    job.frame = frame;
+    job.length = FRAME_WORDS;
+    job.last_at = FRAME_WORDS - 1;
+    job.valid_percent = valid_percent;
+    job.collide = 0;
+    mac_jobs.push_back(job);
+  endfunction
+
+  function automatic void queue_bad_frame(int frame, int length, int last_at);
+    mac_job_t job;
+    job.frame = frame;
+    job.length = length;
+    job.last_at = last_at;
+    job.valid_percent = 100;
+    job.collide = 0;
+    mac_jobs.push_back(job);
+  endfunction
+
+  // A MAC that sees the reset sends its frame again from the first word
+  function automatic void mac_reset_seen();
+    if (mac_restarts && mac_busy) begin
+      mac_word = 0;
+      mac_pending = 0;
+    end
+  endfunction
+
+  function automatic void drive_grants();
+    bit ready;
+    bit last;
+    bit offer;
+    int result;
+
+    // grant_ready as it stands now decides the transfer at the next rising edge
+    ready = (grant_ready === 1'b1) && rst_dsp_n;
+    if (!mac_busy && mac_jobs.size() > 0) begin
+      mac_job = mac_jobs.pop_front();
+      mac_busy = 1;
+      mac_word = 0;
+      mac_pending = 0;
+    end
+
+    offer = 0;
+    last = 0;
+    if (mac_busy) begin
+      last = (mac_word == mac_job.last_at);
+      offer = mac_pending || grant_random.chance(mac_job.valid_percent);
+      // The word that completes a frame keeps clear of symbol starts, so the
+      // symbol at which the frame plays does not depend on the loader's latency.
+      if (mac_word == mac_job.length - 1) begin
+        if (mac_job.collide)
+          offer = (since_sym_start == 0);
+        else if (cycles_to_sym_start() < 12 || since_sym_start < 6)
+          offer = 0;
+      end
+    end
+    grant_valid = offer;
+    grant_last = offer && last;
+    grant_data = offer ? frame_mem[mac_job.frame][mac_word % FRAME_WORDS] : 64'h0;
+    mac_pending = offer && !ready;
+
+    if (offer && ready) begin
+      if (model.grants.buffers_full()) begin
+        mac_taken_while_full++;
+        if (mac_taken_while_full > 2)
+          fail($sformatf("grant word %0d of frame %0d taken while both buffers hold frames",
+                         mac_word, mac_job.frame));
+      end else
+        mac_taken_while_full = 0;
+      if (mac_word == 0)
+        mac_first_taken_cycle[mac_job.frame] = cycle;
+      result = model.grants.take(mac_job.frame, grant_data, grant_last);
+      if (result == 1)
+        frames_completed++;
+      mac_word++;
+      if (mac_word == mac_job.length)
+        mac_busy = 0;
+    end else if (!model.grants.buffers_full())
+      mac_taken_while_full = 0;
+  endfunction
+
+  // Output checker
+
+  // Hypotheses about the combiner mask and the instance of each branch in it
+  int hypothesis_count = 0;
+  int hypothesis_mask [MAX_HYPOTHESES];
+  int hypothesis_select [MAX_HYPOTHESES][BRANCHES];
+  int target_mask = 0;
+  longint deadline_cycle = 0;
+  int last_symbol = -1;
+  bit drop_mode = 0;
+  bit ignore_output = 0;
+  int words_accepted = 0;
+  int words_checked = 0;
+  int words_nonzero = 0;
+  int trace_symbol = -1;
+  int words_dropped = 0;
+  int last_serial = -1;
+  bit counting_contiguous = 0;
+  int contiguous_after_stall = 0;
+  int mask_changes = 0;
+  int last_mask_seen = -1;
+
+  function automatic void checker_reset(int target, longint deadline);
+    hypothesis_count = 1;
+    hypothesis_mask[0] = 0;
+    for (int b = 0; b < BRANCHES; b++)
+      hypothesis_select[0][b] = -1;
+    target_mask = target;
+    deadline_cycle = deadline;
+    last_symbol = -1;
+  endfunction
+
+  function automatic void set_target(int target, longint deadline);
+    target_mask = target;
+    deadline_cycle = deadline;
+  endfunction
+
+  function automatic bit settled();
+    for (int h = 0; h < hypothesis_count; h++)
+      if (hypothesis_mask[h] != target_mask)
+        return 0;
+    return hypothesis_count > 0;
+  endfunction
+
+  function automatic bit instance_may_join(int id, int symbol);
+    if (!model.instance_live[id])
+      return 0;
+    return model.instance_start_symbol[id] < symbol ||
+           (model.instance_start_symbol[id] == symbol && model.instance_start_subchannel[id] == 0);
+  endfunction
+
+  int new_count;
+  int new_mask [MAX_HYPOTHESES];
+  int new_select [MAX_HYPOTHESES][BRANCHES];
+
+  function automatic void add_hypothesis(int mask, int select [BRANCHES]);
+    for (int h = 0; h < new_count; h++) begin
+      bit same;
+      same = (new_mask[h] == mask);
+      for (int b = 0; b < BRANCHES; b++)
+        if (new_select[h][b] != select[b])
+          same = 0;
+      if (same)
+        return;
+    end
+    if (new_count >= MAX_HYPOTHESES) begin
+      fail("checker: too many hypotheses");
+      return;
+    end
+    new_mask[new_count] = mask;
+    for (int b = 0; b < BRANCHES; b++)
+      new_select[new_count][b] = select[b];
+    new_count++;
+  endfunction
+
+  // A symbol boundary: every hypothesis may move its mask one way toward the
+  // target, with a new instance for each branch that joins.
+  function automatic void advance_hypotheses(int symbol, longint first_cycle);
+    int candidates [BRANCHES][$];
+    new_count = 0;
+    for (int b = 0; b < BRANCHES; b++)
+      foreach (model.live_list[k])
+        if (model.instance_branch[model.live_list[k]] == b && instance_may_join(model.live_list[k], symbol))
+          candidates[b].push_back(model.live_list[k]);
+
+    for (int h = 0; h < hypothesis_count; h++) begin
+      int mask;
+      mask = hypothesis_mask[h];
+      for (int next = 0; next < 16; next++) begin
+        int added;
+        int removed;
+        int select [BRANCHES];
+        if (((next >> 2) & 1) != ((next >> 3) & 1))
+          continue;
+        added = next & ~mask;
+        removed = mask & ~next;
+        if ((added & ~target_mask) != 0 || (removed & target_mask) != 0)
+          continue;
+        if (first_cycle >= deadline_cycle && next != target_mask)
+          continue;
+        for (int b = 0; b < BRANCHES; b++)
+          select[b] = ((next >> b) & 1) ? hypothesis_select[h][b] : -1;
+
+        // Branches 0 and 1 join alone, the pair together from candidates
+        // that began at the same boundary or one apart
+        begin
+          int list0 [$];
+          int list1 [$];
+          list0.delete();
+          list1.delete();
+          if ((added >> 0) & 1) list0 = candidates[0]; else list0.push_back(select[0]);
+          if ((added >> 1) & 1) list1 = candidates[1]; else list1.push_back(select[1]);
+          foreach (list0[i0])
+            foreach (list1[i1]) begin
+              select[0] = list0[i0];
+              select[1] = list1[i1];
+              if ((added >> 2) & 1) begin
+                int list2 [$];
+                int list3 [$];
+                list2 = candidates[2];
+                list3 = candidates[3];
+                foreach (list2[i2])
+                  foreach (list3[i3])
+                    if (i2 - i3 <= 1 && i3 - i2 <= 1) begin
+                      select[2] = list2[i2];
+                      select[3] = list3[i3];
+                      add_hypothesis(next, select);
+                    end
+              end else
+                add_hypothesis(next, select);
+            end
+        end
+      end
+    end
+
+    if (new_count == 0) begin
+      fail($sformatf("combiner mask did not reach %b by symbol %0d", target_mask[3:0], symbol));
+      return;
+    end
+    hypothesis_count = new_count;
+    for (int h = 0; h < new_count; h++) begin
+      hypothesis_mask[h] = new_mask[h];
+      for (int b = 0; b < BRANCHES; b++)
+        hypothesis_select[h][b] = new_select[h][b];
+    end
+    collect_instances();
+  endfunction
+
+  // Instances that no hypothesis uses or can still take up are no longer computed
+  function automatic void collect_instances();
+    int doomed [$];
+    foreach (model.live_list[k]) begin
+      int id;
+      int b;
+      bit keep;
+      id = model.live_list[k];
+      b = model.instance_branch[id];
+      keep = 0;
+      for (int h = 0; h < hypothesis_count; h++) begin
+        if (hypothesis_select[h][b] == id)
+          keep = 1;
+        if (!((hypothesis_mask[h] >> b) & 1) && ((target_mask >> b) & 1))
+          keep = 1;
+      end
+      if (!keep)
+        doomed.push_back(id);
+    end
+    foreach (doomed[k])
+      model.kill_instance(doomed[k]);
+
+    // No more candidates for a branch that every hypothesis holds
+    for (int b = 0; b < BRANCHES; b++) begin
+      bit open_branch;
+      open_branch = 0;
+      for (int h = 0; h < hypothesis_count; h++)
+        if (!((hypothesis_mask[h] >> b) & 1) && ((target_mask >> b) & 1))
+          open_branch = 1;
+      if (!open_branch)
+        model.spawn_open[b] = 0;
+    end
+  endfunction
+
+  function automatic bit word_matches(ubc_word word, int h, int seen_i, int seen_q);
+    int expect_i;
+    int expect_q;
+    int select [BRANCHES];
+    for (int b = 0; b < BRANCHES; b++)
+      select[b] = hypothesis_select[h][b];
+    if (!combine_word(word, hypothesis_mask[h], select, expect_i, expect_q))
+      return 0;
+    return expect_i == seen_i && expect_q == seen_q;
+  endfunction
+
+  function automatic string describe(ubc_word word, int seen_i, int seen_q, int seen_leaf, int seen_subch, bit seen_sym);
+    int expect_i;
+    int expect_q;
+    int select [BRANCHES];
+    for (int b = 0; b < BRANCHES; b++)
+      select[b] = hypothesis_select[0][b];
+    void'(combine_word(word, hypothesis_mask[0], select, expect_i, expect_q));
+    return $sformatf("symbol %0d subcarrier %0d (port cycle %0d): seen i %0d q %0d leaf %0d subch %0d sym_start %0d, expected i %0d q %0d leaf %0d subch %0d (mask %b, %0d hypotheses)",
+                     word.symbol, word.position, word.cycle, seen_i, seen_q, seen_leaf, seen_subch, seen_sym,
+                     expect_i, expect_q, word.leaf, word.subchannel, hypothesis_mask[0][3:0], hypothesis_count);
+  endfunction
+
+  function automatic void check_word(int seen_i, int seen_q, int seen_leaf, int seen_subch, bit seen_sym);
+    ubc_word word;
+    int index;
+    bit new_symbol;
+    int survivors;
+
+    words_accepted++;
+    if (ignore_output)
+      return;
+    if (model.expected.size() == 0) begin
+      fail($sformatf("output word that the model does not send: i %0d q %0d leaf %0d subch %0d sym_start %0d",
+                     seen_i, seen_q, seen_leaf, seen_subch, seen_sym));
+      return;
+    end
+
+    // With drops allowed, the word is the first later one that fits
+    index = 0;
+    if (drop_mode) begin
+      if (!settled())
+        fail("checker: drops while the combiner mask is still open");
+      index = -1;
+      for (int j = 0; j < model.expected.size() && j < 4096; j++) begin
+        ubc_word candidate;
+        bit fits;
+        candidate = model.expected[j];
+        if (seen_sym ? candidate.symbol <= last_symbol : candidate.symbol != last_symbol)
+          continue;
+        if (candidate.leaf != seen_leaf || candidate.subchannel != seen_subch)
+          continue;
+        fits = candidate.unchecked;
+        for (int h = 0; h < hypothesis_count && !fits; h++)
+          if (word_matches(candidate, h, seen_i, seen_q))
+            fits = 1;
+        if (fits) begin
+          index = j;
+          break;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("output word fits no later subcarrier: i %0d q %0d leaf %0d subch %0d sym_start %0d; next expected %s",
+                       seen_i, seen_q, seen_leaf, seen_subch, seen_sym,
+                       describe(model.expected[0], seen_i, seen_q, seen_leaf, seen_subch, seen_sym)));
+        void'(model.expected.pop_front());
+        return;
+      end
+      words_dropped += index;
+      for (int j = 0; j < index; j++)
+        void'(model.expected.pop_front());
+    end
+    word = model.expected.pop_front();
+    words_checked++;
+
+    new_symbol = (word.symbol != last_symbol);
+    if (new_symbol) begin
+      advance_hypotheses(word.symbol, word.cycle);
+      last_symbol = word.symbol;
+    end
+
+    if (seen_leaf != word.leaf || seen_subch != word.subchannel || seen_sym != new_symbol) begin
+      fail({"tag mismatch at ", describe(word, seen_i, seen_q, seen_leaf, seen_subch, seen_sym)});
+      return;
+    end
+    if (word.symbol == trace_symbol) begin
+      string line;
+      if (new_symbol)
+        print_context(word);
+      line = $sformatf("trace symbol %0d subcarrier %0d port cycle %0d seen %0d %0d, returns:",
+                       word.symbol, word.position, word.cycle, seen_i, seen_q);
+      for (int k = 0; k < word.count; k++)
+        line = {line, $sformatf(" [%0d: %0d %0d %0d]", word.instance_id[k], word.w_i[k], word.w_q[k], word.power[k])};
+      $display("%s", line);
+    end
+    if (word.unchecked)
+      return;
+    if (seen_i != 0 || seen_q != 0)
+      words_nonzero++;
+
+    survivors = 0;
+    for (int h = 0; h < hypothesis_count; h++)
+      if (word_matches(word, h, seen_i, seen_q)) begin
+        hypothesis_mask[survivors] = hypothesis_mask[h];
+        for (int b = 0; b < BRANCHES; b++)
+          hypothesis_select[survivors][b] = hypothesis_select[h][b];
+        survivors++;
+      end
+    if (survivors == 0) begin
+      fail_value({"value mismatch at ", describe(word, seen_i, seen_q, seen_leaf, seen_subch, seen_sym)});
+      if (value_errors == 1)
+        print_context(word);
+      return;
+    end
+    if (survivors < hypothesis_count) begin
+      hypothesis_count = survivors;
+      collect_instances();
+    end
+    if (hypothesis_count == 1 && hypothesis_mask[0] != last_mask_seen) begin
+      mask_changes++;
+      last_mask_seen = hypothesis_mask[0];
+    end
+    if (counting_contiguous) begin
+      if (word.serial == last_serial + 1)
+        contiguous_after_stall++;
+      else
+        counting_contiguous = 0;
+    end
+    last_serial = word.serial;
+  endfunction
+
+  // Output port
+
+  // 0 always ready, 1 random, 2 held low
+  int ready_mode = 0;
+  int ready_percent = 100;
+  bit previous_valid = 0;
+  bit previous_ready = 1;
+  logic [13:0] previous_i;
+  logic [13:0] previous_q;
+  logic [5:0] previous_leaf;
+  logic [3:0] previous_subch;
+  logic previous_sym;
+  longint measure_from = -1;
+  longint measure_until = -1;
+  int measure_words = 0;
+  longint ready_high_since = 0;
+
+  function automatic void sample_outputs();
+    bit accept;
+
+    if (!rst_dsp_n) begin
+      if (out_valid !== 1'b0)
+        fail("out_valid is not low during rst_dsp_n");
+      if (grant_ready !== 1'b0)
+        fail("grant_ready is not low during rst_dsp_n");
+      previous_valid = 0;
+      out_ready = 1;
+      previous_ready = 1;
+      return;
+    end
+
+    // A word once offered stays until it is taken
+    if (previous_valid && !previous_ready) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell before the word was taken");
+      else if (out_i !== previous_i || out_q !== previous_q || out_leaf !== previous_leaf ||
+               out_subch !== previous_subch || out_sym_start !== previous_sym)
+        fail("output word changed before it was taken");
+    end
+
+    case (ready_mode)
+      0: out_ready = 1;
+      1: out_ready = ready_random.chance(ready_percent);
+      default: out_ready = 0;
+    endcase
+    if (out_ready)
+      ready_high_since = ready_high_since + 1;
+    else
+      ready_high_since = 0;
+
+    accept = (out_valid === 1'b1) && out_ready;
+    if (accept) begin
+      if (^{out_i, out_q, out_leaf, out_subch, out_sym_start} === 1'bx)
+        fail("output word has unknown bits");
+      check_word($signed(out_i), $signed(out_q), out_leaf, out_subch, out_sym_start);
+      if (cycle >= measure_from && cycle < measure_until)
+        measure_words++;
+    end else if (out_valid !== 1'b0 && out_valid !== 1'b1)
+      fail("out_valid is unknown after reset");
+
+    previous_valid = (out_valid === 1'b1);
+    previous_ready = out_ready;
+    previous_i = out_i;
+    previous_q = out_q;
+    previous_leaf = out_leaf;
+    previous_subch = out_subch;
+    previous_sym = out_sym_start;
+  endfunction
+
+  // Everything on clk_dsp happens at its falling edge, in this order
+  always @(negedge clk_dsp) begin
+    sample_outputs();
+    drive_stream();
+    drive_grants();
+    if (model.quiet_violations > 0) begin
+      fail({"bench sequence: ", model.quiet_message});
+      model.quiet_violations = 0;
+    end
+  end
+
+  // Ring host and monitor
+
+  typedef struct {
+    logic [7:0] sent [4];
+    logic [7:0] wanted [4];
+    logic [7:0] care [4];
+    logic [7:0] seen [4];
+    int length;
+    int received;
+  } ring_frame_t;
+
+  ring_frame_t ring_frames [$];
+  int ring_frames_done = 0;
+  int ring_frames_sent = 0;
+  logic [8:0] ring_tx [$];
+  bit ring_history_valid [8];
+  int ring_history_frame [8];
+  int ring_history_byte [8];
+  int ring_frame_counter = 0;
+  int ring_byte_index = 0;
+  int ring_latency = 0;
+  bit ring_in_frame = 0;
+  longint pair_off_change_cycle = 0;
+  logic pair_off_seen = 1'bx;
+  int pair_off_rises = 0;
+  int pair_off_falls = 0;
+  ring_frame_t ring_result [$];
+
+  // Station numbers
+  localparam int TOP = 4;
+
+  always @(negedge clk_ring) begin
+    logic [8:0] tx;
+    int slot_old;
+
+    // ring_pair_off is watched in every cycle
+    if (rst_ring_n && ring_pair_off !== pair_off_seen) begin
+      if (pair_off_seen === 1'b0 && ring_pair_off === 1'b1)
+        pair_off_rises++;
+      if (pair_off_seen === 1'b1 && ring_pair_off === 1'b0)
+        pair_off_falls++;
+      pair_off_seen = ring_pair_off;
+      pair_off_change_cycle = cycle;
+    end
+
+    if (!rst_ring_n) begin
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid is not low during rst_ring_n");
+      for (int k = 0; k < 8; k++)
+        ring_history_valid[k] = 0;
+      ring_in_valid = 0;
+      ring_in_data = 0;
+    end else begin
+      // Monitor. Five stations register the byte, and whether the count of
+      // five includes the port register is taken from the first byte, then held.
+      if (ring_latency == 0 && ring_out_valid === 1'b1) begin
+        if (ring_cycle >= 7 && ring_history_valid[(ring_cycle + 3) % 8] && !ring_history_valid[(ring_cycle + 2) % 8])
+          ring_latency = 5;
+        else if (ring_cycle >= 7 && ring_history_valid[(ring_cycle + 2) % 8] && !ring_history_valid[(ring_cycle + 1) % 8])
+          ring_latency = 6;
+        else
+          fail("ring_out_valid without a byte sent five or six cycles before");
+        if (ring_latency != 0)
+          $display("ring latency %0d clk_ring cycles from ring_in to ring_out", ring_latency);
+      end
+      if (ring_latency != 0 && ring_cycle >= ring_latency) begin
+        slot_old = int'((ring_cycle + 8 - ring_latency) % 8);
+        if (ring_history_valid[slot_old]) begin
+          int f;
+          int k;
+          f = ring_history_frame[slot_old] - ring_frames_done;
+          k = ring_history_byte[slot_old];
+          if (ring_out_valid !== 1'b1)
+            fail($sformatf("ring byte %0d of a frame did not come out %0d cycles later", k, ring_latency));
+          else if (f >= 0 && f < ring_frames.size()) begin
+            ring_frames[f].seen[k] = ring_out_data;
+            if (((ring_out_data ^ ring_frames[f].wanted[k]) & ring_frames[f].care[k]) != 0)
+              fail($sformatf("ring byte %0d: sent %h, expected %h under %h, seen %h", k,
+                             ring_frames[f].sent[k], ring_frames[f].wanted[k], ring_frames[f].care[k], ring_out_data));
+          end
+          if (f >= 0 && f < ring_frames.size()) begin
+            ring_frames[f].received++;
+            if (ring_frames[f].received == ring_frames[f].length) begin
+              ring_result.push_back(ring_frames.pop_front());
+              ring_frames_done++;
+            end
+          end
+        end else if (ring_out_valid !== 1'b0)
+          fail("ring_out_valid without a byte sent before it");
+      end
+
+      // Driver
+      if (ring_tx.size() > 0)
+        tx = ring_tx.pop_front();
+      else
+        tx = 9'h0;
+      ring_in_valid = tx[8];
+      ring_in_data = tx[7:0];
+      ring_history_valid[ring_cycle % 8] = tx[8];
+      if (tx[8]) begin
+        if (!ring_in_frame) begin
+          ring_in_frame = 1;
+          ring_byte_index = 0;
+        end
+        ring_history_frame[ring_cycle % 8] = ring_frame_counter;
+        ring_history_byte[ring_cycle % 8] = ring_byte_index;
+        ring_byte_index++;
+      end else if (ring_in_frame) begin
+        ring_in_frame = 0;
+        ring_frame_counter++;
+      end
+    end
+  end
+
+  // Register map as the stations hold it
+  function automatic bit register_exists(int station, int address);
+    if (station == TOP)
+      return address == 'h00 || address == 'h01 || address == 'h02 || address == 'h10 ||
+             address == 'h11 || address == 'h12;
+    if (station < 4)
+      return address == 'h00 || address == 'h01 || address == 'h10;
+    return 0;
+  endfunction
+
+  // One ring frame. Op 1 writes, op 2 reads, and a length of 4 makes it complete
+  task automatic ring_access(int op, int station, int address, int data, output int value,
+                             input int length = 4);
+    ring_frame_t frame;
+    bit exists;
+    value = 0;
+    exists = register_exists(station, address) && (op == 1 || op == 2) && length == 4;
+    frame.sent[0] = {2'(op), 3'(station), 3'b000};
+    frame.sent[1] = 8'(address);
+    frame.sent[2] = 8'(data >> 8);
+    frame.sent[3] = 8'(data);
+    frame.length = length;
+    frame.received = 0;
+    for (int k = 0; k < 4; k++) begin
+      frame.wanted[k] = frame.sent[k];
+      frame.care[k] = 8'hFF;
+    end
+    if (exists)
+      frame.wanted[0][0] = 1'b1;
+    if (op == 2 && exists) begin
+      frame.care[2] = 8'h00;
+      frame.care[3] = 8'h00;
+    end
+    // Byte 0 leaves a station before the address and the end of the frame
+    // arrive, so its acknowledge can depend only on the station field.
+    if (!exists && station <= 4)
+      frame.care[0][0] = 1'b0;
+    if (!exists && station <= 4 && (op == 1 || op == 2) && length == 4) begin
+      frame.care[2] = 8'h00;
+      frame.care[3] = 8'h00;
+    end
+
+    ring_frames.push_back(frame);
+    ring_frames_sent++;
+    for (int k = 0; k < length; k++)
+      ring_tx.push_back({1'b1, frame.sent[k]});
+    ring_tx.push_back(9'h0);
+
+    // Wait for the frame to come back round
+    for (int wait_count = 0; ring_result.size() == 0; wait_count++) begin
+      @(negedge clk_ring);
+      if (!rst_ring_n)
+        return;
+      if (wait_count == 60) begin
+        fail($sformatf("ring frame to station %0d register %h did not come back", station, address));
+        ring_frames.delete();
+        ring_frames_done = ring_frame_counter;
+        return;
+      end
+    end
+    frame = ring_result.pop_front();
+    value = {frame.seen[2], frame.seen[3]};
+  endtask
+
+  // Ring register mirror: what the stations hold
+  int mirror_pair_ctrl = 0;
+  int mirror_loop_gain [4] = '{LOOP_GAIN_DEFAULT, LOOP_GAIN_DEFAULT, LOOP_GAIN_DEFAULT, LOOP_GAIN_DEFAULT};
+  int mirror_loop_ctrl [4] = '{LOOP_CTRL_DEFAULT, LOOP_CTRL_DEFAULT, LOOP_CTRL_DEFAULT, LOOP_CTRL_DEFAULT};
+  int mirror_power_floor = POWER_FLOOR_DEFAULT;
+
+  task automatic ring_write(int station, int address, int data);
+    int value;
+    longint start;
+    start = cycle;
+    ring_access(1, station, address, data, value);
+    if (station == TOP) begin
+      if (address == 'h00)
+        mirror_pair_ctrl = data & 1;
+      if (address == 'h01) begin
+        mirror_power_floor = data & 65535;
+        model.schedule_floor(mirror_power_floor, cycle + SETTLE, start);
+      end
+    end else if (station < 4) begin
+      if (address == 'h00)
+        mirror_loop_gain[station] = data & 65535;
+      if (address == 'h01)
+        mirror_loop_ctrl[station] = data & 65535;
+      if (address <= 'h01)
+        model.schedule_branch(station, loop_config(mirror_loop_gain[station], mirror_loop_ctrl[station]),
+                              cycle + SETTLE, start);
+    end
+  endtask
+
+  task automatic ring_read(int station, int address, output int value);
+    ring_access(2, station, address, 0, value);
+  endtask
+
+  task automatic expect_register(int station, int address, int expected, int care, string what);
+    int value;
+    ring_read(station, address, value);
+    if (((value ^ expected) & care) != 0)
+      fail($sformatf("%s: station %0d register %h reads %h, expected %h under %h",
+                     what, station, address, value, expected, care));
+  endtask
+
+  // Every configuration register against the mirror
+  task automatic expect_configuration(string what);
+    expect_register(TOP, 'h00, mirror_pair_ctrl, 'hFFFF, what);
+    expect_register(TOP, 'h01, mirror_power_floor, 'hFFFF, what);
+    expect_register(TOP, 'h02, 0, 'hFFFF, what);
+    for (int b = 0; b < 4; b++) begin
+      expect_register(b, 'h00, mirror_loop_gain[b], 'hFFFF, what);
+      expect_register(b, 'h01, mirror_loop_ctrl[b], 'hFFFF, what);
+    end
+  endtask
+
+  function automatic int top_status(bit underrun, bit align, bit drop, bit grant_error, bit pair_off,
+                                    int mask, bit playing);
+    return (underrun << 1) | (align << 2) | (drop << 3) | (grant_error << 4) | (pair_off << 5) |
+           ((mask & 15) << 6) | (playing << 10);
+  endfunction
+
+  // Expected sticky flags, kept by the sequences
+  bit flag_underrun = 0;
+  bit flag_align = 0;
+  bit flag_drop = 0;
+  bit flag_grant = 0;
+
+  task automatic expect_status(int mask, bit pair_off, bit playing, string what);
+    expect_register(TOP, 'h10, top_status(flag_underrun || model.grants.underrun, flag_align,
+                    flag_drop, flag_grant || model.grants.grant_error, pair_off, mask, playing),
+                    'h07FF, what);
+    for (int b = 0; b < 4; b++)
+      if (b < 2 || !pair_off)
+        expect_register(b, 'h10, 'h0002, 'h000F, what);
+      else
+        expect_register(b, 'h10, 'h0001, 'h000F, what);
+  endtask
+
+  // Test access port
+
+  // Called at a falling edge of clk_ring, returns at the next one
+  task automatic tap_clock(bit tms, bit tdi, output bit tdo);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(negedge clk_ring);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit tdo;
+    @(negedge clk_ring);
+    for (int k = 0; k < 5; k++)
+      tap_clock(1, 0, tdo);
+    tap_clock(0, 0, tdo);
+  endtask
+
+  // From Run-Test/Idle back to Run-Test/Idle. tap_tdo is registered at the
+  // rising edge from the shift register as it stood after the edge before,
+  // so bit k is read after the k-th shifting edge.
+  task automatic tap_ir(logic [3:0] instruction, output logic [3:0] captured);
+    bit tdo;
+    @(negedge clk_ring);
+    tap_clock(1, 0, tdo);
+    tap_clock(1, 0, tdo);
+    tap_clock(0, 0, tdo);
+    tap_clock(0, 0, tdo);
+    for (int k = 0; k < 4; k++) begin
+      tap_clock(k == 3, instruction[k], tdo);
+      captured[k] = tdo;
+    end
+    tap_clock(1, 0, tdo);
+    tap_clock(0, 0, tdo);
+  endtask
+
+  // pause_after > 0 goes through Exit1, Pause and Exit2 after that many bits
+  task automatic tap_dr(int length, logic [63:0] data, output logic [63:0] captured, input int pause_after = 0);
+    bit tdo;
+    captured = 0;
+    @(negedge clk_ring);
+    tap_clock(1, 0, tdo);
+    tap_clock(0, 0, tdo);
+    tap_clock(0, 0, tdo);
+    for (int k = 0; k < length; k++) begin
+      tap_clock(k == length - 1 || k == pause_after - 1, data[k], tdo);
+      captured[k] = tdo;
+      if (k == pause_after - 1 && k != length - 1) begin
+        tap_clock(0, 0, tdo);
+        tap_clock(0, 0, tdo);
+        tap_clock(1, 0, tdo);
+        tap_clock(0, 0, tdo);
+      end
+    end
+    tap_clock(1, 0, tdo);
+    tap_clock(0, 0, tdo);
+  endtask
+
+  // Sequencing helpers
+
+  task automatic wait_dsp(int count);
+    repeat (count) @(negedge clk_dsp);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(negedge clk_ring);
+  endtask
+
+  task automatic wait_symbols(int count);
+    int target;
+    target = model.symbol_count + count;
+    while (model.symbol_count < target)
+      @(negedge clk_dsp);
+  endtask
+
+  // Until the frame plays the slot given (or a later frame plays)
+  task automatic wait_slot(int frame, int slot);
+    while (!(model.grants.playing_id() == frame && model.grants.slot >= slot))
+      @(negedge clk_dsp);
+  endtask
+
+  task automatic wait_settled(int timeout, string what);
+    longint start;
+    start = cycle;
+    while (!settled() && cycle - start < timeout)
+      @(negedge clk_dsp);
+    if (!settled())
+      fail($sformatf("%s: combiner mask not settled at %b after %0d cycles", what, target_mask[3:0], timeout));
+  endtask
+
+  task automatic wait_pair_off(bit level, int timeout, string what);
+    longint start;
+    start = cycle;
+    while (ring_pair_off !== level && cycle - start < timeout)
+      @(negedge clk_dsp);
+    if (ring_pair_off !== level)
+      fail($sformatf("%s: ring_pair_off did not go to %0d within %0d cycles", what, level, timeout));
+  endtask
+
+  // The output is drained once nothing new has come for a while
+  task automatic wait_drained(int quiet);
+    int last_count;
+    int still;
+    last_count = words_accepted;
+    still = 0;
+    while (still < quiet) begin
+      @(negedge clk_dsp);
+      if (words_accepted != last_count) begin
+        last_count = words_accepted;
+        still = 0;
+      end else
+        still++;
+    end
+  endtask
+
+  // Resets, each asserted and released just after a rising edge
+  task automatic dsp_reset(real length_ns);
+    @(posedge clk_dsp);
+    #0.5;
+    rst_dsp_n = 0;
+    mac_reset_seen();
+    #(length_ns);
+    @(posedge clk_dsp);
+    #0.5;
+    rst_dsp_n = 1;
+    model.dsp_reset(cycle, mirror_pair_ctrl);
+    checker_reset(mirror_pair_ctrl ? 15 : 3, cycle + 6000);
+    flag_underrun = 0;
+    flag_align = 0;
+    flag_drop = 0;
+    flag_grant = 0;
+    words_dropped = 0;
+    drop_mode = 0;
+  endtask
+
+  // A short pulse that may fall anywhere in the cycle
+  task automatic dsp_reset_pulse(real length_ns);
+    @(posedge clk_dsp);
+    #1.3;
+    rst_dsp_n = 0;
+    mac_reset_seen();
+    #(length_ns);
+    rst_dsp_n = 1;
+    @(negedge clk_dsp);
+    model.dsp_reset(cycle, mirror_pair_ctrl);
+    checker_reset(mirror_pair_ctrl ? 15 : 3, cycle + 6000);
+    flag_underrun = 0;
+    flag_align = 0;
+    flag_drop = 0;
+    flag_grant = 0;
+    words_dropped = 0;
+  endtask
+
+  // grant_ready stays low after rst_dsp_n until the copy has been reloaded
+  task automatic check_grant_ready_held(int count);
+    for (int k = 0; k < count; k++) begin
+      @(negedge clk_dsp);
+      if (grant_ready !== 1'b0)
+        fail($sformatf("grant_ready high %0d cycles after rst_dsp_n, before the copy can be complete", k + 1));
+    end
+  endtask
+
+  // rst_ring_n alone, with the frame given started in the first cycle after it
+  task automatic ring_reset(int op, int station, int address, int data);
+    int value;
+    while (ring_tx.size() > 0 || ring_frames.size() > 0)
+      @(negedge clk_ring);
+    @(posedge clk_ring);
+    #0.5;
+    rst_ring_n = 0;
+    repeat (4) @(posedge clk_ring);
+    ring_frames.delete();
+    ring_result.delete();
+    ring_tx.delete();
+    ring_frames_done = ring_frame_counter;
+    ring_in_frame = 0;
+    #0.5;
+    rst_ring_n = 1;
+    // The reset ends when its synchronizer releases, two edges after the pin
+    repeat (2) @(posedge clk_ring);
+    #0.5;
+    mirror_pair_ctrl = 0;
+    mirror_power_floor = POWER_FLOOR_DEFAULT;
+    model.schedule_floor(POWER_FLOOR_DEFAULT, cycle + SETTLE, cycle);
+    for (int b = 0; b < 4; b++) begin
+      mirror_loop_gain[b] = LOOP_GAIN_DEFAULT;
+      mirror_loop_ctrl[b] = LOOP_CTRL_DEFAULT;
+      model.schedule_branch(b, loop_config(LOOP_GAIN_DEFAULT, LOOP_CTRL_DEFAULT), cycle + SETTLE, cycle);
+    end
+    set_target(3, cycle + 3000);
+    if (op == 1) begin
+      ring_write(station, address, data);
+      // A write that was lost has failed already. It is made again so that
+      // the rest of the run still compares against what the design holds.
+      ring_read(station, address, value);
+      if (value != (data & 65535)) begin
+        fail($sformatf("ring write in the first clk_ring cycle after the ring reset ended was lost: station %0d register %h holds %h",
+                       station, address, value));
+        ring_write(station, address, data);
+      end
+    end else
+      ring_read(station, address, value);
+  endtask
+
+  // Pair requests
+  task automatic pair_off(string what);
+    ring_write(TOP, 'h00, 0);
+    set_target(3, cycle + 2000);
+    wait_pair_off(1, 4000, what);
+  endtask
+
+  task automatic pair_on(string what);
+    longint fall;
+    ring_write(TOP, 'h00, 1);
+    set_target(15, cycle + 8000);
+    wait_pair_off(0, 4000, what);
+    fall = cycle;
+    model.branch_restart(2, fall + 100, fall + 1500);
+    model.branch_restart(3, fall + 100, fall + 1500);
+    set_target(15, fall + 6000);
+  endtask
+
+  // Power-up: both resets, the pair asked on, and the configuration settled
+  task automatic bring_up(bit with_pair);
+    rst_dsp_n = 0;
+    rst_ring_n = 0;
+    model.dsp_reset(0, 0);
+    checker_reset(3, 6000);
+    #100;
+    @(posedge clk_ring);
+    #0.5;
+    rst_ring_n = 1;
+    @(posedge clk_dsp);
+    #0.5;
+    rst_dsp_n = 1;
+    model.dsp_reset(cycle, 0);
+    checker_reset(3, cycle + 6000);
+    check_grant_ready_held(12);
+    wait_pair_off(1, 2000, "power-up with the pair asked off");
+    if (with_pair)
+      pair_on("power-up");
+  endtask
+
+  // The first symbol of a frame comes out at one word per cycle
+  task automatic expect_full_rate(string what);
+    while (!(out_valid === 1'b1 && out_sym_start === 1'b1 && out_ready))
+      @(negedge clk_dsp);
+    measure_words = 0;
+    measure_from = cycle;
+    measure_until = cycle + SYMBOL_LENGTH;
+    wait_dsp(SYMBOL_LENGTH + 2);
+    if (measure_words != SYMBOL_LENGTH)
+      fail($sformatf("%s: %0d words in the %0d cycles of a symbol", what, measure_words, SYMBOL_LENGTH));
+  endtask
+
+  // Status while four branches play a frame
+  task automatic expect_running(int mask, string what);
+    expect_status(mask, mask == 3, model.grants.playing != null, what);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int measured;
+    frame_random(0, 0, 127, 0, 15, 0, 0, 16);
+    frame_random(1, 0, 127, 0, 15, 0, 0, 16);
+    auto_symbols = 1;
+    bring_up(1);
+    expect_configuration("defaults after power-up with the pair on");
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    queue_frame(1);
+    wait_settled(12000, "workload");
+
+    // Throughput over four symbols once every branch is in
+    wait_symbols(1);
+    while (!(out_valid === 1'b1 && out_sym_start === 1'b1))
+      @(negedge clk_dsp);
+    measure_from = cycle;
+    measure_until = cycle + 4 * SYMBOL_LENGTH;
+    wait_dsp(4 * SYMBOL_LENGTH + 2);
+    measured = measure_words;
+    $display("FIGURE throughput_pct %0.2f", 100.0 * measured / (4.0 * SYMBOL_LENGTH));
+    $display("FIGURE measure_start_ns %0.1f", measure_from * period_ns);
+    $display("FIGURE measure_end_ns %0.1f", measure_until * period_ns);
+    if (measured != 4 * SYMBOL_LENGTH)
+      fail($sformatf("sustained workload sent %0d words in %0d cycles", measured, 4 * SYMBOL_LENGTH));
+
+    expect_running(15, "workload");
+    expect_register(TOP, 'h11, 0, 'hFFFF, "DROP_COUNT in the workload");
+    expect_register(TOP, 'h12, 2, 'hFFFF, "FRAME_COUNT in the workload");
+    wait_symbols(1);
+  endtask
+
+  // Values written before each reset
+  task automatic write_set(int set, int repeats);
+    int floor_value [4] = '{300, 150, 500, 80};
+    int gain_value [4][4] = '{'{'h5573, 'h4452, 'h6363, 'h7461},
+                              '{'h6472, 'h5562, 'h4353, 'h6562},
+                              '{'h3362, 'h6473, 'h5462, 'h4561},
+                              '{'h5462, 'h6372, 'h6453, 'h5371}};
+    int ctrl_value [4][4] = '{'{'h3FF0, 'h7FF0, 'h1F40, 'h7FF1},
+                              '{'h5FF0, 'h2000, 'h7FF1, 'h7FF0},
+                              '{'h7FF0, 'h7FF1, 'h3000, 'h6000},
+                              '{'h1001, 'h7FF0, 'h7FF0, 'h4FF0}};
+    for (int r = 0; r < repeats; r++) begin
+      ring_write(TOP, 'h00, 1);
+      ring_write(TOP, 'h01, floor_value[set] + r);
+      ring_write(TOP, 'h02, 0);
+      for (int b = 0; b < 4; b++) begin
+        ring_write(b, 'h00, gain_value[set][b] ^ (r << 12));
+        ring_write(b, 'h01, ctrl_value[set][b]);
+      end
+    end
+  endtask
+
+  logic [63:0] idcode_after;
+
+  task automatic run_resets();
+    // Frames: quiet stretches of guard for configuration changes
+    frame_random(0, 0, 127, 0, 11, 3, 0, 16);
+    frame_random(1, 0, 127, 0, 11, 3, 0, 16);
+    frame_random(2, 0, 127, 0, 11, 3, 0, 16);
+    frame_guard(2, 0, 2);
+    frame_guard(2, 8, 11);
+    frame_guard(2, 16, 19);
+    frame_guard(2, 24, 27);
+    frame_guard(2, 32, 35);
+    frame_guard(2, 41, 46);
+    frame_random(3, 0, 127, 0, 11, 3, 0, 16);
+    frame_guard(3, 0, 2);
+    auto_symbols = 1;
+
+    // Odd number of writes, then rst_dsp_n alone
+    bring_up(0);
+    write_set(0, 1);
+    pair_on("first pair on");
+    wait_dsp(int'(SETTLE));
+    queue_bad_frame(0, 10, 9);
+    queue_frame(0);
+    queue_frame(1);
+    queue_frame(2);
+    wait_settled(12000, "configuration set 0");
+    wait_symbols(2);
+    expect_register(TOP, 'h10, 'h0010, 'h0011, "GRANT_ERROR after a ten-word frame");
+    expect_register(TOP, 'h12, 2, 'hFFFF, "FRAME_COUNT before rst_dsp_n");
+    wait_dsp(200);
+    fork
+      dsp_reset(3000.0);
+      begin
+        // Status is mirrored continuously, so it shows the reset copies
+        #1500;
+        expect_register(TOP, 'h10, 'h0001, 'h001F, "top status during rst_dsp_n");
+        expect_register(0, 'h10, 'h0001, 'h0003, "branch 0 status during rst_dsp_n");
+      end
+    join
+    check_grant_ready_held(12);
+    expect_register(TOP, 'h10, 'h0000, 'h001E, "flags cleared by rst_dsp_n");
+    expect_configuration("after rst_dsp_n, odd number of writes");
+    wait_settled(12000, "after rst_dsp_n with set 0");
+    wait_symbols(2);
+    expect_register(TOP, 'h12, 1, 'hFFFF, "FRAME_COUNT after rst_dsp_n");
+    expect_running(15, "after rst_dsp_n with set 0");
+
+    // Even number of writes, then rst_ring_n alone
+    wait_slot(2, 8);
+    wait_dsp(100);
+    write_set(1, 1);
+    expect_configuration("second writes");
+    wait_slot(2, 12);
+    wait_symbols(3);
+    wait_slot(2, 16);
+    wait_dsp(100);
+    begin
+      logic [3:0] captured;
+      bit tdo;
+      tap_reset();
+      tap_ir(4'b1111, captured);
+      ring_reset(1, 1, 'h00, 'h3353);
+      wait_pair_off(1, 6000, "rst_ring_n alone asks the pair off");
+      expect_configuration("after rst_ring_n, even number of writes");
+      // rst_ring_n resets the TAP, which selects IDCODE again
+      @(negedge clk_ring);
+      tap_clock(0, 0, tdo);
+      tap_dr(32, 0, idcode_after);
+      if (idcode_after[31:0] !== 32'h10B0C001)
+        fail($sformatf("IDCODE after rst_ring_n reads %h", idcode_after[31:0]));
+    end
+    wait_slot(2, 20);
+    wait_settled(6000, "two branches after rst_ring_n");
+    wait_symbols(2);
+    expect_running(3, "after rst_ring_n");
+
+    // Odd number since the ring reset, then rst_ring_n again
+    wait_slot(2, 24);
+    wait_dsp(100);
+    write_set(2, 1);
+    pair_on("pair on after rst_ring_n");
+    wait_slot(2, 28);
+    wait_settled(12000, "configuration set 2");
+    wait_symbols(2);
+    expect_running(15, "configuration set 2");
+    wait_slot(2, 32);
+    wait_dsp(100);
+    ring_reset(1, TOP, 'h01, 200);
+    wait_pair_off(1, 6000, "second rst_ring_n");
+    expect_configuration("after the second rst_ring_n");
+    wait_slot(2, 36);
+    wait_settled(6000, "two branches after the second rst_ring_n");
+    wait_symbols(1);
+
+    // Even number, then rst_dsp_n again, with a grant word and a ring frame at once
+    wait_slot(2, 41);
+    wait_dsp(100);
+    write_set(3, 2);
+    pair_on("pair on before the second rst_dsp_n");
+    wait_slot(2, 47);
+    wait_settled(12000, "configuration set 3");
+    wait_symbols(1);
+    queue_frame(3);
+    fork
+      begin
+        dsp_reset(40.0);
+        check_grant_ready_held(8);
+      end
+      begin
+        @(posedge rst_dsp_n);
+        expect_configuration("ring frame right after the second rst_dsp_n");
+      end
+    join
+    wait_settled(12000, "after the second rst_dsp_n");
+    wait_symbols(2);
+    expect_running(15, "after the second rst_dsp_n");
+  endtask
+
+  task automatic run_ring_stopped();
+    frame_random(0, 0, 127, 0, 11, 0, 0, 16);
+    frame_guard(0, 3, 8);
+    frame_random(1, 0, 127, 0, 11, 0, 0, 16);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    queue_frame(1);
+    wait_settled(12000, "before the clock stops");
+    wait_slot(0, 3);
+    wait_dsp(100);
+
+    // Two writes of each register while clk_dsp is stopped
+    dsp_clock_stop = 1;
+    wait_ring(3);
+    ring_write(TOP, 'h01, 40);
+    ring_write(0, 'h00, 'h4451);
+    ring_write(TOP, 'h01, 700);
+    ring_write(0, 'h00, 'h5573);
+    ring_write(1, 'h01, 'h0000);
+    ring_write(1, 'h01, 'h1900);
+    expect_register(TOP, 'h01, 700, 'hFFFF, "POWER_FLOOR while clk_dsp is stopped");
+    expect_register(0, 'h00, 'h5573, 'hFFFF, "LOOP_GAIN while clk_dsp is stopped");
+    wait_ring(10);
+    dsp_clock_stop = 0;
+
+    wait_slot(0, 9);
+    wait_symbols(4);
+    expect_configuration("after clk_dsp runs again");
+    expect_running(15, "after clk_dsp runs again");
+    ring_protocol();
+  endtask
+
+  // Frames that no station may take
+  task automatic ring_protocol();
+    int value;
+    ring_access(1, TOP, 'h01, 'h1234, value, 3);
+    ring_access(0, TOP, 'h01, 'h2345, value);
+    ring_access(3, 0, 'h00, 'h3456, value);
+    ring_access(2, 5, 'h00, 'h4567, value);
+    ring_access(1, 7, 'h01, 'h5678, value);
+    ring_access(2, TOP, 'h05, 0, value);
+    ring_access(2, 2, 'h02, 0, value);
+    ring_access(1, TOP, 'h10, 'hFFFF, value);
+    ring_access(1, TOP, 'h11, 'hFFFF, value);
+    ring_access(1, 3, 'h10, 'hFFFF, value);
+    wait_symbols(2);
+    expect_configuration("after frames that no station takes");
+    expect_register(TOP, 'h11, 0, 'hFFFF, "DROP_COUNT after a write to it");
+    expect_running(15, "after frames that no station takes");
+  endtask
+
+  task automatic run_pair();
+    frame_random(0, 0, 127, 0, 11, 5, 0, 16);
+    frame_random(1, 0, 127, 0, 11, 5, 0, 16);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    queue_frame(1);
+    wait_settled(12000, "four branches");
+    wait_symbols(2);
+    expect_running(15, "four branches");
+
+    // Off in mid-traffic
+    pair_off("pair off in traffic");
+    wait_settled(4000, "pair off in traffic");
+    wait_symbols(1);
+    expect_running(3, "pair off");
+
+    // The pair's streams are not compared while it is out of the mask
+    stream_mode[2] = 2;
+    stream_mode[3] = 2;
+    wait_symbols(2);
+    expect_running(3, "pair streams unrelated while off");
+    while (model.position != 0)
+      @(negedge clk_dsp);
+    stream_mode[2] = 0;
+    stream_mode[3] = 0;
+    wait_symbols(1);
+
+    // On again in mid-traffic
+    pair_on("pair on in traffic");
+    wait_settled(12000, "pair on in traffic");
+    wait_symbols(2);
+    expect_running(15, "pair on again");
+
+    // rst_ring_n alone in four-branch traffic
+    ring_reset(2, TOP, 'h00, 0);
+    wait_pair_off(1, 6000, "rst_ring_n in four-branch traffic");
+    wait_settled(4000, "rst_ring_n in four-branch traffic");
+    wait_symbols(1);
+    expect_running(3, "after rst_ring_n");
+    expect_configuration("defaults after rst_ring_n");
+  endtask
+
+  task automatic run_leaf_patterns();
+    int pattern_a [16] = '{1, 1, 2, 3, 2, 1, 2, 3, 1, 4, 4, 4, 5, 6, 5, 6};
+    int pattern_b [16] = '{1, 2, 1, 2, 1, 2, 1, 2, 3, 1, 3, 1, 3, 1, 3, 7};
+    int pattern_c [16] = '{1, 2, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1};
+    frame_random(0, 0, 127, 0, 11, 0, 0, 16);
+    frame_pattern(0, 2, pattern_a, -1, -1);
+    frame_pattern(0, 3, pattern_a, 5, 10);
+    frame_one_leaf(0, 4, 7, -1);
+    frame_one_leaf(0, 5, 7, -1);
+    frame_one_leaf(0, 6, 7, -1);
+    frame_pattern(0, 7, pattern_b, 0, -1);
+    frame_pattern(0, 8, pattern_c, -1, 6);
+    frame_one_leaf(0, 9, 7, 8);
+    frame_one_leaf(0, 10, 7, -1);
+    frame_pattern(0, 11, pattern_a, 1, 4);
+    frame_one_leaf(0, 12, 8, -1);
+    frame_entry(0, 12, 7, 0, 0, 1);
+    frame_pattern(0, 13, pattern_c, 3, -1);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    wait_settled(12000, "leaf patterns");
+    wait_slot(0, 15);
+    expect_running(15, "leaf patterns");
+  endtask
+
+  task automatic run_backpressure();
+    int value;
+    int drops_before;
+    symbol_length = 64;
+    frame_random(0, 0, 127, 0, 11, 3, 25, 2);
+    frame_random(1, 0, 127, 0, 11, 3, 20, 2);
+    frame_random(2, 0, 127, 0, 11, 3, 25, 2);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+
+    // Two frames back to back at full rate, a third that must wait
+    queue_frame(0, 100);
+    queue_frame(1, 100);
+    queue_frame(2, 60);
+    wait_settled(12000, "back-pressure");
+    wait_symbols(4);
+
+    // Random out_ready
+    drop_mode = 1;
+    ready_mode = 1;
+    ready_percent = 75;
+    wait_dsp(2500);
+
+    // A long stall on traffic after the FIFO has drained. The words that
+    // come after it must be the oldest ones: the newest are dropped.
+    ready_mode = 0;
+    wait_dsp(400);
+    ready_mode = 2;
+    wait_dsp(150);
+    counting_contiguous = 1;
+    contiguous_after_stall = 0;
+    ready_mode = 0;
+    wait_dsp(60);
+    counting_contiguous = 0;
+    if (contiguous_after_stall < 16)
+      fail($sformatf("after a stall only %0d words followed the last one before it without a gap",
+                     contiguous_after_stall));
+    wait_dsp(400);
+    ring_read(TOP, 'h11, drops_before);
+    if (drops_before == 0)
+      fail("no drop counted after a stall of 150 cycles");
+    wait_dsp(1500);
+    expect_register(TOP, 'h11, drops_before, 'hFFFF, "DROP_COUNT with out_ready high");
+
+    // Random again while the second frame plays
+    ready_mode = 1;
+    ready_percent = 50;
+    wait_slot(1, 4);
+    ready_mode = 0;
+    if (mac_first_taken_cycle[2] == 0)
+      fail("the third frame was not taken once the first had ended");
+    wait_slot(2, 3);
+    ready_mode = 1;
+    ready_percent = 85;
+    wait_symbols(20);
+
+    // Drain and account for every subcarrier
+    ready_mode = 0;
+    auto_symbols = 0;
+    queue_idle(400);
+    wait_drained(200);
+    words_dropped += model.expected.size();
+    model.expected.delete();
+    flag_drop = words_dropped > 0;
+    expect_register(TOP, 'h11, words_dropped, 'hFFFF, "DROP_COUNT against the subcarriers missing");
+    expect_register(TOP, 'h12, 3, 'hFFFF, "FRAME_COUNT after three frames");
+    expect_register(TOP, 'h10, top_status(0, 0, flag_drop, 0, 0, 15, 1), 'h07FE, "status after back-pressure");
+    ring_write(TOP, 'h02, 'h0008);
+    wait_dsp(200);
+    expect_register(TOP, 'h10, top_status(0, 0, 0, 0, 0, 15, 1), 'h07FE, "DROP cleared by FLAG_CLEAR");
+    expect_register(TOP, 'h11, words_dropped, 'hFFFF, "DROP_COUNT kept by FLAG_CLEAR");
+    flag_drop = 0;
+    queue_symbols(2, 64, 0, 0);
+    auto_symbols = 1;
+    wait_symbols(3);
+  endtask
+
+  task automatic run_first_symbol();
+    longint start;
+    int value;
+    frame_random(0, 0, 127, 0, 11, 0, 0, 16);
+    frame_random(1, 0, 127, 12, 23, 0, 0, 16);
+    auto_symbols = 1;
+    bring_up(0);
+    ring_write(TOP, 'h01, 0);
+    pair_on("first symbol");
+    wait_dsp(int'(SETTLE));
+
+    // Wait for every branch to join before the first frame, where it can
+    start = cycle;
+    value = 0;
+    while (((value >> 6) & 15) != 15 && cycle - start < 6000) begin
+      ring_read(TOP, 'h10, value);
+      wait_dsp(200);
+    end
+    if (((value >> 6) & 15) != 15)
+      note("the mask is not full before the first grant; the first symbol is checked with the mask it has");
+    queue_frame(0);
+    wait_slot(0, 0);
+    expect_full_rate("first symbol after power-up");
+    wait_symbols(2);
+    expect_running(15, "first symbols");
+
+    // rst_dsp_n alone, with the first frame offered at once
+    queue_frame(1);
+    wait_dsp(100);
+    dsp_reset(30.0);
+    check_grant_ready_held(12);
+    wait_slot(1, 0);
+    expect_full_rate("first symbol after rst_dsp_n");
+    wait_symbols(4);
+    wait_settled(8000, "first symbols after rst_dsp_n");
+    expect_running(15, "first symbols after rst_dsp_n");
+  endtask
+
+  task automatic run_underrun();
+    symbol_length = 32;
+    frame_random(0, 0, 127, 0, 11, 3, 10, 1);
+    frame_random(1, 0, 127, 0, 11, 3, 0, 16);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    wait_settled(12000, "underrun");
+    wait_slot(0, 100);
+    expect_status(15, 0, 1, "before the frame ends");
+
+    // The frame ends with no frame ready
+    wait_slot(0, 127);
+    wait_symbols(4);
+    if (!model.grants.underrun)
+      fail("bench: the model did not play an underrun");
+    expect_status(15, 0, 0, "underrun");
+
+    // A frame whose last word comes with a symbol start waits for the next
+    mac_jobs.push_back('{frame: 1, length: FRAME_WORDS, last_at: FRAME_WORDS - 1, valid_percent: 100, collide: 1});
+    while (mac_busy || mac_jobs.size() > 0)
+      @(negedge clk_dsp);
+    symbol_length = SYMBOL_LENGTH;
+    wait_slot(1, 0);
+    wait_symbols(2);
+    ring_write(TOP, 'h02, 'h0002);
+    flag_underrun = 0;
+    model.grants.underrun = 0;
+    wait_dsp(300);
+    expect_status(15, 0, 1, "UNDERRUN cleared while a frame plays");
+    expect_register(TOP, 'h12, 2, 'hFFFF, "FRAME_COUNT after the underrun");
+    wait_symbols(1);
+  endtask
+
+  task automatic run_misaligned();
+    use_leaf_63 = 0;
+    frame_random(0, 0, 127, 0, 15, 3, 0, 16);
+    // Leaves 56 to 63 only while the streams are misaligned
+    frame_random(0, 5, 9, 56, 63, 0, 0, 16);
+    frame_random(0, 10, 127, 0, 15, 3, 0, 16);
+    // Slot 3 starts with a leaf of its own, after the subcarriers outside a symbol
+    frame_entry(0, 3, 0, 20, 0, 0);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+
+    // Slot 2 is followed by five subcarriers outside any symbol
+    wait_slot(0, 1);
+    queue_symbols(1, SYMBOL_LENGTH, 5, 0);
+    wait_slot(0, 3);
+    wait_settled(12000, "before the misalignment");
+    wait_symbols(1);
+    flag_align = 1;
+    expect_status(15, 0, 1, "subcarriers outside a symbol");
+    ring_write(TOP, 'h02, 'h0004);
+    flag_align = 0;
+    wait_dsp(300);
+    expect_status(15, 0, 1, "ALIGN_ERROR cleared");
+
+    // Branch 1 a cycle late from inside slot 5, branch 2 loses a valid in slot 6
+    wait_slot(0, 5);
+    model.unchecked = 1;
+    while (model.position != 5 * SUBCHANNEL_LENGTH + 9)
+      @(negedge clk_dsp);
+    stream_mode[1] = 1;
+    wait_slot(0, 6);
+    wait_dsp(100);
+    stream_kill[2] = 1;
+    wait_slot(0, 8);
+    while (model.position != 9 * SUBCHANNEL_LENGTH + 17)
+      @(negedge clk_dsp);
+    stream_mode[1] = 0;
+    flag_align = 1;
+
+    // Checked again from the second symbol start after realignment
+    wait_slot(0, 10);
+    model.unchecked = 0;
+    wait_symbols(3);
+    expect_status(15, 0, 1, "after realignment");
+  endtask
+
+  task automatic run_bist();
+    logic [3:0] captured;
+    logic [63:0] data;
+    longint start;
+    bit done;
+    frame_random(0, 0, 127, 0, 11, 3, 0, 16);
+    frame_random(1, 0, 127, 0, 11, 3, 0, 16);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+
+    // IDCODE after the TAP's reset, BYPASS, and an unused code
+    tap_reset();
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== 32'h10B0C001)
+      fail($sformatf("IDCODE reads %h", data[31:0]));
+    tap_ir(4'b1111, captured);
+    if (captured !== 4'b0101)
+      fail($sformatf("instruction register captures %b", captured));
+    tap_dr(8, 64'hA5, data);
+    if (data[7:0] !== 8'h4A)
+      fail($sformatf("BYPASS shifts %h for a5", data[7:0]));
+    tap_ir(4'b0110, captured);
+    tap_dr(4, 64'h9, data);
+    if (data[3:0] !== 4'h2)
+      fail($sformatf("unused instruction does not act as BYPASS: %h", data[3:0]));
+    tap_ir(4'b0001, captured);
+    tap_dr(32, 64'h0, data, 13);
+    if (data[31:0] !== 32'h10B0C001)
+      fail($sformatf("IDCODE instruction through Pause-DR reads %h", data[31:0]));
+    tap_dr(64, 64'h5A3C_96E1_0000_0000 | 64'hC3A5_0F69, data);
+    if (data !== {32'hC3A5_0F69, 32'h10B0C001})
+      fail($sformatf("64 bits shifted through IDCODE give %h", data));
+
+    wait_settled(12000, "before BIST");
+    wait_symbols(1);
+    expect_running(15, "before BIST");
+    tap_ir(4'b0011, captured);
+    tap_dr(20, 64'hA5A5A, data);
+    if (data[19:0] !== {10'h25A, 10'h000})
+      fail($sformatf("BIST_STATUS before BIST, with ten bits shifted through, reads %h", data[19:0]));
+
+    // Run BIST in both levels
+    tap_ir(4'b0010, captured);
+    ignore_output = 1;
+    tap_dr(1, 64'h1, data);
+    start = cycle;
+    done = 0;
+    tap_ir(4'b0011, captured);
+    while (!done && cycle - start < 20000) begin
+      wait_dsp(1000);
+      tap_dr(10, 64'h0, data);
+      done = (data[0] && data[2] && data[4] && data[6] && data[8]);
+    end
+    if (!done)
+      fail($sformatf("BIST not done after %0d cycles: status %b", cycle - start, data[9:0]));
+    else if (data[1] || data[3] || data[5] || data[7] || data[9])
+      fail($sformatf("BIST reports a failure: status %b", data[9:0]));
+    $display("BIST done within %0d clk_dsp cycles", cycle - start);
+    for (int b = 0; b < 4; b++)
+      expect_register(b, 'h10, 'h0004, 'h000C, "branch BIST_DONE");
+
+    // End BIST, then reset and normal traffic
+    tap_ir(4'b0010, captured);
+    tap_dr(1, 64'h0, data);
+    wait_ring(10);
+    tap_ir(4'b0011, captured);
+    tap_dr(10, 64'h0, data);
+    if (data[9:0] !== 10'h000)
+      fail($sformatf("BIST_STATUS after BIST ends reads %b", data[9:0]));
+    tap_reset();
+    tap_dr(32, 64'h0, data);
+    if (data[31:0] !== 32'h10B0C001)
+      fail($sformatf("IDCODE after the TAP reset reads %h", data[31:0]));
+    queue_frame(1);
+    dsp_reset(50.0);
+    ignore_output = 0;
+    wait_settled(12000, "after BIST and rst_dsp_n");
+    wait_symbols(2);
+    expect_running(15, "after BIST and rst_dsp_n");
+  endtask
+
+  task automatic run_review_a();
+    frame_random(0, 0, 127, 0, 11, 3, 0, 16);
+    for (int slot = 6; slot <= 24; slot++)
+      frame_one_leaf(0, slot, 9, -1);
+    frame_random(1, 0, 127, 0, 11, 3, 0, 16);
+    frame_pattern(1, 1, '{1, 1, 1, 2, 3, 2, 2, 1, 2, 1, 3, 3, 3, 1, 1, 1}, -1, -1);
+    auto_symbols = 1;
+    gap_mode = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+
+    // Gaps in valid before boundaries and symbol starts
+    wait_settled(16000, "gaps in valid");
+    wait_slot(0, 5);
+    gap_mode = 0;
+
+    // The pair restarted while leaf 9 owns every subchannel
+    wait_slot(0, 7);
+    pair_off("pair off under one leaf");
+    wait_settled(4000, "pair off under one leaf");
+    wait_symbols(1);
+    pair_on("pair on under one leaf");
+    wait_settled(12000, "pair restarted under one leaf");
+    wait_symbols(2);
+    expect_running(15, "pair restarted under one leaf");
+
+    // A 15 ns pulse on rst_dsp_n, and a second one during the reload
+    dsp_reset_pulse(15.0);
+    wait_dsp(50);
+    dsp_reset_pulse(15.0);
+    gap_mode = 1;
+    queue_frame(1);
+    check_grant_ready_held(6);
+    wait_settled(16000, "after two short resets");
+    wait_symbols(2);
+    expect_running(15, "after two short resets");
+  endtask
+
+  task automatic run_review_b();
+    int pattern [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 0, 1, 2, 3};
+    frame_random(0, 0, 127, 0, 11, 3, 0, 16);
+    frame_random(1, 0, 127, 0, 11, 3, 0, 16);
+    frame_random(2, 0, 127, 0, 11, 3, 0, 16);
+    frame_guard(2, 0, 2);
+    // Symbols whose first subchannels are guard
+    frame_pattern(2, 5, pattern, -1, 0);
+    frame_pattern(2, 6, pattern, -1, 0);
+    for (int s = 0; s < 4; s++)
+      frame_entry(2, 7, s, 0, 0, 1);
+    frame_guard(2, 8, 8);
+    frame_entry(2, 8, 15, 5, 0, 0);
+    frame_entry(2, 12, 4, 0, 0, 1);
+    frame_entry(2, 12, 5, 0, 0, 1);
+    frame_entry(2, 12, 6, 0, 0, 1);
+    frame_random(3, 0, 127, 0, 11, 3, 0, 16);
+    frame_random(4, 0, 127, 0, 11, 3, 0, 16);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+
+    // rst_dsp_n after 100 words of a frame, and the MAC goes on with the old one
+    mac_restarts = 0;
+    queue_frame(0);
+    queue_frame(1, 50);
+    while (!(mac_busy && mac_job.frame == 1 && mac_word == 100))
+      @(negedge clk_dsp);
+    dsp_reset(40.0);
+    mac_restarts = 1;
+    queue_frame(2);
+    wait_slot(2, 3);
+    flag_grant = 1;
+    expect_register(TOP, 'h10, 'h0010, 'h0011, "GRANT_ERROR after the cut frame");
+    expect_register(TOP, 'h12, 1, 'hFFFF, "FRAME_COUNT after the cut frame");
+    wait_settled(12000, "after the cut frame");
+
+    // A 256th word without grant_last: discarded through the next grant_last
+    ring_write(TOP, 'h02, 'h0010);
+    flag_grant = 0;
+    model.grants.grant_error = 0;
+    wait_dsp(300);
+    expect_register(TOP, 'h10, 'h0000, 'h0011, "GRANT_ERROR cleared");
+    queue_bad_frame(3, 300, 299);
+    queue_frame(4);
+
+    // Subcarrier 0 of a symbol dropped by a full output FIFO
+    wait_slot(2, 10);
+    drop_mode = 1;
+    while (cycles_to_sym_start() != 12)
+      @(negedge clk_dsp);
+    ready_mode = 2;
+    wait_dsp(80);
+    ready_mode = 0;
+    wait_slot(2, 14);
+    drop_mode = 0;
+    flag_grant = 1;
+    flag_drop = 1;
+    expect_register(TOP, 'h11, words_dropped, 'hFFFF, "DROP_COUNT after the stall at a symbol start");
+    expect_register(TOP, 'h12, 2, 'hFFFF, "FRAME_COUNT after the long frame");
+    expect_status(15, 0, 1, "after the long frame and the drops");
+
+    // The pair asked off while the streams are idle
+    while (model.position != SYMBOL_LENGTH - 1)
+      @(negedge clk_dsp);
+    auto_symbols = 0;
+    queue_idle(6000);
+    wait_dsp(300);
+    begin
+      longint asked;
+      asked = cycle;
+      ring_write(TOP, 'h00, 0);
+      set_target(3, cycle);
+      wait_pair_off(1, 3000, "pair off while the streams are idle");
+      $display("ring_pair_off rose %0d clk_dsp cycles after the write with the streams idle", cycle - asked);
+    end
+    segments.delete();
+    plan_valid.delete();
+    plan_sym.delete();
+    auto_symbols = 1;
+    wait_symbols(3);
+    expect_running(3, "pair off while idle");
+  endtask
+
+  // Main
+
+  longint watchdog_ns = 2000000;
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_symbol=%d", trace_symbol));
+    model = new;
+    for (int b = 0; b < 4; b++) begin
+      fft_valid[b] = 0;
+      fft_sym_start[b] = 0;
+      fft_i[b] = 0;
+      fft_q[b] = 0;
+      last_valid[b] = 0;
+      last_sym[b] = 0;
+      last_i[b] = 0;
+      last_q[b] = 0;
+    end
+    for (int f = 0; f < FRAMES; f++) begin
+      mac_first_taken_cycle[f] = 0;
+      for (int w = 0; w < FRAME_WORDS; w++)
+        frame_mem[f][w] = {8{8'h80}};
+    end
+    begin
+      int unsigned run_seed;
+      run_seed = seed * 32'h9E37_79B9;
+      foreach (test_name[k])
+        run_seed = (run_seed ^ test_name[k]) * 32'h0100_0193;
+      stimulus_random = new(run_seed);
+      ready_random = new(run_seed ^ 32'h5555_0001);
+      grant_random = new(run_seed ^ 32'h3333_0002);
+    end
+    make_channels();
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "ring_stopped": run_ring_stopped();
+      "pair": run_pair();
+      "leaf_patterns": run_leaf_patterns();
+      "backpressure": run_backpressure();
+      "first_symbol": run_first_symbol();
+      "underrun": run_underrun();
+      "misaligned": run_misaligned();
+      "bist": run_bist();
+      "review_a": run_review_a();
+      "review_b": run_review_b();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Whatever is still in flight is checked before the end
+    auto_symbols = 0;
+    while (plan_valid.size() > 0 || segments.size() > 0)
+      @(negedge clk_dsp);
+    wait_drained(200);
+    if (model.expected.size() > 0 && !ignore_output && !drop_mode)
+      fail($sformatf("%0d subcarriers were never sent", model.expected.size()));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("checked %0d words, %0d accepted, %0d dropped, %0d still expected, %0d frames, %0d ring frames",
+             words_checked, words_accepted, words_dropped, model.expected.size(), frames_completed, ring_frames_sent);
+    $display("%0d value mismatches", value_errors);
+    $display("final mask %b with %0d hypotheses, %0d instances, %0d nonzero words, %0d mask changes",
+             hypothesis_mask[0][3:0], hypothesis_count, model.live_list.size(), words_nonzero, mask_changes);
+    $display("FIGURE cycles %0d", cycle);
+    if (words_checked == 0 && test_name != "bist")
+      fail("no output word was checked");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $error("%0d checks failed in run %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  initial begin
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: run %s still going after %0d ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+endmodule
