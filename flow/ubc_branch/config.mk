@@ -79,3 +79,26 @@ export MAX_ROUTING_LAYER = Metal5
 # Finishing
 # Decap cells break rule M1.b of the kit's deck, so the fill is fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# After placement
+# Nothing in this section is read before the clock tree, so the placement
+# that CI checks does not depend on it.
+
+# Wire capacitance of each corner against the platform's nominal estimates
+export BRANCH_CORNER_CAPACITANCE = slow 1.12 fast 0.88
+
+# Clock tree, then timing repair on the built tree with the SDC read again
+export PRE_CTS_TCL = $(BRANCH_FLOW_DIR)/wire_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BRANCH_FLOW_DIR)/post_cts.tcl
+export BRANCH_REPAIR_SDC := $(SDC_FILE)
+
+# Global routing, with its repair and the antenna repair of the flow
+export PRE_GLOBAL_ROUTE_TCL = $(BRANCH_FLOW_DIR)/wire_rc.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BRANCH_FLOW_DIR)/global_route.tcl
+
+# Final checks
+# The flow drops MACRO_PLACE_HALO after the floorplan, so the final checks
+# get it under a name of their own.
+export POST_FINAL_REPORT_TCL = $(BRANCH_FLOW_DIR)/final_checks.tcl
+export BRANCH_CHECK_HALO := $(MACRO_PLACE_HALO)
