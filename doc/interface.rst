@@ -408,7 +408,11 @@ Top station (station 4)
      - frames accepted since reset, modulo 2^16
 
 A sticky flag that is set and cleared in the same ``clk_dsp`` cycle stays
-set. ``rst_dsp_n`` clears the flags and counters.
+set. ``rst_dsp_n`` clears the flags and counters. The station reads them from
+a snapshot that the status handshake refreshes every few ``clk_ring`` cycles.
+The handshake stops while ``clk_dsp`` is in reset, so while the top copy is
+incomplete ``STATUS`` reads ``COPY_INCOMPLETE`` alone, and ``DROP_COUNT`` and
+``FRAME_COUNT`` read 0.
 
 Branch stations (stations 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -235,9 +235,13 @@ generate
     assign st_req = request;
     assign ring_pair_off = pair_off_q;
 
-    assign status_words[15:0] = {5'b00000, snap[9:0], incomplete};
-    assign status_words[31:16] = snap[25:10];
-    assign status_words[47:32] = snap[41:26];
+    // The snapshot stops while clk_dsp is in reset, so an incomplete copy
+    // shows the reset values instead of the last snapshot.
+    wire [41:0] shown = incomplete ? 42'd0 : snap;
+
+    assign status_words[15:0] = {5'b00000, shown[9:0], incomplete};
+    assign status_words[31:16] = shown[25:10];
+    assign status_words[47:32] = shown[41:26];
   end else begin : branch_status_word
     wire [2:0] status_sync;
 
