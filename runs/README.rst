@@ -119,3 +119,23 @@ its record in this folder. Figures are at the slow corner
      - not run
      - 358,077
      - toplayout-top-place.rst
+   * - branchroute-wire-capacitance, nominal wires
+     - 75e9122
+     - GDS, sign-off timing
+     - +0.149 (sign-off)
+     - 0
+     - +0.08 (flow, fast)
+     - 0
+     - 0
+     - 
+     - branchroute-wire-capacitance.rst
+   * - branchroute-route, wires scaled per corner
+     - 75e9122
+     - GDS, sign-off timing and layout
+     - +0.727 (sign-off)
+     - 0
+     - +0.093 (sign-off, fast)
+     - 0
+     - 0
+     - 
+     - branchroute-route.rst
