@@ -1,9 +1,10 @@
 // Sample input of a branch.
 // The input register takes the sample stream at edge 0 and the subcarrier
 // counter gives each valid subcarrier its position and subchannel, or marks
-// it as outside a symbol. A 13-stage shift register then delays the stream
-// by a fixed number of cycles, whatever valid does, so that tap 3 meets the
-// broadcast of its subchannel and tap 13 feeds the equalizer.
+// it as outside a symbol, as after an idle gap of 64 cycles. A 13-stage
+// shift register then delays the stream by a fixed number of cycles,
+// whatever valid does, so that tap 3 meets the broadcast of its subchannel
+// and tap 13 feeds the equalizer.
 module ubc_branch_in (
     input         clk,
     input         rst_n,
@@ -53,6 +54,24 @@ always @(posedge clk) begin
     in_q <= smp_q;
 end
 
+// Idle gap
+// A symbol that stops for 64 cycles is over, as in the top's sample input,
+// so subcarriers that resume without sym_start fall outside any symbol.
+reg [6:0] quiet_count;
+
+wire quiet = quiet_count == 7'd64;
+wire gap_ends_symbol = !in_valid && (quiet_count == 7'd63);
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        quiet_count <= 7'd64;
+    end else if (in_valid) begin
+        quiet_count <= 7'd0;
+    end else if (!quiet) begin
+        quiet_count <= quiet_count + 7'd1;
+    end
+end
+
 // Subcarrier counter
 reg [8:0] next_index;
 reg       in_symbol;
@@ -73,6 +92,8 @@ always @(posedge clk or negedge rst_n) begin
         if (start) begin
             sym_seen_flag <= 1'b1;
         end
+    end else if (gap_ends_symbol) begin
+        in_symbol <= 1'b0;
     end
 end
 
