@@ -11,14 +11,17 @@ FLOW_THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-# Kit views; synthesis and equivalence take the slow corner
+# Kit views, as the layout flow's platform holds them, so that synthesis,
+# equivalence, the partition's views and sign-off read one revision of the
+# Liberty. Synthesis and equivalence take the slow corner.
+PLATFORM_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-cell_lib = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
-sram_libs = $(foreach macro,$(1),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(2).lib)
-CELL_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-sram_slow_libs = $(foreach macro,$(1),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-sram_lefs = $(foreach macro,$(1),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+CELL_SLOW_LIB = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+cell_lib = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_$(1).lib
+sram_libs = $(foreach macro,$(1),$(PLATFORM_VIEWS)/lib/$(macro)_$(2).lib)
+CELL_LEFS = $(PLATFORM_VIEWS)/lef/sg13g2_tech.lef $(PLATFORM_VIEWS)/lef/sg13g2_stdcell.lef
+sram_slow_libs = $(foreach macro,$(1),$(PLATFORM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+sram_lefs = $(foreach macro,$(1),$(PLATFORM_VIEWS)/lef/$(macro).lef)
 
 # Synthesis
 # $(call synthesize,TOP,FOLDER,RTL,SDC,MACROS,BLACK_BOXES,PARAMETERS,UNITS,RESETS)
