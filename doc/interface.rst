@@ -279,7 +279,9 @@ arrival order, with its leaf and subchannel. Guard subchannels send nothing.
 ``out_sym_start`` is set on the first subcarrier of each symbol that is sent:
 when subcarrier 0 is not sent (its subchannel is guard, or it is dropped),
 the marker moves to the next subcarrier of the same symbol that enters the
-output FIFO. A symbol that sends nothing sends no marker.
+output FIFO. A symbol that sends nothing sends no marker. ``out_sym_start``
+is low whenever ``out_valid`` is low, so it is known from reset on. The other
+output fields are undefined without ``out_valid``.
 
 A word is transferred in a cycle with ``out_valid`` and ``out_ready`` both
 high (valid/ready; ``out_valid`` never depends on ``out_ready`` in the same
@@ -505,6 +507,14 @@ symbol and set ``ALIGN_ERROR``.
 ``rst_dsp_n`` sets ``pair_iso`` and ``pair_rst`` at once, so the clamps are on
 from power-up and while ``clk_dsp`` is in reset. With ``test_mode`` high the
 clamps are off and the pair's reset is ``rst_dsp_n`` alone.
+
+``ring_pair_off`` also rises during a ``rst_dsp_n`` alone. With ``PAIR_ON`` at
+1 the pair then comes back on after the reload without any board action, so
+the board must cut ``VDD_SW`` only while ``PAIR_ON`` is 0 and
+``ring_pair_off`` is high. ``ring_pair_off`` never asks for the supply back:
+the host restores ``VDD_SW`` before it writes ``PAIR_ON`` = 1. It crosses to
+``clk_ring`` through a synchronizer, so it falls two to three ``clk_ring``
+cycles after ``pair_rst`` is released, and possibly after ``pair_iso``.
 
 A branch raises ``init_done`` when its sweep is over, its configuration copy
 is complete, and the first subchannel boundary after a ``sym_start`` has

@@ -430,7 +430,9 @@ module ubc_combiner (
     assign out_q = main_word[27:14];
     assign out_leaf = main_word[33:28];
     assign out_subch = main_word[37:34];
-    assign out_sym_start = main_word[38];
+    // The skid registers have no reset, so the marker is held low
+    // without a word to keep it known after reset.
+    assign out_sym_start = main_valid & main_word[38];
     assign out_valid = main_valid;
 
 endmodule
