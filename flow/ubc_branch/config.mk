@@ -66,7 +66,11 @@ export SCAN_PORT_SIDE = south
 export SCAN_MAX_FLOPS = 1600
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
+# Unbounded, the tree builder clocked the SRAMs 0.5 to 0.7 ns ahead of the
+# registers to give their read paths time, which the flat skew limit of
+# 0.7 ns over both levels cannot afford. Its skew is bounded here, and the
+# leaves keep the fanout limit of 8.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.1
