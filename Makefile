@@ -195,6 +195,10 @@ signoff: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	signoff run signoff/ubc_branch.toml
 	signoff run signoff/ubc_top.toml
 
+# The project's own layout checks and the netlist simulations
+include scripts/checks.mk
+include tb/netlist.mk
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/ubc_branch $(BUILD)/ubc_top $(BUILD)/equivalence $(BUILD)/signoff
 
