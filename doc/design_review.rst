@@ -21,8 +21,10 @@ before sign-off.
      - high
      - ``test_mode`` takes the pair's reset from ``rst_dsp_n`` alone and
        turns the clamps off.
-     - scan shift simulation through every chain, ring chain shifting random
-       data (not built yet)
+     - ``make scan-top`` (scan shift through every chain of the final
+       netlist, the ring chain shifting random data while the pair's chains
+       are checked), and ``make netlist-bad-test-mode``, which must fail on a
+       copy whose pair control ignores ``test_mode``
    * - R2
      - Configuration loaded on toggle edges is lost or stale after a reset of
        one domain, depending on the parity of earlier writes.
