@@ -139,3 +139,23 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 
      - branchroute-route.rst
+   * - branchsignoff-first
+     - 2510103
+     - full sign-off of the partition
+     - +0.727
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 309,453
+     - branchsignoff-first.rst
+   * - branch-clock-skew, tree skew bounded at 0.15 ns
+     - 047a510
+     - GDS, sign-off timing
+     - +0.853
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 
+     - 
+     - branch-clock-skew.rst
