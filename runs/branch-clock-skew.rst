@@ -57,6 +57,6 @@ with the synthesis views changed to the platform's Liberty at the same time
      - 0.149 ns
 
 Sign-off ran ``slack``, ``clocks`` and ``electrical`` on both, all passing.
-The read paths lost no slack that shows: the worst setup path moved into
-the equalizer. The flat check of both levels with this partition is in the
-top's records.
+The SRAM read paths were not looked at one by one; the worst setup slack of
+the partition rose. The flat check of both levels with this partition is in
+the top's records.
