@@ -186,6 +186,7 @@ wire        engine_init_done;
 ubc_state_engine u_state_engine (
     .clk(clk_dsp),
     .rst_n(rst_sync_n),
+    .rst_pin_n(rst_n),
     .scan_en(scan_en),
     .bc_valid(bc_valid),
     .bc_leaf(bc_leaf),
