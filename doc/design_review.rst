@@ -86,7 +86,8 @@ before sign-off.
        after its read, against 8.
      - low
      - One read per subchannel, 14 cycles ahead.
-     - bench assertion in every run, leaf pipeline model
+     - assertion in ``ubc_state_engine``, evaluated in every bench run and
+       gate simulation, and the leaf pipeline model
    * - R11
      - SRAM input hold at slow is 1.04 to 1.25 ns, so about one delay cell per
        pin is needed and none was budgeted.

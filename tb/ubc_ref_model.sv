@@ -507,9 +507,10 @@ package ubc_ref_pkg;
       guard = field[7];
     endfunction
 
-    // Both buffers hold frames and the playing one is not yet in its last slot
+    // Both buffers hold frames. The playing buffer is freed only once its
+    // slot 127 is over, at the next symbol start.
     function bit buffers_full();
-      return playing != null && ready.size() > 0 && slot < SLOTS - 1;
+      return (playing != null ? 1 : 0) + ready.size() >= 2;
     endfunction
 
     function int playing_id();
@@ -601,6 +602,7 @@ package ubc_ref_pkg;
       nonguard_subchannels = 0;
       quiet_violations = 0;
       words_generated = 0;
+      idle_run = 0;
       last_traffic_cycle = -1000;
     endfunction
 
@@ -786,11 +788,31 @@ package ubc_ref_pkg;
     bit step_valid;
     int offset;
 
+    // A symbol is over once no valid subcarrier has come for 64 cycles and
+    // the pipelines are empty. The bench leaves no gap inside a symbol
+    // between those bounds, where the outcome would depend on the pipeline.
+    localparam int SYMBOL_IDLE_END = 64;
+    localparam int SYMBOL_IDLE_SURE = 256;
+    int idle_run;
+
     function void advance(bit valid, bit sym_start);
       int subchannel;
       step_valid = 0;
-      if (!valid)
+      if (!valid) begin
+        idle_run++;
         return;
+      end
+
+      if (in_symbol && !sym_start && idle_run >= SYMBOL_IDLE_END) begin
+        if (idle_run < SYMBOL_IDLE_SURE) begin
+          quiet_violations++;
+          $sformat(quiet_message, "a gap of %0d cycles inside a symbol, too short to be sure that it ended",
+                   idle_run);
+        end
+        in_symbol = 0;
+        align_events++;
+      end
+      idle_run = 0;
 
       if (sym_start) begin
         in_symbol = 1;

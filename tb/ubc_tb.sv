@@ -223,6 +223,7 @@ module ubc_tb;
   // Stream plan: a queue of segments, each expanded into cycles when it starts
   typedef struct {
     bit idle;
+    bit no_start;
     int length;
     int extra;
     int gap_mode;
@@ -236,6 +237,8 @@ module ubc_tb;
   int gap_mode = 0;
   int since_sym_start = 1000;
   int stream_symbol = 0;
+  int stop_at_position = -1;
+  int stop_idle = 0;
 
   // Stream of each branch: 0 aligned, 1 one cycle late, 2 unrelated random
   int stream_mode [4] = '{0, 0, 0, 0};
@@ -272,7 +275,7 @@ module ubc_tb;
         plan_sym.push_back(0);
       end
       plan_valid.push_back(1);
-      plan_sym.push_back(n == 0);
+      plan_sym.push_back(n == 0 && !segment.no_start);
     end
   endfunction
 
@@ -280,6 +283,7 @@ module ubc_tb;
     segment_t segment;
     for (int k = 0; k < count; k++) begin
       segment.idle = 0;
+      segment.no_start = 0;
       segment.length = length;
       segment.extra = (k == count - 1) ? extra : 0;
       segment.gap_mode = gaps;
@@ -287,9 +291,21 @@ module ubc_tb;
     end
   endfunction
 
+  // Valid subcarriers with no symbol start in front of them
+  function automatic void queue_outside(int count);
+    segment_t segment;
+    segment.idle = 0;
+    segment.no_start = 1;
+    segment.length = count;
+    segment.extra = 0;
+    segment.gap_mode = 0;
+    segments.push_back(segment);
+  endfunction
+
   function automatic void queue_idle(int cycles);
     segment_t segment;
     segment.idle = 1;
+    segment.no_start = 0;
     segment.length = cycles;
     segment.extra = 0;
     segment.gap_mode = 0;
@@ -360,6 +376,16 @@ module ubc_tb;
       end
     end
     model.process(x_i, x_q);
+
+    // A stream stopped in the middle of a symbol
+    if (valid && model.in_symbol && model.position == stop_at_position) begin
+      stop_at_position = -1;
+      auto_symbols = 0;
+      segments.delete();
+      plan_valid.delete();
+      plan_sym.delete();
+      queue_idle(stop_idle);
+    end
 
     // Drive the ports, each stream in its mode
     for (int b = 0; b < BRANCHES; b++) begin
@@ -478,6 +504,9 @@ module ubc_tb;
   bit mac_restarts = 1;
   longint mac_first_taken_cycle [FRAMES];
   int frames_completed = 0;
+  bit grant_ready_seen = 0;
+  int grant_stalled = 0;
+  localparam int GRANT_STALL_LIMIT = 8;
 
   function automatic void queue_frame(int frame, int valid_percent = 100);
     mac_job_t job;
@@ -559,6 +588,19 @@ module ubc_tb;
         mac_busy = 0;
     end else if (!model.grants.buffers_full())
       mac_taken_while_full = 0;
+
+    // With a free buffer the loader takes a word in every cycle. The model
+    // frees a buffer at the symbol start itself, a few cycles before the
+    // loader can see it.
+    if (ready)
+      grant_ready_seen = 1;
+    if (offer && !ready && grant_ready_seen && rst_dsp_n && !model.grants.buffers_full()) begin
+      grant_stalled++;
+      if (grant_stalled == GRANT_STALL_LIMIT)
+        fail($sformatf("grant_ready low for %0d cycles with a free buffer, word %0d of frame %0d offered",
+                       GRANT_STALL_LIMIT, mac_word, mac_job.frame));
+    end else
+      grant_stalled = 0;
   endfunction
 
   // Output checker
@@ -580,6 +622,9 @@ module ubc_tb;
   int last_serial = -1;
   bit counting_contiguous = 0;
   int contiguous_after_stall = 0;
+  int marker_after_guard = 0;
+  int marker_after_drop = 0;
+  bit gap_after_stall = 0;
   int mask_changes = 0;
   int last_mask_seen = -1;
 
@@ -812,18 +857,27 @@ module ubc_tb;
         return;
       end
       words_dropped += index;
-      for (int j = 0; j < index; j++)
-        void'(model.expected.pop_front());
+      for (int j = 0; j < index; j++) begin
+        ubc_word skipped;
+        skipped = model.expected.pop_front();
+        if (skipped.symbol != last_symbol && seen_sym)
+          marker_after_drop++;
+      end
     end
     word = model.expected.pop_front();
     words_checked++;
 
     new_symbol = (word.symbol != last_symbol);
+    if (new_symbol && word.position >= SUBCHANNEL_LENGTH)
+      marker_after_guard++;
     if (new_symbol) begin
       advance_hypotheses(word.symbol, word.cycle);
       last_symbol = word.symbol;
     end
 
+    // While streams are misaligned nothing of the output is specified
+    if (word.unchecked)
+      return;
     if (seen_leaf != word.leaf || seen_subch != word.subchannel || seen_sym != new_symbol) begin
       fail({"tag mismatch at ", describe(word, seen_i, seen_q, seen_leaf, seen_subch, seen_sym)});
       return;
@@ -838,8 +892,6 @@ module ubc_tb;
         line = {line, $sformatf(" [%0d: %0d %0d %0d]", word.instance_id[k], word.w_i[k], word.w_q[k], word.power[k])};
       $display("%s", line);
     end
-    if (word.unchecked)
-      return;
     if (seen_i != 0 || seen_q != 0)
       words_nonzero++;
 
@@ -868,8 +920,10 @@ module ubc_tb;
     if (counting_contiguous) begin
       if (word.serial == last_serial + 1)
         contiguous_after_stall++;
-      else
+      else begin
         counting_contiguous = 0;
+        gap_after_stall = 1;
+      end
     end
     last_serial = word.serial;
   endfunction
@@ -968,13 +1022,13 @@ module ubc_tb;
   ring_frame_t ring_frames [$];
   int ring_frames_done = 0;
   int ring_frames_sent = 0;
-  logic [8:0] ring_tx [$];
+  // Bit 9 marks a byte sent while the ring is still in reset, which must not come out
+  logic [9:0] ring_tx [$];
   bit ring_history_valid [8];
   int ring_history_frame [8];
   int ring_history_byte [8];
   int ring_frame_counter = 0;
   int ring_byte_index = 0;
-  int ring_latency = 0;
   bit ring_in_frame = 0;
   longint pair_off_change_cycle = 0;
   logic pair_off_seen = 1'bx;
@@ -984,9 +1038,10 @@ module ubc_tb;
 
   // Station numbers
   localparam int TOP = 4;
+  localparam int RING_LATENCY = 6;
 
   always @(negedge clk_ring) begin
-    logic [8:0] tx;
+    logic [9:0] tx;
     int slot_old;
 
     // ring_pair_off is watched in every cycle
@@ -1007,34 +1062,26 @@ module ubc_tb;
       ring_in_valid = 0;
       ring_in_data = 0;
     end else begin
-      // Monitor. Five stations register the byte, and whether the count of
-      // five includes the port register is taken from the first byte, then held.
-      if (ring_latency == 0 && ring_out_valid === 1'b1) begin
-        if (ring_cycle >= 7 && ring_history_valid[(ring_cycle + 3) % 8] && !ring_history_valid[(ring_cycle + 2) % 8])
-          ring_latency = 5;
-        else if (ring_cycle >= 7 && ring_history_valid[(ring_cycle + 2) % 8] && !ring_history_valid[(ring_cycle + 1) % 8])
-          ring_latency = 6;
-        else
-          fail("ring_out_valid without a byte sent five or six cycles before");
-        if (ring_latency != 0)
-          $display("ring latency %0d clk_ring cycles from ring_in to ring_out", ring_latency);
-      end
-      if (ring_latency != 0 && ring_cycle >= ring_latency) begin
-        slot_old = int'((ring_cycle + 8 - ring_latency) % 8);
+      // Monitor: the port register and five stations, six cycles in all
+      if (ring_cycle >= RING_LATENCY) begin
+        slot_old = int'((ring_cycle + 8 - RING_LATENCY) % 8);
         if (ring_history_valid[slot_old]) begin
           int f;
           int k;
           f = ring_history_frame[slot_old] - ring_frames_done;
           k = ring_history_byte[slot_old];
-          if (ring_out_valid !== 1'b1)
-            fail($sformatf("ring byte %0d of a frame did not come out %0d cycles later", k, ring_latency));
-          else if (f >= 0 && f < ring_frames.size()) begin
-            ring_frames[f].seen[k] = ring_out_data;
-            if (((ring_out_data ^ ring_frames[f].wanted[k]) & ring_frames[f].care[k]) != 0)
-              fail($sformatf("ring byte %0d: sent %h, expected %h under %h, seen %h", k,
-                             ring_frames[f].sent[k], ring_frames[f].wanted[k], ring_frames[f].care[k], ring_out_data));
-          end
-          if (f >= 0 && f < ring_frames.size()) begin
+          if (f < 0 || f >= ring_frames.size())
+            fail($sformatf("ring byte %0d belongs to frame %0d, which the host no longer waits for",
+                           k, ring_history_frame[slot_old]));
+          else begin
+            if (ring_out_valid !== 1'b1)
+              fail($sformatf("ring byte %0d of a frame did not come out %0d cycles later", k, RING_LATENCY));
+            else begin
+              ring_frames[f].seen[k] = ring_out_data;
+              if (((ring_out_data ^ ring_frames[f].wanted[k]) & ring_frames[f].care[k]) != 0)
+                fail($sformatf("ring byte %0d: sent %h, expected %h under %h, seen %h", k,
+                               ring_frames[f].sent[k], ring_frames[f].wanted[k], ring_frames[f].care[k], ring_out_data));
+            end
             ring_frames[f].received++;
             if (ring_frames[f].received == ring_frames[f].length) begin
               ring_result.push_back(ring_frames.pop_front());
@@ -1049,11 +1096,11 @@ module ubc_tb;
       if (ring_tx.size() > 0)
         tx = ring_tx.pop_front();
       else
-        tx = 9'h0;
+        tx = 10'h0;
       ring_in_valid = tx[8];
       ring_in_data = tx[7:0];
-      ring_history_valid[ring_cycle % 8] = tx[8];
-      if (tx[8]) begin
+      ring_history_valid[ring_cycle % 8] = tx[8] && !tx[9];
+      if (tx[8] && !tx[9]) begin
         if (!ring_in_frame) begin
           ring_in_frame = 1;
           ring_byte_index = 0;
@@ -1084,7 +1131,7 @@ module ubc_tb;
     ring_frame_t frame;
     bit exists;
     value = 0;
-    exists = register_exists(station, address) && (op == 1 || op == 2) && length == 4;
+    exists = register_exists(station, address);
     frame.sent[0] = {2'(op), 3'(station), 3'b000};
     frame.sent[1] = 8'(address);
     frame.sent[2] = 8'(data >> 8);
@@ -1095,26 +1142,25 @@ module ubc_tb;
       frame.wanted[k] = frame.sent[k];
       frame.care[k] = 8'hFF;
     end
-    if (exists)
+    // Every read or write to a station is acknowledged, since byte 0 leaves
+    // it before the address comes. A read of a missing address returns 0.
+    if ((op == 1 || op == 2) && station <= 4)
       frame.wanted[0][0] = 1'b1;
-    if (op == 2 && exists) begin
-      frame.care[2] = 8'h00;
-      frame.care[3] = 8'h00;
-    end
-    // Byte 0 leaves a station before the address and the end of the frame
-    // arrive, so its acknowledge can depend only on the station field.
-    if (!exists && station <= 4)
-      frame.care[0][0] = 1'b0;
-    if (!exists && station <= 4 && (op == 1 || op == 2) && length == 4) begin
-      frame.care[2] = 8'h00;
-      frame.care[3] = 8'h00;
+    if (op == 2 && station <= 4 && length == 4) begin
+      if (exists) begin
+        frame.care[2] = 8'h00;
+        frame.care[3] = 8'h00;
+      end else begin
+        frame.wanted[2] = 8'h00;
+        frame.wanted[3] = 8'h00;
+      end
     end
 
     ring_frames.push_back(frame);
     ring_frames_sent++;
     for (int k = 0; k < length; k++)
-      ring_tx.push_back({1'b1, frame.sent[k]});
-    ring_tx.push_back(9'h0);
+      ring_tx.push_back({2'b01, frame.sent[k]});
+    ring_tx.push_back(10'h0);
 
     // Wait for the frame to come back round
     for (int wait_count = 0; ring_result.size() == 0; wait_count++) begin
@@ -1209,6 +1255,16 @@ module ubc_tb;
 
   // Test access port
 
+  // tap_tdo is registered on the rising edge, so it never moves at another time
+  realtime ring_rise_time = 0;
+
+  always @(posedge clk_ring)
+    ring_rise_time = $realtime;
+
+  always @(tap_tdo)
+    if (rst_ring_n === 1'b1 && $realtime != ring_rise_time)
+      fail($sformatf("tap_tdo changed %0.2f ns after the rising edge of clk_ring", $realtime - ring_rise_time));
+
   // Called at a falling edge of clk_ring, returns at the next one
   task automatic tap_clock(bit tms, bit tdi, output bit tdo);
     tap_tms = tms;
@@ -1225,9 +1281,9 @@ module ubc_tb;
     tap_clock(0, 0, tdo);
   endtask
 
-  // From Run-Test/Idle back to Run-Test/Idle. tap_tdo is registered at the
-  // rising edge from the shift register as it stood after the edge before,
-  // so bit k is read after the k-th shifting edge.
+  // From Run-Test/Idle back to Run-Test/Idle. tap_tms and tap_tdi are
+  // registered at the pins, so every response comes one cycle later than in
+  // 1149.1 and bit k is read after the k-th shifting edge.
   task automatic tap_ir(logic [3:0] instruction, output logic [3:0] captured);
     bit tdo;
     @(negedge clk_ring);
@@ -1328,6 +1384,7 @@ module ubc_tb;
     #0.5;
     rst_dsp_n = 0;
     mac_reset_seen();
+    grant_ready_seen = 0;
     #(length_ns);
     @(posedge clk_dsp);
     #0.5;
@@ -1348,6 +1405,7 @@ module ubc_tb;
     #1.3;
     rst_dsp_n = 0;
     mac_reset_seen();
+    grant_ready_seen = 0;
     #(length_ns);
     rst_dsp_n = 1;
     @(negedge clk_dsp);
@@ -1383,6 +1441,10 @@ module ubc_tb;
     ring_tx.delete();
     ring_frames_done = ring_frame_counter;
     ring_in_frame = 0;
+    // Two bytes offered at the edges before the synchronizer releases are
+    // not taken, so they never come out
+    ring_tx.push_back({2'b11, 8'h48});
+    ring_tx.push_back({2'b11, 8'h21});
     #0.5;
     rst_ring_n = 1;
     // The reset ends when its synchronizer releases, two edges after the pin
@@ -1555,12 +1617,17 @@ module ubc_tb;
     expect_register(TOP, 'h12, 2, 'hFFFF, "FRAME_COUNT before rst_dsp_n");
     wait_dsp(200);
     fork
-      dsp_reset(3000.0);
+      dsp_reset(5000.0);
       begin
         // Status is mirrored continuously, so it shows the reset copies
-        #1500;
-        expect_register(TOP, 'h10, 'h0001, 'h001F, "top status during rst_dsp_n");
-        expect_register(0, 'h10, 'h0001, 'h0003, "branch 0 status during rst_dsp_n");
+        #600;
+        expect_register(TOP, 'h10, 'h0001, 'h07FF, "top status during rst_dsp_n");
+        expect_register(TOP, 'h11, 0, 'hFFFF, "DROP_COUNT during rst_dsp_n");
+        expect_register(TOP, 'h12, 0, 'hFFFF, "FRAME_COUNT during rst_dsp_n");
+        for (int b = 0; b < 4; b++)
+          expect_register(b, 'h10, 'h0001, 'h000F, "branch status during rst_dsp_n");
+        if (rst_dsp_n !== 1'b0)
+          fail("bench: status reads outlasted rst_dsp_n");
       end
     join
     check_grant_ready_held(12);
@@ -1698,6 +1765,7 @@ module ubc_tb;
   task automatic run_pair();
     frame_random(0, 0, 127, 0, 11, 5, 0, 16);
     frame_random(1, 0, 127, 0, 11, 5, 0, 16);
+    frame_random(2, 0, 127, 0, 11, 5, 0, 16);
     auto_symbols = 1;
     bring_up(1);
     wait_dsp(int'(SETTLE));
@@ -1737,6 +1805,33 @@ module ubc_tb;
     wait_symbols(1);
     expect_running(3, "after rst_ring_n");
     expect_configuration("defaults after rst_ring_n");
+
+    // test_mode turns the clamps off and takes the pair's reset from
+    // rst_dsp_n alone, so the pair runs although it is asked off, and its
+    // status shows through
+    test_mode = 1;
+    wait_dsp(2500);
+    for (int b = 2; b < 4; b++)
+      expect_register(b, 'h10, 'h0002, 'h000F, "pair running in test_mode while asked off");
+    expect_register(TOP, 'h10, top_status(0, 0, 0, 0, 0, 3, 1), 'h07DF, "top status in test_mode");
+
+    // rst_dsp_n in test_mode resets the pair too. test_mode falls before
+    // the reset ends, so the release goes through the synchronizers.
+    queue_frame(2);
+    fork
+      dsp_reset(5000.0);
+      begin
+        #600;
+        for (int b = 0; b < 4; b++)
+          expect_register(b, 'h10, 'h0001, 'h000F, "branch status during rst_dsp_n in test_mode");
+        if (rst_dsp_n !== 1'b0)
+          fail("bench: status reads outlasted rst_dsp_n");
+        test_mode = 0;
+      end
+    join
+    wait_settled(8000, "after rst_dsp_n in test_mode");
+    wait_symbols(2);
+    expect_running(3, "after rst_dsp_n in test_mode");
   endtask
 
   task automatic run_leaf_patterns();
@@ -1769,6 +1864,7 @@ module ubc_tb;
   task automatic run_backpressure();
     int value;
     int drops_before;
+    int stall_words;
     symbol_length = 64;
     frame_random(0, 0, 127, 0, 11, 3, 25, 2);
     frame_random(1, 0, 127, 0, 11, 3, 20, 2);
@@ -1791,19 +1887,28 @@ module ubc_tb;
     wait_dsp(2500);
 
     // A long stall on traffic after the FIFO has drained. The words that
-    // come after it must be the oldest ones: the newest are dropped.
+    // come after it are the oldest ones, as many as the 16-entry FIFO and
+    // the two-entry skid hold, and then the gap left by the newest, which
+    // were dropped. The skid's second entry is filled only when the FIFO
+    // held a word as out_ready fell, so 16 to 18 words may follow.
     ready_mode = 0;
     wait_dsp(400);
     ready_mode = 2;
+    stall_words = model.words_generated;
     wait_dsp(150);
+    stall_words = model.words_generated - stall_words;
+    if (stall_words < 40)
+      fail($sformatf("bench: only %0d subcarriers arrived during the stall", stall_words));
     counting_contiguous = 1;
     contiguous_after_stall = 0;
+    gap_after_stall = 0;
     ready_mode = 0;
-    wait_dsp(60);
+    wait_dsp(250);
     counting_contiguous = 0;
-    if (contiguous_after_stall < 16)
-      fail($sformatf("after a stall only %0d words followed the last one before it without a gap",
-                     contiguous_after_stall));
+    $display("%0d words followed the stall without a gap", contiguous_after_stall);
+    if (contiguous_after_stall < 16 || contiguous_after_stall > 18 || !gap_after_stall)
+      fail($sformatf("after a stall %0d words followed the last one before it without a gap%s",
+                     contiguous_after_stall, gap_after_stall ? "" : ", and no gap came"));
     wait_dsp(400);
     ring_read(TOP, 'h11, drops_before);
     if (drops_before == 0)
@@ -1830,6 +1935,7 @@ module ubc_tb;
     wait_drained(200);
     words_dropped += model.expected.size();
     model.expected.delete();
+    drop_mode = 0;
     flag_drop = words_dropped > 0;
     expect_register(TOP, 'h11, words_dropped, 'hFFFF, "DROP_COUNT against the subcarriers missing");
     expect_register(TOP, 'h12, 3, 'hFFFF, "FRAME_COUNT after three frames");
@@ -1923,6 +2029,7 @@ module ubc_tb;
     // Leaves 56 to 63 only while the streams are misaligned
     frame_random(0, 5, 9, 56, 63, 0, 0, 16);
     frame_random(0, 10, 127, 0, 15, 3, 0, 16);
+    frame_random(1, 0, 127, 0, 63, 3, 0, 16);
     // Slot 3 starts with a leaf of its own, after the subcarriers outside a symbol
     frame_entry(0, 3, 0, 20, 0, 0);
     auto_symbols = 1;
@@ -1958,11 +2065,23 @@ module ubc_tb;
     stream_mode[1] = 0;
     flag_align = 1;
 
-    // Checked again from the second symbol start after realignment
+    // The rate was kept: every subcarrier of stream 0 that plays came out,
+    // so no more are waiting than the pipeline holds
     wait_slot(0, 10);
-    model.unchecked = 0;
-    wait_symbols(3);
+    wait_symbols(1);
+    if (model.expected.size() > 64)
+      fail($sformatf("%0d subcarriers of the misaligned symbols are still waiting to be sent",
+                     model.expected.size()));
     expect_status(15, 0, 1, "after realignment");
+
+    // After realignment the leaf states are not known until rst_dsp_n
+    queue_frame(1);
+    dsp_reset(40.0);
+    model.unchecked = 0;
+    wait_slot(1, 0);
+    wait_settled(12000, "after realignment and rst_dsp_n");
+    wait_symbols(2);
+    expect_running(15, "after realignment and rst_dsp_n");
   endtask
 
   task automatic run_bist();
@@ -2149,11 +2268,16 @@ module ubc_tb;
     expect_register(TOP, 'h12, 2, 'hFFFF, "FRAME_COUNT after the long frame");
     expect_status(15, 0, 1, "after the long frame and the drops");
 
-    // The pair asked off while the streams are idle
-    while (model.position != SYMBOL_LENGTH - 1)
+    if (marker_after_guard == 0 || marker_after_drop == 0)
+      fail($sformatf("symbol start marker moved %0d times past guard and %0d times past a drop, both must occur",
+                     marker_after_guard, marker_after_drop));
+
+    // The streams stop after subchannel 5, and the pair is asked off once
+    // the symbol is over
+    stop_idle = 6000;
+    stop_at_position = 6 * SUBCHANNEL_LENGTH - 1;
+    while (stop_at_position >= 0)
       @(negedge clk_dsp);
-    auto_symbols = 0;
-    queue_idle(6000);
     wait_dsp(300);
     begin
       longint asked;
@@ -2163,12 +2287,19 @@ module ubc_tb;
       wait_pair_off(1, 3000, "pair off while the streams are idle");
       $display("ring_pair_off rose %0d clk_dsp cycles after the write with the streams idle", cycle - asked);
     end
+    // The streams resume without a symbol start: outside any symbol
     segments.delete();
     plan_valid.delete();
     plan_sym.delete();
+    queue_outside(5);
     auto_symbols = 1;
+    flag_align = 1;
     wait_symbols(3);
-    expect_running(3, "pair off while idle");
+    expect_running(3, "pair off while idle, stream resumed without a symbol start");
+    ring_write(TOP, 'h02, 'h0004);
+    flag_align = 0;
+    wait_dsp(300);
+    expect_running(3, "ALIGN_ERROR cleared after the stopped symbol");
   endtask
 
   // Main
@@ -2229,7 +2360,7 @@ module ubc_tb;
     while (plan_valid.size() > 0 || segments.size() > 0)
       @(negedge clk_dsp);
     wait_drained(200);
-    if (model.expected.size() > 0 && !ignore_output && !drop_mode)
+    if (model.expected.size() > 0 && !ignore_output)
       fail($sformatf("%0d subcarriers were never sent", model.expected.size()));
     finish_run();
   end
