@@ -97,3 +97,9 @@ tools-check:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator yosys openroad klayout; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Supply checks of the top on a small layout, failing when they find anything
+# $(call supply_case,LEFS,DEF,LOG)
+define supply_case
+	CASE_LEFS='$(1)' CASE_DEF=$(2) $(LAYPNR) -exit -no_init flow/ubc_top/supply_case.tcl > $(3) 2>&1
+endef
