@@ -37,8 +37,10 @@ BRANCH_RESULTS = $(call flow_results,ubc_branch,$(BRANCH_FLOW))
 TOP_RESULTS = $(call flow_results,ubc_top,$(TOP_FLOW))
 BRANCH_EQ = $(BUILD)/equivalence/ubc_branch
 BRANCH_VIEWS = $(BUILD)/ubc_branch/views
+BRANCH_PLACED_VIEWS = $(BUILD)/ubc_branch/views-placed
+PLATFORM_REF = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: all synth place place-top equivalence early bench bench-mutants sim model check ci views signoff clean FORCE
+.PHONY: all synth place place-top top-check-cases pictures equivalence early bench bench-mutants sim model check ci views signoff clean FORCE
 all: synth
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -100,14 +102,14 @@ early: $(BRANCH_RESULTS)/3_place.def $(TOP_SYNTH)/ubc_top.v
 	signoff run signoff/ubc_branch.toml --early $(BRANCH_RESULTS)/3_place.def --out $(BUILD)/signoff/ubc_branch.early
 	signoff run signoff/ubc_top.toml --early $(TOP_SYNTH)/ubc_top.v --out $(BUILD)/signoff/ubc_top.early
 
-# Testbench on the RTL at both levels, and with mutants
+# Testbench on the RTL at both levels, and with coverage and mutants
 bench:
 	signoff run signoff/ubc_branch.toml --only lock,design,bench --out $(BUILD)/signoff/ubc_branch.bench
 	signoff run signoff/ubc_top.toml --only lock,design,bench --out $(BUILD)/signoff/ubc_top.bench
 
 bench-mutants:
-	signoff run signoff/ubc_branch.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ubc_branch.bench
-	signoff run signoff/ubc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ubc_top.bench
+	signoff run signoff/ubc_branch.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ubc_branch.bench
+	signoff run signoff/ubc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ubc_top.bench
 
 # One run of the bench on the RTL in four states, such as make sim TEST=pair
 TEST ?= workload
@@ -143,13 +145,14 @@ ci:
 
 # The top through placement, on views written from the placed partition.
 # They serve the top's floorplan and placement only: the partition's clock
-# tree is not built yet, so its timing arcs are estimates.
+# tree is not built yet, so its timing arcs are estimates. They have a
+# folder of their own, so that they never stand in for the routed views.
 place-top: $(TOP_RESULTS)/3_place.def
 
-$(BRANCH_VIEWS)/placed.sha: FORCE $(BRANCH_RESULTS)/3_place.def
+$(BRANCH_PLACED_VIEWS)/placed.sha: FORCE $(BRANCH_RESULTS)/3_place.def
 	$(call stamp,$(BRANCH_RESULTS)/3_place.def flow/ubc_branch/abstract.tcl,)
 
-$(BRANCH_VIEWS)/ubc_branch.lef: $(BRANCH_VIEWS)/placed.sha
+$(BRANCH_PLACED_VIEWS)/ubc_branch.lef: $(BRANCH_PLACED_VIEWS)/placed.sha
 	$(call abstract_view,$(BRANCH_RESULTS),fast,$(call cell_lib,fast_1p32V_m40C) $(call sram_libs,$(BRANCH_MACROS),fast_1p32V_m55C),3_place)
 	$(call abstract_view,$(BRANCH_RESULTS),typ,$(call cell_lib,typ_1p20V_25C) $(call sram_libs,$(BRANCH_MACROS),typ_1p20V_25C),3_place)
 	$(call abstract_view,$(BRANCH_RESULTS),slow,$(call cell_lib,slow_1p08V_125C) $(call sram_libs,$(BRANCH_MACROS),slow_1p08V_125C),3_place)
@@ -157,12 +160,12 @@ $(BRANCH_VIEWS)/ubc_branch.lef: $(BRANCH_VIEWS)/placed.sha
 	cp $(BRANCH_RESULTS)/ubc_branch_fast.lib $(BRANCH_RESULTS)/ubc_branch_typ.lib $(BRANCH_RESULTS)/ubc_branch_slow.lib $(@D)
 	cp $(BRANCH_RESULTS)/ubc_branch.lef $@
 
-$(TOP_FLOW)/place.sha: FORCE $(TOP_SYNTH)/ubc_top.v $(BRANCH_VIEWS)/ubc_branch.lef
-	$(call stamp,$(TOP_SYNTH)/ubc_top.v $(TOP_SDC) $(wildcard flow/ubc_top/*) $(BRANCH_VIEWS)/ubc_branch.lef,)
+$(TOP_FLOW)/place.sha: FORCE $(TOP_SYNTH)/ubc_top.v $(BRANCH_PLACED_VIEWS)/ubc_branch.lef
+	$(call stamp,$(TOP_SYNTH)/ubc_top.v $(TOP_SDC) $(wildcard flow/ubc_top/*) $(BRANCH_PLACED_VIEWS)/ubc_branch.lef,)
 
 $(TOP_RESULTS)/3_place.def: $(TOP_FLOW)/place.sha
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
-	$(call layout_flow,ubc_top,$(TOP_FLOW),$(TOP_SYNTH)/ubc_top.v,$(word 1,$(TOP_SDC)),place,BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)))
+	$(call layout_flow,ubc_top,$(TOP_FLOW),$(TOP_SYNTH)/ubc_top.v,$(word 1,$(TOP_SDC)),place,BRANCH_VIEWS=$(abspath $(BRANCH_PLACED_VIEWS)))
 
 # Both levels to GDS, the partition's views for the top, and the whole
 # sign-off of each level, outside CI
@@ -173,9 +176,14 @@ $(BRANCH_RESULTS)/6_final.def: $(BRANCH_FLOW)/final.sha
 	rm -rf $(BRANCH_FLOW)/results $(BRANCH_FLOW)/logs $(BRANCH_FLOW)/reports $(BRANCH_FLOW)/objects
 	$(call layout_flow,ubc_branch,$(BRANCH_FLOW),$(BRANCH_SYNTH)/ubc_branch.v,$(word 1,$(BRANCH_SDC)),finish)
 
+# Views of the routed partition for the top: LEF, GDS and one Liberty view
+# per corner, each written in a session of its own
 views: $(BRANCH_VIEWS)/ubc_branch_slow.lib
 
-$(BRANCH_VIEWS)/ubc_branch_slow.lib: $(BRANCH_FLOW)/final.sha $(BRANCH_RESULTS)/6_final.def
+$(BRANCH_VIEWS)/final.sha: FORCE $(BRANCH_RESULTS)/6_final.def
+	$(call stamp,$(BRANCH_RESULTS)/6_final.def flow/ubc_branch/abstract.tcl,)
+
+$(BRANCH_VIEWS)/ubc_branch_slow.lib: $(BRANCH_VIEWS)/final.sha
 	$(call abstract_view,$(BRANCH_RESULTS),fast,$(call cell_lib,fast_1p32V_m40C) $(call sram_libs,$(BRANCH_MACROS),fast_1p32V_m55C),6_final)
 	$(call abstract_view,$(BRANCH_RESULTS),typ,$(call cell_lib,typ_1p20V_25C) $(call sram_libs,$(BRANCH_MACROS),typ_1p20V_25C),6_final)
 	$(call abstract_view,$(BRANCH_RESULTS),slow,$(call cell_lib,slow_1p08V_125C) $(call sram_libs,$(BRANCH_MACROS),slow_1p08V_125C),6_final)
@@ -191,9 +199,33 @@ $(TOP_RESULTS)/6_final.def: $(TOP_FLOW)/final.sha
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
 	$(call layout_flow,ubc_top,$(TOP_FLOW),$(TOP_SYNTH)/ubc_top.v,$(word 1,$(TOP_SDC)),finish,BRANCH_VIEWS=$(abspath $(BRANCH_VIEWS)))
 
+# The top's own layout checks must fail on their bad cases
+top-check-cases:
+	mkdir -p $(BUILD)/ubc_top
+	! $(call supply_case,$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef tests/cases/top_supply_bad.lef,tests/cases/top_supply_bad.def,$(BUILD)/ubc_top/supply_bad_case.log)
+	@echo "supply_checks fails on tests/cases/top_supply_bad.def as it must"
+	@grep -c "^Supply check:" $(BUILD)/ubc_top/supply_bad_case.log
+
+# Pictures of both routed levels for doc/images
+pictures: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	PICTURE_DEF=$(abspath $(BRANCH_RESULTS))/6_final.def PICTURE_OUT=doc/images/ubc_branch_routed.png \
+	  PICTURE_LEFS="$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(BRANCH_MACROS),$(PLATFORM_REF)/lef/$(macro).lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_branch/picture.tcl
+	PICTURE_DEF=$(abspath $(TOP_RESULTS))/6_final.def PICTURE_OUT=doc/images/top_routed.png \
+	  PICTURE_LEFS="$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
+	    $(PLATFORM_REF)/lef/$(TOP_MACROS).lef $(abspath $(BRANCH_VIEWS))/ubc_branch.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_top/picture.tcl
+
+# Sign-off of both levels, then the project's own checks on the same
+# layouts. Every step runs even when an earlier one fails, and the target
+# fails if any did.
 signoff: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
-	signoff run signoff/ubc_branch.toml
-	signoff run signoff/ubc_top.toml
+	status=0; \
+	signoff run signoff/ubc_branch.toml --record --out $(BUILD)/signoff/ubc_branch || status=1; \
+	signoff run signoff/ubc_top.toml --record --out $(BUILD)/signoff/ubc_top || status=1; \
+	$(MAKE) checks netlist-checks top-check-cases || status=1; \
+	exit $$status
 
 # The project's own layout checks and the netlist simulations
 include scripts/checks.mk

@@ -159,3 +159,33 @@ its record in this folder. Figures are at the slow corner
      - 
      - 
      - branch-clock-skew.rst
+   * - toplayout-views, views of the routed partition
+     - 3a25706
+     - partition views, one session a corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - toplayout-views.rst
+   * - toplayout-clock-tree, trunk, feeds and level balance
+     - 3a25706
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - toplayout-clock-tree.rst
+   * - toplayout-route
+     - 3a25706
+     - GDS, sign-off
+     - +0.025 (sign-off)
+     - 0
+     - -0.017 (sign-off, fast)
+     - 0
+     - 0
+     - 
+     - toplayout-route.rst

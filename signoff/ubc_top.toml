@@ -105,7 +105,7 @@ reason = "request levels into the two-flop synchronizers of the top's configurat
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sink.cfg_ack", "u_cfg_sink.complete", "u_cfg_sink.snapshot.ack", "u_pair_ctrl.pair_off", "u_pair_ctrl.iso_q",
-        "u_mbist.state", "u_mbist.fail_flag",
+        "u_mbist.done_flag", "u_mbist.fail_flag",
         "u_branch*.cfg_ack", "u_branch*.cfg_complete", "u_branch*.init_done", "u_branch*.bist_done", "u_branch*.bist_fail"]
 gated_by = ["u_pair_ctrl.iso_q"]
 reason = "acknowledge and status levels into the two-flop synchronizers of the ring stations and the TAP"

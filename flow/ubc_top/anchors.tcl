@@ -40,7 +40,8 @@ puts [format "Anchors: %d read capture registers, at most %.1f um from their SRA
 # Every net leaving a switched partition meets its clamp in the rows right
 # below the partition's pin, so that the unclamped part stays short. The
 # clamps keep their cells and names through repair, because the power intent
-# names them.
+# names them, and the nets into them are kept too: a hold buffer there would
+# stand on VDD_AON with a floating input while the pair is off.
 set clamps 0
 set distance 0
 foreach name $::env(TOP_SWITCHED_PARTITIONS) {
@@ -56,6 +57,7 @@ foreach name $::env(TOP_SWITCHED_PARTITIONS) {
       if { $gate != $partition && [string match "u_clamp*" [$gate getName]] } {
         set distance [expr {max($distance, [anchor::place $gate $x $y])}]
         $gate setDoNotTouch 1
+        $net setDoNotTouch 1
         incr clamps
       }
     }

@@ -15,7 +15,12 @@ proc add_diode { net x y name } {
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+
+  # The clock feeds are kept from repair, and a diode is still let on
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 foreach inst [$block getInsts] {

@@ -81,9 +81,23 @@ export TOP_SCAN_DSP_CHAINS = 16 17 18
 export TOP_SCAN_RING_CHAINS = 19
 export TOP_SCAN_MAX_FLOPS = 1600
 
+# Wire capacitance of each corner against the platform's nominal estimates
+export TOP_CORNER_CAPACITANCE = slow 1.12 fast 0.88
+
 # Clock tree
+# clock_trunk.tcl builds the clk_dsp trunk and the partition feeds and sets
+# the tree builder's arguments; post_cts.tcl balances the two levels, reads
+# the SDC again and repairs timing on the built tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export TOP_CLOCK_BUFFER = sg13g2_buf_16
+export TOP_CLOCK_SEGMENT = 480
+export TOP_CLOCK_MAX_SKEW = 0.3
+export TOP_CLOCK_BALANCE_STAGES = 10
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_REPAIR_SDC := $(SDC_FILE)
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.1
@@ -93,8 +107,16 @@ export TNS_END_PERCENT = 100
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
 # Finishing
 # Decap cells break rule M1.b of the kit's deck, so the fill is fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report
+# The drop of each real supply net is analysed at the slow corner's supply.
+export PWR_NETS_VOLTAGES = VDD_AON 1.08 VDD_SW 1.08
+export GND_NETS_VOLTAGES = VSS 0.0
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_checks.tcl
+export TOP_CLAMP_REACH = 40

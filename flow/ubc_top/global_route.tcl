@@ -1,0 +1,5 @@
+# After global routing
+
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+report_stage "global route"
