@@ -189,3 +189,13 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 
      - toplayout-route.rst
+   * - toplayout-hold-eco
+     - ba44001
+     - ECO on the routed top
+     - +0.887 (sign-off)
+     - 0
+     - +0.057 (sign-off, fast)
+     - 0
+     - 0
+     - 
+     - toplayout-hold-eco.rst

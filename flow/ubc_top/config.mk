@@ -114,6 +114,14 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # Decap cells break rule M1.b of the kit's deck, so the fill is fill cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Hold ECO on the routed database, in the final report's session
+# Sign-off times the fast corner at 0.88 times the nominal extraction's
+# capacitance and read hold 0.085 ns lower than the final report on the worst
+# path, so the ECO repairs to 0.11 ns on the nominal extraction.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/eco.tcl
+export TOP_ECO_HOLD_MARGIN = 0.11
+export TOP_ECO_FILL_CELLS = $(FILL_CELLS)
+
 # Final report
 # The drop of each real supply net is analysed at the slow corner's supply.
 export PWR_NETS_VOLTAGES = VDD_AON 1.08 VDD_SW 1.08
