@@ -163,3 +163,14 @@ before sign-off.
        progress (64 idle cycles and empty pipelines). A symbol that stops
        midway then ends.
      - review_b
+
+Open cases
+----------
+
+One case found while writing the testbench is not settled yet. A symbol
+restarted by ``sym_start`` after its first subchannel, with the same leaf on
+that subchannel in both symbols, reads the coefficient of (leaf, subchannel)
+again a few cycles after the earlier subchannel's last subcarrier. Its
+write-back after pilot 28 may not have landed by then, while the
+specification assumes that the pair recurs only a full symbol later. No run
+covers it yet, and the specification states no outcome for it.
