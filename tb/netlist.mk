@@ -103,7 +103,7 @@ netlist-bad-test-mode: $(SCAN_TOP)/chains.f
 	python3 tests/cases/scan_pair_reset_ungated.py $(TOP_NETLIST) $(BAD)/test_mode_ignored.v --partition $(BRANCH_NETLIST)
 	! $(call scan_simulate,$(BRANCH_NETLIST) $(BAD)/test_mode_ignored.v,1,$<,$(BAD)/test_mode_ignored.log)
 	grep -E '^(chain|SCAN)' $(BAD)/test_mode_ignored.log
-	grep -q '^chain 8 on clk_dsp: .* measured none' $(BAD)/test_mode_ignored.log
+	grep -Eq '^chain 8 on clk_dsp: .* [1-9][0-9]* errors' $(BAD)/test_mode_ignored.log
 	grep -q '^chain 0 on clk_dsp: .* 0 errors' $(BAD)/test_mode_ignored.log
 	@echo "the scan shift fails when pair control ignores test_mode, as it must"
 
