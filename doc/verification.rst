@@ -322,18 +322,23 @@ Not covered by the bench
    * - item
      - where it is covered
    * - R1, scan shift
-     - the scan shift simulation through every chain, with the ring chain
-       shifting random data. The bench holds ``scan_en`` low, raises
+     - the scan shift simulation through every chain of the final netlists
+       (``make scan-branch scan-top``, ``tb/ubc_scan_tb.sv``), with the ring
+       chain shifting random data, and ``make netlist-bad-test-mode``. The
+       bench holds ``scan_en`` low, raises
        ``test_mode`` only in the ``pair`` run, and does not look at
        ``scan_out``, which carries the chains in a netlist
    * - R7, R9, R11, R12
      - layout and sign-off: trial placement and global route, grid, IR and
        LVS, hold at both corners, and the size check
    * - R10, shadow valid within 8 cycles
-     - not visible at the ports. The Murphi pipeline model checks it, and a
-       late shadow would show in the output of ``review_a``
+     - not visible at the ports. An assertion in ``ubc_state_engine`` checks
+       it in every bench run and gate simulation, the Murphi pipeline model
+       checks it, and a late shadow would show in the output of
+       ``review_a``
    * - the clamps with the pair isolated but running
-     - the four-state netlist run with the pair's outputs unknown. In the
+     - the four-state netlist run with the pair's outputs unknown
+       (``make netlist-sim``, ``tb/ubc_netlist_tb.sv``). In the
        bench the pair is in reset whenever it is isolated, so its outputs are
        already zero
    * - a BIST failure
