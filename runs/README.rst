@@ -199,3 +199,13 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 
      - toplayout-hold-eco.rst
+   * - signoff-final, both levels
+     - 3af246a
+     - full sign-off, flat checks, netlist simulations
+     - +0.853 / +0.887; flat +0.805
+     - 0
+     - +0.074 / +0.057 (fast); flat +0.066
+     - 0
+     - partition 0; top 2 decks open
+     - 311,494 (partition)
+     - signoff-final.rst
