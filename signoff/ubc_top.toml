@@ -2,6 +2,11 @@
 include = "signoff/ubc_top.limits.toml"
 design = "designs/ubc_top.json"
 
+# The kit's extra-rule decks read the whole merged layout in single-threaded
+# runs, and two of them took over 110 minutes on this die, near the default
+# time-out of 180 minutes a tool on a large die: every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/synth/ubc_top/ubc_top.v"
 def = "build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.def"
