@@ -9,9 +9,9 @@ FLAT_BAD_DIR = $(CHECKS_DIR)/flat_bad
 FLAT_MODES = four_branch two_branch scan_shift
 FLAT_CORNERS = slow fast
 
-.PHONY: checks check-flat check-flat-timing check-clock-tree check-top-floorplan check-ir checks-bad
+.PHONY: checks check-flat check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna check-antenna-bad checks-bad
 
-checks: check-flat-timing check-clock-tree check-top-floorplan check-ir checks-bad
+checks: check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna checks-bad
 
 # Both levels' sign-off runs, as make signoff leaves them. Their netlists
 # hold the antenna diodes that the SPEFs name, and their extraction takes
@@ -82,6 +82,16 @@ IR_TOP_RUN ?= $(SIGNOFF_TOP)
 check-ir:
 	python3 scripts/check_ir_split.py --branch-run $(IR_BRANCH_RUN) --top-run $(IR_TOP_RUN)
 
+# Antennas of the merged top layout, partitions inside, with a diode counted
+# only from the metal that joins it. It takes about half an hour.
+ANTENNA_GDS ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-antenna:
+	python3 scripts/check_antenna.py --gds $(ANTENNA_GDS) --top ubc_top \
+	  --out $(CHECKS_DIR)/antenna --threads $(ANTENNA_THREADS)
+
 # Bad cases: each check must fail on its own, for the reason the case is
 # built for
 $(FLAT_BAD_DIR)/bad.slow.session.txt: FORCE
@@ -89,7 +99,7 @@ $(FLAT_BAD_DIR)/bad.slow.session.txt: FORCE
 	rm -f $(FLAT_BAD_DIR)/bad.slow.*
 	$(call timer_session,scripts/flat_timing.tcl,$(FLAT_BAD_DIR)/bad.slow.log,$(call flat_settings,bad,slow,tests/cases/flat_timing_bad.sdc,$(FLAT_BAD_DIR)))
 
-checks-bad: $(FLAT_BAD_DIR)/bad.slow.session.txt
+checks-bad: $(FLAT_BAD_DIR)/bad.slow.session.txt check-antenna-bad
 	mkdir -p $(CHECKS_DIR)
 	! python3 scripts/check_flat_timing.py --folder $(FLAT_BAD_DIR) --modes bad --corners slow > $(FLAT_BAD_DIR)/judged.log
 	grep -q "FAIL bad/slow .*setup slack -" $(FLAT_BAD_DIR)/judged.log
@@ -110,3 +120,11 @@ checks-bad: $(FLAT_BAD_DIR)/bad.slow.session.txt
 	grep -q "FAIL VDD_SW drops" $(CHECKS_DIR)/ir_bad.log
 	grep -q "VSS.voltage.csv is missing" $(CHECKS_DIR)/ir_bad.log
 	@echo "check_ir_split fails on tests/cases/ir_bad as it must"
+
+check-antenna-bad:
+	mkdir -p $(CHECKS_DIR)/antenna_bad
+	$(KLAYOUT_PYTHON) tests/cases/antenna_late_diode.py $(CHECKS_DIR)/antenna_bad/late_diode.gds
+	! python3 scripts/check_antenna.py --gds $(CHECKS_DIR)/antenna_bad/late_diode.gds \
+	  --top antenna_late_diode --out $(CHECKS_DIR)/antenna_bad > $(CHECKS_DIR)/antenna_bad.log
+	grep -q "FAIL Ant.b_Metal2" $(CHECKS_DIR)/antenna_bad.log
+	@echo "check_antenna fails on tests/cases/antenna_late_diode.py as it must"
