@@ -209,3 +209,13 @@ its record in this folder. Figures are at the slow corner
      - partition 0; top 2 decks open
      - 311,494 (partition)
      - signoff-final.rst
+   * - toplayout-antenna-strict, diode counted from its joining metal
+     - 78bf50e
+     - check of the top's GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 antenna markers
+     - 
+     - toplayout-antenna-strict.rst
