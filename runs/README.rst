@@ -200,13 +200,13 @@ its record in this folder. Figures are at the slow corner
      - 
      - toplayout-hold-eco.rst
    * - signoff-final, both levels
-     - 3af246a
+     - 3af246a (build), e058e8e and d005a48 (runs)
      - full sign-off, flat checks, netlist simulations
      - +0.853 / +0.887; flat +0.805
      - 0
      - +0.074 / +0.057 (fast); flat +0.066
      - 0
-     - partition 0; top 2 decks open
+     - 0 at both levels
      - 311,494 (partition)
      - signoff-final.rst
    * - toplayout-antenna-strict, diode counted from its joining metal

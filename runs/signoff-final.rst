@@ -3,54 +3,59 @@ Full sign-off of both levels
 
 ``make signoff`` steps, run on the build of commit 3af246a (the RTL frozen
 at 3a3f1e9, and the top's hold ECO of ``toplayout-hold-eco.rst`` inside its
-flow): ``signoff run signoff/ubc_branch.toml --record`` (-j 4, 41 min), then
-``signoff run signoff/ubc_top.toml --record`` (-j 10), started once the partition's
-run had passed its DRC and LVS, since the top's LVS takes the partition as
-clean only on that evidence. A first top run, started beside the
-partition's, stopped on exactly that (``lvs``, ``inside/ubc_branch``:
-"nothing shows that this macro is clean") and was cut short. Both runs
-wrote their figures to ``runs/signoff.csv``.
+flow). The runs shown are the top's at commit e058e8e and the partition's
+at d005a48, whose configurations are the same: both levels hold their die
+outline as a goal, and the top's time-outs are tripled: ``signoff run signoff/ubc_top.toml --record`` (-j 10, 2 h 42 min),
+then ``signoff run signoff/ubc_branch.toml --record`` (-j 8, 25 min). The
+top's LVS takes the partition as clean on the evidence of the partition's
+earlier full run on the same GDS (commit 3af246a, -j 4, 41 min, the same
+figures and verdict, but with no goal yet). A first top run at 3af246a,
+started beside that partition run, had stopped on exactly that (``lvs``,
+``inside/ubc_branch``: "nothing shows that this macro is clean"). Both runs
+wrote their figures to ``runs/signoff.csv``; the partition's rerun wrote the
+same values.
 
 Partition
 ---------
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 6 s
-   PASS  size         2 of 2 items passed, 15 s
-   PASS  structure    6 of 6 items passed, 45 s
-   PASS  placement    3 of 3 items passed, 186 s
-   PASS  antenna      1 of 1 items passed, 290 s
-   PASS  crossings    8 of 8 items passed, 416 s
-   PASS  equiv        6 of 6 items passed, 587 s
-   PASS  grid         7 of 7 items passed, 731 s
-   PASS  routing      6 of 6 items passed, 1083 s
-   PASS  parasitics   3 of 3 items passed, 1125 s
-   PASS  electrical   19 of 19 items passed, 1125 s
-   PASS  slack        39 of 39 items passed, 1127 s
-   PASS  corners      12 of 12 items passed, 1127 s
-   PASS  lvs          11 of 11 items passed, 1128 s
-   PASS  power        3 of 3 items passed, 1448 s
-   PASS  bench        15 of 15 items passed, 1528 s
-   PASS  constrained  19 of 19 items passed, 1578 s
-   PASS  clocks       10 of 10 items passed, 1578 s
-   PASS  exceptions   3 of 3 items passed, 1578 s
-   PASS  sdc          20 of 20 items passed, 1578 s
-   PASS  coverage     3 of 3 items passed, 1585 s
-   PASS  macros       11 of 11 items passed, 1626 s
-   PASS  ir           2 of 2 items passed, 1782 s
-   PASS  rtl          7 of 7 items passed, 1787 s
-   PASS  gatesim      24 of 24 items passed, 1832 s
-   OPEN  mutants      1 of 2 items passed, 2069 s
-   PASS  drc          3 of 3 items passed, 2484 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    6 of 6 items passed, 13 s
+   PASS  grid         7 of 7 items passed, 58 s
+   PASS  antenna      1 of 1 items passed, 61 s
+   PASS  placement    3 of 3 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 109 s
+   PASS  crossings    8 of 8 items passed, 111 s
+   PASS  parasitics   3 of 3 items passed, 148 s
+   PASS  electrical   19 of 19 items passed, 152 s
+   PASS  slack        39 of 39 items passed, 152 s
+   PASS  corners      12 of 12 items passed, 152 s
+   PASS  bench        15 of 15 items passed, 163 s
+   PASS  routing      6 of 6 items passed, 279 s
+   PASS  constrained  19 of 19 items passed, 334 s
+   PASS  exceptions   3 of 3 items passed, 334 s
+   PASS  clocks       10 of 10 items passed, 334 s
+   PASS  sdc          20 of 20 items passed, 334 s
+   PASS  lvs          11 of 11 items passed, 354 s
+   PASS  power        3 of 3 items passed, 360 s
+   PASS  coverage     3 of 3 items passed, 499 s
+   PASS  ir           2 of 2 items passed, 564 s
+   PASS  macros       11 of 11 items passed, 565 s
+   PASS  gatesim      24 of 24 items passed, 582 s
+   PASS  rtl          7 of 7 items passed, 678 s
+   OPEN  mutants      1 of 2 items passed, 704 s
+   PASS  drc          3 of 3 items passed, 1514 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
+   PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN ubc_branch (not signed off): 27 passed; open: mutants; not applicable: frozen, rebuilt, levels, g
+   SIGNOFF OPEN ubc_branch (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt,
+     levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -81,39 +86,52 @@ Partition
 Top
 ---
 
+The first full run of the top (-j 10, on the same build) had passed every
+check but the mutant bar when two of the kit's extra-rule DRC decks (extra0
+with the n-well rules, extra4 with LU.c) were still running after 110
+minutes, so it had no verdict. The run below is the same command at commit
+e058e8e, whose only change triples every tool's time-out (``patience = 3``),
+since those two decks are single-threaded and the default time-out for a
+large die is 180 minutes. DRC took 162 minutes and found no marker.
+
 .. code-block:: text
 
+   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
-   N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 5 s
-   PASS  structure    6 of 6 items passed, 23 s
-   PASS  equiv        6 of 6 items passed, 103 s
-   PASS  placement    3 of 3 items passed, 135 s
-   PASS  crossings    13 of 13 items passed, 140 s
-   PASS  bench        16 of 16 items passed, 181 s
-   PASS  grid         9 of 9 items passed, 195 s
-   PASS  antenna      1 of 1 items passed, 201 s
-   PASS  parasitics   3 of 3 items passed, 226 s
-   PASS  electrical   28 of 28 items passed, 228 s
-   PASS  slack        69 of 69 items passed, 229 s
-   PASS  corners      15 of 15 items passed, 231 s
-   PASS  power        4 of 4 items passed, 282 s
-   PASS  coverage     3 of 3 items passed, 284 s
-   PASS  constrained  26 of 26 items passed, 296 s
-   PASS  clocks       24 of 24 items passed, 296 s
-   PASS  exceptions   3 of 3 items passed, 297 s
-   PASS  sdc          30 of 30 items passed, 299 s
-   PASS  macros       11 of 11 items passed, 311 s
-   PASS  gatesim      24 of 24 items passed, 349 s
-   PASS  routing      6 of 6 items passed, 476 s
-   PASS  ir           3 of 3 items passed, 487 s
-   PASS  rtl          7 of 7 items passed, 600 s
-   OPEN  mutants      1 of 2 items passed, 660 s
-   PASS  lvs          11 of 11 items passed, 729 s
-   (drc: the main deck and four of the six extra-rule decks had found no marker; extra0 and extra4
-    were still running after 80 minutes when this record was written, so the run has no verdict line)
+   PASS  size         2 of 2 items passed, 4 s
+   PASS  structure    6 of 6 items passed, 19 s
+   PASS  equiv        6 of 6 items passed, 48 s
+   PASS  bench        16 of 16 items passed, 114 s
+   PASS  crossings    13 of 13 items passed, 161 s
+   PASS  placement    3 of 3 items passed, 168 s
+   PASS  parasitics   3 of 3 items passed, 190 s
+   PASS  electrical   28 of 28 items passed, 191 s
+   PASS  slack        69 of 69 items passed, 194 s
+   PASS  antenna      1 of 1 items passed, 205 s
+   PASS  corners      15 of 15 items passed, 205 s
+   PASS  coverage     3 of 3 items passed, 229 s
+   PASS  grid         9 of 9 items passed, 338 s
+   PASS  clocks       24 of 24 items passed, 339 s
+   PASS  constrained  26 of 26 items passed, 339 s
+   PASS  exceptions   3 of 3 items passed, 339 s
+   PASS  sdc          30 of 30 items passed, 341 s
+   PASS  gatesim      24 of 24 items passed, 370 s
+   PASS  macros       11 of 11 items passed, 421 s
+   PASS  routing      6 of 6 items passed, 454 s
+   PASS  power        4 of 4 items passed, 503 s
+   PASS  ir           3 of 3 items passed, 631 s
+   PASS  rtl          7 of 7 items passed, 740 s
+   OPEN  mutants      1 of 2 items passed, 800 s
+   PASS  lvs          11 of 11 items passed, 870 s
+   PASS  drc          3 of 3 items passed, 9713 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ubc_top (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt,
+     faults, record
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +147,7 @@ Top
    * - setup slack, scan_shift, slow
      - +21.609 ns
    * - synthesized cells of the top's own logic
-     - 14,119
+     - 14,113
    * - power on the workload, four partitions included
      - 93.8 mW (69.8 mW in macros and partitions)
    * - static IR drop (VDD_AON, VDD_SW, VSS)
@@ -180,6 +198,5 @@ What stays open
 The mutant bar is the one open check at each level, and it is listed in
 ``signoff/pending``: 25 of 30 in the partition and 24 of 30 at the top,
 against 26. The top's ``levels`` check stays open for as long as the
-partition's verdict is OPEN. Two of the top's DRC decks had not finished,
-so the top has no verdict from this run, and its ``runs/signoff.csv`` row
-is not written yet.
+partition's verdict is OPEN. Every other check passed at both levels, so
+the verdict of each is SIGNOFF OPEN, and neither level is signed off.
