@@ -155,7 +155,8 @@ large die is 180 minutes. DRC took 162 minutes and found no marker.
 
 The top's timing is by the partition's Liberty views; flat timing and the
 flat clock over both levels are the project's own checks
-(``make check-flat``), on the netlists and corner SPEFs of these two runs:
+(``make checks``, run again at d005a48 on the netlists and corner SPEFs of
+the two runs shown, with the same figures as on the earlier runs):
 
 .. code-block:: text
 
@@ -180,9 +181,7 @@ flat clock over both levels are the project's own checks
    check_clock_tree: PASS
 
 ``make check-ir`` adds the two levels' drops per rail at 1.25 times the
-workload power. Its top figures come from a run of ``power`` and ``ir``
-alone on the same layout (``--only power,ir``), since the full run's report
-was not yet written:
+workload power, from the same two runs:
 
 .. code-block:: text
 
@@ -191,6 +190,16 @@ was not yet written:
    VDD_SW       0.106        0.106      0.039            0.145  0.181
    VSS          0.188        0.188      0.048            0.236  0.295
    check_ir_split: PASS
+
+``make check-antenna`` runs the kit's antenna deck with a diode counted only
+from the metal that joins it on the top's GDS, partitions inside
+(``toplayout-antenna-strict.rst``):
+
+.. code-block:: text
+
+   PASS 0 antenna markers in ubc_top (build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.gds), 21.6 min
+
+Every check of ``make checks`` also failed on its bad case in the same run.
 
 What stays open
 ---------------
