@@ -139,8 +139,3 @@ reason = "scan flops and chains are inserted by the layout flow after synthesis"
 # Fed over its TopMetal1 supply pins, which the top's grid joins from TopMetal2
 [power]
 mode = "func"
-
-# Die outline, a goal from the RTL freeze on (928.32 x 926.10 um)
-[[goal]]
-figure = "die_area_um2"
-max = 859718

@@ -144,8 +144,3 @@ mode = "four_branch"
 sources.VDD_AON = [["TopMetal2", 478.02, 166.42], ["TopMetal2", 478.02, 806.42], ["TopMetal2", 1434.06, 166.42], ["TopMetal2", 1434.06, 806.42]]
 sources.VDD_SW = [["TopMetal2", 2390.10, 566.42], ["TopMetal2", 2390.10, 1046.42], ["TopMetal2", 3346.14, 566.42], ["TopMetal2", 3346.14, 1046.42]]
 sources.VSS = [["TopMetal2", 637.36, 186.42], ["TopMetal2", 637.36, 786.42], ["TopMetal2", 1912.08, 186.42], ["TopMetal2", 1912.08, 786.42], ["TopMetal2", 3186.80, 186.42], ["TopMetal2", 3186.80, 786.42]]
-
-# Die outline, a goal from the RTL freeze on (3824.16 x 1273.86 um)
-[[goal]]
-figure = "die_area_um2"
-max = 4871446
