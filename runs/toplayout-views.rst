@@ -3,10 +3,10 @@ Partition views for the top's routing
 
 The top's routed layout is timed on views of the routed partition: its
 abstract LEF, its GDS and one Liberty view per corner (slow, typical, fast).
-``flow/ubc_branch/abstract.tcl`` writes each view in a laypnr session of its
+``flow/ubc_branch/abstract.tcl`` writes each view in a layout tool session of its
 own, with that corner's libraries alone, from the flow's ``6_final.sdc``
 without its ``set_driving_cell`` lines (they name the slow library) and on
-the final extraction. We checked that the views differ by corner as they
+the final extraction. The views were read back to confirm that they differ by corner as they
 must, from the clock tree path arcs at the clock pin:
 
 .. list-table::
