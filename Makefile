@@ -216,15 +216,28 @@ pictures: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	  PICTURE_LEFS="$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
 	    $(PLATFORM_REF)/lef/$(TOP_MACROS).lef $(abspath $(BRANCH_VIEWS))/ubc_branch.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_top/picture.tcl
+	$(KLAYOUT_PYTHON) scripts/picture_overview.py --gds $(TOP_RESULTS)/6_final.gds --out doc/images/top_overview.png
 
-# Sign-off of both levels, then the project's own checks on the same
-# layouts. Every step runs even when an earlier one fails, and the target
-# fails if any did.
-signoff: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+# Sign-off of both levels, the project's own checks on the same layouts and
+# the hand-off views. The partition's run starts while the top is laid out,
+# the checks that read only the layouts run beside the top's run, and those
+# that read a sign-off run's netlist, extraction or IR come after it. Every
+# step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+LAYOUT_CHECKS = check-top-floorplan check-antenna check-antenna-bad netlist-checks top-check-cases
+RUN_CHECKS = check-flat-timing check-clock-tree check-ir checks-bad handoff
+
+signoff: $(BRANCH_VIEWS)/ubc_branch_slow.lib
+	mkdir -p $(BUILD)/logs
 	status=0; \
-	signoff run signoff/ubc_branch.toml --record --out $(BUILD)/signoff/ubc_branch || status=1; \
-	signoff run signoff/ubc_top.toml --record --out $(BUILD)/signoff/ubc_top || status=1; \
-	$(MAKE) checks netlist-checks top-check-cases || status=1; \
+	$(MAKE) $(TOP_RESULTS)/6_final.def > $(BUILD)/logs/top_layout.log 2>&1 & top_layout=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/ubc_branch.toml --record --out $(BUILD)/signoff/ubc_branch || status=1; \
+	wait $$top_layout || { tail -n 30 $(BUILD)/logs/top_layout.log; exit 1; }; \
+	$(MAKE) -k $(LAYOUT_CHECKS) > $(BUILD)/logs/layout_checks.log 2>&1 & layout_checks=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/ubc_top.toml --record --out $(BUILD)/signoff/ubc_top || status=1; \
+	$(MAKE) -k -j 4 -O $(RUN_CHECKS) || status=1; \
+	wait $$layout_checks || status=1; \
+	cat $(BUILD)/logs/layout_checks.log; \
 	exit $$status
 
 # The project's own layout checks and the netlist simulations
