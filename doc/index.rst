@@ -7,6 +7,8 @@ Tonalite-UBC
    specification
    interface
    floorplan
+   top_floorplan
    verification
+   integration
    models
    design_review
