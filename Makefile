@@ -243,6 +243,7 @@ signoff: $(BRANCH_VIEWS)/ubc_branch_slow.lib
 # The project's own layout checks and the netlist simulations
 include scripts/checks.mk
 include tb/netlist.mk
+include scripts/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/ubc_branch $(BUILD)/ubc_top $(BUILD)/equivalence $(BUILD)/signoff

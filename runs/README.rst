@@ -219,3 +219,13 @@ its record in this folder. Figures are at the slow corner
      - 0 antenna markers
      - 
      - toplayout-antenna-strict.rst
+   * - handoff-views, hand-off views and their checks
+     - 84ce9d8, hand-off files uncommitted
+     - hand-off folder, views loaded and timed
+     - +0.853 / +0.887 (hand-off SDC)
+     - 0
+     - +0.074 / +0.057 (fast, hand-off SDC)
+     - 
+     - 
+     - 
+     - handoff-views.rst
