@@ -59,7 +59,7 @@
       "+test=first_symbol",
       "+test=underrun",
       "+test=misaligned",
-      "+test=bist",
+      "+test=bist +bist_resets",
       "+test=review_a",
       "+test=review_b"
     ]

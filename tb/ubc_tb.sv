@@ -2302,6 +2302,245 @@ module ubc_tb;
     expect_running(3, "ALIGN_ERROR cleared after the stopped symbol");
   endtask
 
+  // Resets against BIST and the sweep
+
+  localparam int BIST_CYCLES_LIMIT = 20000;
+  // The shortest March C- of a level is the top's, 10 operations on each of
+  // 512 words, so a run that restarts cannot be done sooner than this
+  localparam int BIST_CYCLES_MIN = 5000;
+  // The partition's coefficient sweep takes the first 256 cycles after a reset
+  localparam int SWEEP_CYCLES = 256;
+
+  task automatic bist_control(bit value);
+    logic [3:0] captured;
+    logic [63:0] data;
+    tap_ir(4'b0010, captured);
+    tap_dr(1, {63'd0, value}, data);
+  endtask
+
+  task automatic bist_status(output logic [9:0] status);
+    logic [3:0] captured;
+    logic [63:0] data;
+    tap_ir(4'b0011, captured);
+    tap_dr(10, 64'h0, data);
+    status = data[9:0];
+  endtask
+
+  task automatic expect_bist_idle(string what);
+    logic [3:0] captured;
+    logic [63:0] data;
+    logic [9:0] status;
+    tap_ir(4'b0010, captured);
+    tap_dr(1, 64'h0, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: BIST_CTRL reads %b", what, data[0]));
+    bist_status(status);
+    if (status !== 10'h000)
+      fail($sformatf("%s: BIST_STATUS reads %b", what, status));
+    for (int b = 0; b < 4; b++)
+      expect_register(b, 'h10, 'h0000, 'h000C, what);
+  endtask
+
+  // Polls BIST_STATUS until all five levels are done, counting from the cycle given
+  task automatic wait_bist_done(longint from, string what);
+    logic [9:0] status;
+    bit done;
+    done = 0;
+    status = 0;
+    while (!done && cycle - from < BIST_CYCLES_LIMIT) begin
+      wait_dsp(500);
+      bist_status(status);
+      done = (status[0] && status[2] && status[4] && status[6] && status[8]);
+      if (done && cycle - from < BIST_CYCLES_MIN)
+        fail($sformatf("%s: BIST done after %0d cycles, too soon for a complete run", what, cycle - from));
+    end
+    if (!done)
+      fail($sformatf("%s: BIST not done %0d cycles after the start: status %b", what, cycle - from, status));
+    else if (status[1] || status[3] || status[5] || status[7] || status[9])
+      fail($sformatf("%s: BIST reports a failure: status %b", what, status));
+    $display("%s: BIST done within %0d clk_dsp cycles", what, cycle - from);
+    for (int b = 0; b < 4; b++)
+      expect_register(b, 'h10, 'h0004, 'h000C, what);
+  endtask
+
+  // rst_dsp_n with a grant word offered in the first cycle after it, then
+  // traffic compared with the model
+  task automatic reset_into_traffic(int frame, int mask, string what);
+    queue_frame(frame);
+    dsp_reset(50.0);
+    ignore_output = 0;
+    check_grant_ready_held(8);
+    wait_settled(12000, what);
+    wait_symbols(3);
+    expect_running(mask, what);
+  endtask
+
+  // After the bist run the block is already up, with four branches in traffic
+  task automatic run_bist_resets(bit power_up);
+    logic [9:0] status;
+    longint released;
+    for (int f = 8; f < 17; f++)
+      frame_random(f, 0, 127, 0, 31, 3, 0, 16);
+    auto_symbols = 1;
+    if (power_up) begin
+      bring_up(1);
+      wait_dsp(int'(SETTLE));
+    end
+    tap_reset();
+    queue_frame(8);
+    queue_frame(9);
+    wait_settled(12000, "before BIST");
+    wait_symbols(2);
+    expect_running(15, "before BIST");
+    while (mac_busy || mac_jobs.size() > 0)
+      @(negedge clk_dsp);
+
+    // rst_dsp_n alone in the middle of BIST, with BIST_CTRL left at 1
+    bist_control(1);
+    ignore_output = 1;
+    wait_dsp(2500);
+    bist_status(status);
+    if (status[0] || status[2] || status[4])
+      fail($sformatf("BIST done 2,500 cycles after the request: status %b", status));
+    dsp_reset(50.0);
+    released = cycle;
+    bist_status(status);
+    if (status !== 10'h000)
+      fail($sformatf("BIST_STATUS right after rst_dsp_n in BIST reads %b", status));
+    for (int b = 0; b < 4; b++)
+      expect_register(b, 'h10, 'h0000, 'h000C, "BIST_DONE after rst_dsp_n in BIST");
+    wait_bist_done(released, "BIST restarted by rst_dsp_n");
+
+    // rst_dsp_n during the sweep and the restarted BIST. BIST_CTRL falls
+    // while the reset is held, so the sweep that follows must clear every
+    // word that BIST wrote, from word 0.
+    dsp_reset(50.0);
+    wait_dsp(30);
+    queue_frame(10);
+    fork
+      dsp_reset(1500.0);
+      begin
+        #100;
+        bist_control(0);
+        if (rst_dsp_n !== 1'b0)
+          fail("bench: BIST_CTRL written after rst_dsp_n was released");
+      end
+    join
+    ignore_output = 0;
+    check_grant_ready_held(8);
+    expect_bist_idle("BIST ended during rst_dsp_n");
+    wait_settled(12000, "rst_dsp_n during the sweep and BIST");
+    wait_symbols(3);
+    expect_running(15, "rst_dsp_n during the sweep and BIST");
+    while (mac_busy || mac_jobs.size() > 0)
+      @(negedge clk_dsp);
+
+    // BIST_CTRL falls early in the sweep that follows a restarted BIST, and
+    // a short rst_dsp_n lands in the same sweep. The partition's state sweep
+    // is 64 cycles long, so the second reset comes 56 cycles after the first.
+    ignore_output = 1;
+    bist_control(1);
+    wait_bist_done(cycle, "BIST before the resets in the sweep");
+    queue_frame(11);
+    begin
+      logic [3:0] captured;
+      logic [63:0] data;
+      tap_ir(4'b0010, captured);
+      dsp_reset(50.0);
+      released = cycle;
+      ignore_output = 1;
+      tap_dr(1, 64'h0, data);
+      if (cycle - released >= 56)
+        fail($sformatf("bench: BIST_CTRL written %0d cycles after the reset, past the state sweep", cycle - released));
+      while (cycle - released < 56)
+        @(negedge clk_dsp);
+    end
+    dsp_reset(50.0);
+    ignore_output = 0;
+    check_grant_ready_held(8);
+    expect_bist_idle("BIST ended in the sweep");
+    wait_settled(12000, "rst_dsp_n in the sweep after BIST ended");
+    wait_symbols(3);
+    expect_running(15, "rst_dsp_n in the sweep after BIST ended");
+    while (mac_busy || mac_jobs.size() > 0)
+      @(negedge clk_dsp);
+
+    // BIST asked for during the sweep
+    begin
+      logic [3:0] captured;
+      logic [63:0] data;
+      tap_ir(4'b0010, captured);
+      dsp_reset(50.0);
+      released = cycle;
+      ignore_output = 1;
+      tap_dr(1, 64'h1, data);
+      if (cycle - released >= SWEEP_CYCLES)
+        fail($sformatf("bench: BIST_CTRL written %0d cycles after the reset, past the sweep", cycle - released));
+    end
+    wait_bist_done(released, "BIST asked for during the sweep");
+    bist_control(0);
+    wait_ring(10);
+    expect_bist_idle("BIST_CTRL back to 0 after BIST in the sweep");
+    reset_into_traffic(12, 15, "rst_dsp_n after BIST in the sweep");
+    while (mac_busy || mac_jobs.size() > 0)
+      @(negedge clk_dsp);
+
+    // rst_ring_n alone in BIST: the TAP's reset ends BIST and the ring asks the pair off
+    bist_control(1);
+    ignore_output = 1;
+    wait_dsp(2500);
+    ring_reset(2, 0, 'h10, 0);
+    wait_pair_off(1, 6000, "rst_ring_n alone in BIST");
+    expect_bist_idle("after rst_ring_n alone in BIST");
+    reset_into_traffic(13, 3, "rst_dsp_n after rst_ring_n in BIST");
+    pair_on("after rst_ring_n in BIST");
+    wait_settled(12000, "pair on after rst_ring_n in BIST");
+    wait_symbols(2);
+    expect_running(15, "pair on after rst_ring_n in BIST");
+
+    // rst_ring_n alone during the sweep
+    queue_frame(14);
+    dsp_reset(50.0);
+    released = cycle;
+    check_grant_ready_held(8);
+    ring_reset(2, 1, 'h10, 0);
+    if (cycle - released >= SWEEP_CYCLES)
+      fail($sformatf("bench: rst_ring_n ended %0d cycles after rst_dsp_n, past the sweep", cycle - released));
+    wait_pair_off(1, 6000, "rst_ring_n alone during the sweep");
+    wait_settled(12000, "rst_ring_n during the sweep");
+    wait_symbols(3);
+    expect_running(3, "rst_ring_n during the sweep");
+    pair_on("after rst_ring_n in the sweep");
+    wait_settled(12000, "pair on after rst_ring_n in the sweep");
+    wait_symbols(1);
+    while (mac_busy || mac_jobs.size() > 0)
+      @(negedge clk_dsp);
+
+    // The TAP's own reset, five cycles of tap_tms high, in BIST and then in the sweep
+    bist_control(1);
+    ignore_output = 1;
+    wait_dsp(2500);
+    tap_reset();
+    begin
+      logic [63:0] data;
+      tap_dr(32, 64'h0, data);
+      if (data[31:0] !== 32'h10B0C001)
+        fail($sformatf("IDCODE right after the TAP reset in BIST reads %h", data[31:0]));
+    end
+    expect_bist_idle("after the TAP reset in BIST");
+    reset_into_traffic(15, 15, "rst_dsp_n after the TAP reset in BIST");
+    queue_frame(16);
+    dsp_reset(50.0);
+    released = cycle;
+    tap_reset();
+    if (cycle - released >= SWEEP_CYCLES)
+      fail($sformatf("bench: TAP reset ended %0d cycles after rst_dsp_n, past the sweep", cycle - released));
+    expect_bist_idle("after the TAP reset in the sweep");
+    wait_settled(12000, "TAP reset during the sweep");
+    wait_symbols(3);
+    expect_running(15, "TAP reset during the sweep");
+  endtask
+
   // Main
 
   longint watchdog_ns = 2000000;
@@ -2352,8 +2591,14 @@ module ubc_tb;
       "bist": run_bist();
       "review_a": run_review_a();
       "review_b": run_review_b();
+      "bist_resets": run_bist_resets(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Sign-off takes twelve runs at most, so the resets against BIST can
+    // follow the bist run in the same simulation
+    if (test_name == "bist" && $test$plusargs("bist_resets"))
+      run_bist_resets(0);
 
     // Whatever is still in flight is checked before the end
     auto_symbols = 0;
