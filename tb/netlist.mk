@@ -125,3 +125,4 @@ netlist-bad-output: $(FOUR_STATE)/clamp_probes.svh
 	grep -E '^(netlist|NETLIST)' $(BAD)/output_undriven.log
 	grep -q "failures of kind 'clk_ring control'" $(BAD)/output_undriven.log
 	@echo "the four-state run fails on a floating control output, as it must"
+include tb/bist.mk

@@ -183,6 +183,38 @@ module ubc_netlist_tb;
     end
   end
 
+  // Faults in the SRAM models for the BIST fault runs (+fault=KIND). The
+  // escaped names are the macro instances as the partition and the top
+  // netlists hold them.
+  `define BIST_FAULT_CLOCK bench.clk_dsp
+  `define BIST_FAULT_COEF bench.dut.u_branch1.\u_coef_store/u_odd_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define BIST_FAULT_STATE bench.dut.u_branch0.\u_state_engine/u_state_sram.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `define BIST_FAULT_GRANT bench.dut.\u_grant_loader/u_grant1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+  `include "ubc_bist_faults.svh"
+
+  logic [3:0] partition_fail_seen = 4'b0000;
+
+  always @(negedge bench.clk_dsp)
+    partition_fail_seen |= {bench.dut.u_branch3.bist_fail === 1'b1, bench.dut.u_branch2.bist_fail === 1'b1,
+                            bench.dut.u_branch1.bist_fail === 1'b1, bench.dut.u_branch0.bist_fail === 1'b1};
+
+  initial
+    fault_setup();
+
+  final begin
+    if (fault_kind != "none") begin
+      logic [3:0] expected;
+      expected = fault_memory == "state" ? 4'b0001 : (fault_memory == "coef" ? 4'b0010 : 4'b0000);
+      if (fault_hits == 0)
+        fail("bist", "the fault never disturbed a cell");
+      else if (partition_fail_seen !== expected)
+        fail("bist", $sformatf("partition bist_fail %b, expected %b", partition_fail_seen, expected));
+      else
+        $display("netlist: BIST fault seen at the fail outputs %b of branches 3 to 0, %0d cell disturbances",
+                 partition_fail_seen, fault_hits);
+    end
+  end
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     cut_on_every_pair_off = $test$plusargs("cut_on_every_pair_off");
