@@ -478,6 +478,9 @@ Both
    The ring keeps working. Transfers wait for their acknowledge and
    complete when the clock runs again, ending with the last values written.
 
+A reset during memory BIST or during the SRAM sweep that follows a reset is
+covered in "BIST, resets and the sweep" under "Memory BIST".
+
 Pair off and on
 ---------------
 
@@ -560,15 +563,128 @@ Memory BIST
 -----------
 
 Each level has a March C- controller (``ubc_mbist``) that tests its SRAMs one
-after another through a multiplexer in each SRAM wrapper: on every word, w0
-up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 down, with every bit
-unmasked. A rising ``BIST_CTRL`` starts every controller. ``done`` rises when
-all of the level's SRAMs are tested and ``fail`` when any read differed; both
-hold until ``BIST_CTRL`` returns to 0. While BIST runs it owns the SRAMs and
-functional accesses to them are not performed; the output is not specified
-then. After BIST the SRAM contents are lost, so ``rst_dsp_n`` must be pulsed
-before traffic resumes. BIST of the whole block takes fewer than 20,000
-``clk_dsp`` cycles.
+after another through a multiplexer in each SRAM wrapper. A partition tests
+its even coefficient SRAM, its odd coefficient SRAM and then its state SRAM,
+and the top tests grant buffer 0 and then grant buffer 1. ``BIST_CTRL``
+at 1 starts every controller. ``done`` rises when all of the level's
+SRAMs are tested and ``fail`` when any read differed; both hold until
+``BIST_CTRL`` returns to 0. While BIST runs it owns the SRAMs and functional
+accesses to them are not performed; the output is not specified then. BIST of
+the whole block takes fewer than 20,000 ``clk_dsp`` cycles.
+
+The controller takes one operation per ``clk_dsp`` cycle and runs six march
+elements over every word of an SRAM before it moves to the next one. Every
+operation covers the whole word with every bit unmasked, and the data
+background is solid: w0 writes all zeros, w1 all ones, and r0 and r1 expect
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - element
+     - address order
+     - operations on each word
+   * - M0
+     - up
+     - w0
+   * - M1
+     - up
+     - r0, w1
+   * - M2
+     - up
+     - r1, w0
+   * - M3
+     - down
+     - r0, w1
+   * - M4
+     - down
+     - r1, w0
+   * - M5
+     - down
+     - r0
+
+That is 10 operations a word, so a partition needs 5,760 cycles (two
+256-word and one 64-word SRAM) and the top 5,120, plus a few cycles for the
+last reads to be compared. A run that reaches its end leaves every word at
+zero.
+
+The test detects these faults in any cell of an SRAM:
+
+- stuck-at: a cell that always reads 0 or always reads 1
+- transition: a cell that cannot rise from 0 to 1, or cannot fall
+- coupling between cells of two different words: a transition of one
+  cell that inverts another (inversion), or forces it to 0 or 1
+  (idempotent), and a cell forced to a value while another holds a given
+  value (state)
+- address decoder: an address that reaches no word, or another word than
+  its own, and two addresses that reach the same word
+
+Because every write gives all bits of a word one value, coupling between two
+cells of the same word is found only where it drives the victim against that
+value. A cell that its aggressor forces to 1 while both are written 1, for
+example, is never seen. Data retention and read disturb are not tested.
+
+BIST, resets and the sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BIST_CTRL`` is a level held in the TAP on ``clk_ring``. Every ``clk_dsp``
+reset ends what the controllers are doing, and a controller that comes out
+of reset with ``BIST_CTRL`` at 1 starts a new run from M0 of its first SRAM.
+The SRAM sweep after a reset writes every word from word 0, whatever BIST or
+an earlier sweep left there. After any BIST, whether it ran to the end or was
+stopped, the contents are lost, and traffic is specified again only once
+``BIST_CTRL`` is 0 and ``rst_dsp_n`` has been pulsed. From the end of that
+reset the ports behave as after ``rst_dsp_n`` alone (see "Clock domains and
+resets"). The cases below hold for each reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 26 24
+
+   * - event
+     - SRAMs
+     - BIST result
+     - traffic
+   * - ``rst_dsp_n`` during BIST, ``BIST_CTRL`` left at 1
+     - the run is abandoned, and every controller runs again from the
+       start once its level is out of reset (the pair once ``pair_rst`` is
+       released)
+     - ``done`` and ``fail`` of every level are 0 from the reset until the
+       new run ends, and then report that complete run
+     - after ``BIST_CTRL`` 0 and a further ``rst_dsp_n``
+   * - ``rst_dsp_n`` during BIST, ``BIST_CTRL`` written 0 before it ends
+     - swept from word 0 after the reset
+     - 0
+     - as after ``rst_dsp_n`` alone
+   * - ``rst_ring_n`` during BIST
+     - BIST stops at once, contents lost. The ring also asks the pair off
+     - the TAP's reset sets ``BIST_CTRL`` to 0, so ``done`` and ``fail``
+       fall to 0
+     - after ``rst_dsp_n``. A ring frame may start, and the TAP takes
+       ``tap_tms``, in the first ``clk_ring`` cycle after the reset ends
+   * - Test-Logic-Reset of the TAP (five cycles of ``tap_tms`` high)
+       during BIST
+     - as ``BIST_CTRL`` written 0: BIST stops, contents lost
+     - ``BIST_CTRL``, ``done`` and ``fail`` 0, IDCODE selected
+     - after ``rst_dsp_n``
+   * - ``rst_dsp_n`` during the sweep (the 256 cycles after a reset ends)
+     - the sweep starts again from word 0 and runs to its end
+     - unchanged
+     - as after ``rst_dsp_n`` alone
+   * - ``rst_ring_n`` during the sweep
+     - branches 0 and 1 finish their sweep. The pair is asked off, and
+       sweeps again when it comes back on
+     - unchanged
+     - branches 0 and 1 go on, as after ``rst_ring_n`` alone
+   * - Test-Logic-Reset during the sweep
+     - no effect
+     - unchanged
+     - no effect
+   * - ``BIST_CTRL`` 1 during the sweep
+     - BIST takes the SRAMs at once and the rest of the sweep is lost
+     - that of a complete run
+     - after ``BIST_CTRL`` 0 and ``rst_dsp_n``
 
 Requests that meet
 ------------------
@@ -598,5 +714,8 @@ Requests that meet
        and the playing buffer becomes free once its slot 127 is over
    * - BIST against functional access
      - BIST wins; functional accesses are dropped until ``rst_dsp_n``
+   * - BIST request against the SRAM sweep
+     - BIST wins, and the rest of the sweep is lost (see "BIST, resets and
+       the sweep")
    * - pair request against a symbol in progress
      - the mask changes only between symbols (see "Pair off and on")

@@ -124,6 +124,10 @@ front of it, because the slow-corner clock-to-output is 5.2 to 5.4 ns of the
 is powered again, so each branch sweeps its SRAMs after every reset
 (256 cycles: coefficients to zero, phase and rate to zero, gain to unity,
 flags to zero).
+A reset that comes during the sweep starts it again from word 0, and a BIST
+request takes the SRAMs at once. :doc:`interface` gives the March C- test,
+the faults it finds and the outcome of each reset during BIST or the sweep
+(section "Memory BIST").
 
 Datapath arithmetic
 -------------------
