@@ -186,6 +186,16 @@ RTL or to the bench under which the check fails. To repeat one, apply the patch 
    * - ``bench_ring_timeout.patch`` (bench)
      - ring_stopped
      - ring bytes of frames that the host gave up on
+   * - ``bench_sweep_restart_kept.patch``
+     - bist with ``+bist_resets``
+     - output after a reset that cut the state sweep, whose restart skips
+       the words below its address
+   * - ``bench_bist_no_restart.patch``
+     - bist with ``+bist_resets``
+     - BIST never done after ``rst_dsp_n`` with ``BIST_CTRL`` left at 1
+   * - ``bench_bist_tap_reset_kept.patch``
+     - bist with ``+bist_resets``
+     - ``BIST_CTRL`` reads 1 after Test-Logic-Reset
 
 Runs
 ----
@@ -292,6 +302,26 @@ cycles of the whole run.
        the branches' ``BIST_DONE``, then ``rst_dsp_n`` and traffic again
      -
      - 13,043
+   * - ``bist`` with ``+bist_resets``
+     - after the ``bist`` run, in the same simulation: ``rst_dsp_n`` in the
+       middle of BIST with ``BIST_CTRL`` left at 1 (status 0 at once, then a
+       complete run of at least 5,000 cycles that passes), ``rst_dsp_n``
+       30 cycles into the sweep of that restarted BIST and held while
+       ``BIST_CTRL`` is written 0, ``BIST_CTRL`` written 0 early in the sweep
+       after a restarted BIST with a second ``rst_dsp_n`` 56 cycles after the
+       first, BIST asked for within the sweep, ``rst_ring_n`` in BIST and in
+       the sweep, and Test-Logic-Reset in BIST and in the sweep. A reset of
+       ``clk_dsp`` that ends with ``BIST_CTRL`` at 0 is followed by a grant
+       word offered in its first cycle, one that ends with BIST asked for by
+       a read of ``BIST_STATUS`` at once, ``rst_ring_n`` by a ring frame in
+       its first ``clk_ring`` cycle and Test-Logic-Reset by IDCODE in the
+       next TAP cycle. Then ``BIST_CTRL`` and
+       ``BIST_STATUS`` through the TAP, every branch's ``BIST_DONE`` and
+       ``BIST_FAIL`` through the ring, and traffic compared with the model.
+       The leaves span 0 to 31 and 63, so the words that a sweep cut short
+       would leave at BIST's zeros are fetched
+     - top 26
+     - 115,200 more, 128,243 for the run
    * - ``review_a``
      - gaps of 1 to 6 cycles before subchannel boundaries, symbol starts and
        pilots; the pair restarted while leaf 9 owns every subchannel; a
@@ -310,7 +340,7 @@ cycles of the whole run.
      - R8; second review 4 to 6; models: reset inside a frame
      - 13,084
 
-All twelve runs take about 167,000 cycles together.
+All twelve runs take about 282,000 cycles together.
 
 Not covered by the bench
 ------------------------
@@ -342,7 +372,8 @@ Not covered by the bench
        bench the pair is in reset whenever it is isolated, so its outputs are
        already zero
    * - a BIST failure
-     - no fault can be put into a macro from the ports
+     - no fault can be put into a macro from the ports. The BIST fault runs
+       below put them into the SRAM models, outside the bench
    * - ``DROP_COUNT`` saturation, ``FRAME_COUNT`` wrap, the age of status
      - too long for a short run; status is read only after it has settled
    * - a subchannel cut short by a stream that stalls inside it
@@ -369,9 +400,12 @@ states somewhere (each sticky flag set, left clear where it must be, and
 cleared by ``FLAG_CLEAR``), and every ring byte and TAP bit is compared.
 Configuration values differ in every field from the defaults.
 
-The figures below come from sign-off runs of this bench
-(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``)
-on RTL commit 06f62be.
+The figures below come from sign-off runs of this bench with the
+``+bist_resets`` part
+(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``,
+run folders ``build/top.mut`` and ``build/branch.mut``), on RTL unchanged
+since commit 06f62be. Run times vary by a few seconds with the load of the
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +421,13 @@ on RTL commit 06f62be.
      - 95.0%
      - 24 of 30
      - 19 of 20
-     - 4.8 s
+     - 5.8 s
    * - ``ubc_branch``
      - 98.8%
      - 95.2%
      - 25 of 30
      - 19 of 20
-     - 5.3 s
+     - 8.2 s
 
 Both levels miss the bar of 26 for all modules. We looked at every survivor,
 and none of them changes what the ports show under inputs that the
@@ -429,10 +463,16 @@ specification allows, so no test can catch them:
        exceeds 16,384, so bit 14 is always 0
    * - top 26
      - the state sweep address of ``u_branch1`` without reset
-     - every sweep still ends with all 64 words written, unless the
-       simulation starts with the address at a random value. From a random
-       start the bench catches it (``+verilator+rand+reset+2``), but sign-off
-       runs its mutants from one fixed start
+     - tried by ``bist`` with ``+bist_resets``, which cuts a sweep by
+       ``rst_dsp_n`` while BIST's zeros stand below its address. The same
+       change written into the RTL, in ``u_branch1`` alone or in every
+       branch (``bench_sweep_restart_kept.patch``), fails that run in the
+       bench's simulator and in the project's. Sign-off's mutant 26 still
+       passes it with the same word counts as the clean design, from its own
+       start of all ones, and from zeros. We could not see how the mutant
+       differs from the RTL change, since sign-off builds it into a
+       flattened netlist. From a random start the bench catches it
+       (``+verilator+rand+reset+2``)
    * - top 29
      - the last-pilot flag of ``u_branch1``'s estimator stuck at 1
      - the coefficient is then written in every cycle of a subchannel and
@@ -440,8 +480,11 @@ specification allows, so no test can catch them:
        before its pilot 28, whose outcome the specification leaves open
    * - branch 6
      - the BIST write enable of the odd coefficient SRAM stuck at 1
-     - every BIST read also writes the expected value, so BIST still passes.
-       No fault can be put into a macro from the ports
+     - every BIST read also writes the expected value, which the macro
+       passes straight to its output, so BIST passes on any macro. No fault
+       can be put into a macro from the ports. The BIST fault runs catch it:
+       with this change made in the RTL, ``make bist-faults`` misses all 8
+       faults of the coefficient SRAM. Sign-off counts only the bench
    * - branch 8
      - bit 1 of the state SRAM's functional address inverted
      - every read and write moves to the same other word
@@ -455,7 +498,11 @@ specification allows, so no test can catch them:
    * - branch 24
      - BIST goes from its last element straight to done
      - ``done`` rises two cycles early, and the last reads are still
-       compared
+       compared, so ``fail`` follows two cycles later. The status reaches
+       the TAP through a synchronizer and is read many cycles later. The
+       ``+bist_resets`` part reads it after every run, and the BIST fault
+       runs with this change made in the RTL still find all 8 faults of the
+       state SRAM, the last one tested
 
 The control bar is met at both levels, with one survivor each. At the
 partition (97) it is the BIST fail register stuck at 0, which no input can
@@ -469,10 +516,68 @@ fetch of a 32-subcarrier subchannel.
 Lines and branches that no run reaches are the saturations of the equalizer
 output, the loop rate and gain, the raw pilot estimate and the smoothed
 estimate, which the samples' 12 bits and the loop's bounds keep out of reach,
-and the BIST read error, which needs a faulty macro. At the top, some TAP
+and the BIST read error, which needs a faulty macro (the BIST fault runs
+reach it). At the top, some TAP
 state transitions (Pause-IR, Exit2-IR, a zero-length DR scan), the pair asked
 off while it is waking, and the release of a frame in buffer 1 are also not
 reached. No coverage exclusion is used.
+
+BIST fault runs
+---------------
+
+Since the ports cannot put a fault into an SRAM, BIST is also run with faults
+written into the kit's SRAM models from outside the design, in
+``tb/ubc_bist_fault_tb.sv`` around the RTL of ``ubc_top`` and in
+``tb/ubc_netlist_tb.sv`` on the final netlists (``tb/ubc_bist_faults.svh`` is
+shared by both). Half a nanosecond after each ``clk_dsp`` edge the bench
+changes the model's array: a stuck-at cell is set again, a transition that
+the cell cannot make is undone, a coupled victim is inverted or forced when
+its aggressor rises (or while it holds 1), and two words of an address fault
+are kept equal. One macro of each type is faulty in turn: grant buffer 1 of
+the top (256x64), the state SRAM of ``u_branch0`` (64x64) and the odd
+coefficient SRAM of ``u_branch1`` (256x48). Every fault class of
+:doc:`interface` ("Memory BIST") is run on each, with ``+fault``,
+``+fault_memory`` and the cells as plusargs, and the list with the
+``BIST_STATUS`` that each run must end with is in
+``tests/cases/bist_faults.txt``.
+
+``make bist-faults`` runs the list on the RTL. Each run must report the fault
+in ``BIST_STATUS`` and in the ``fail`` output of the faulty level alone, show
+that the fault changed a cell, and the clean run must pass in every level.
+``make netlist-bist-faults`` runs the ``bist`` run of the testbench on the
+final netlists with each fault. The bench must report exactly the status of
+the list, and the partition's ``bist_fail`` pins must rise in the faulty
+branch alone. Its clean run is ``make netlist-bist``. ``make
+bist-faults-bad`` runs ``tests/cases/bist_faults_masked.txt``, a coupling
+inside one word that March C- cannot see, and passes only when
+``bist-faults`` fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - target
+     - runs
+     - seen
+     - result
+   * - ``make bist-faults``
+     - 25
+     - 24 of 24
+     - clean run passes, ``BIST_STATUS`` 0101010101 after 5,892
+       cycles. 2.5 minutes on 4 threads
+   * - ``make netlist-bist-faults``
+     - 24 and ``netlist-bist``
+     - 24 of 24
+     - ``netlist-bist`` passes. 7 minutes on 1 thread, on the final
+       netlists of both levels
+   * - ``make bist-faults-bad``
+     - 1
+     - 0 of 1
+     - fails as it must: ``BIST_STATUS`` 0101010101 where 0101110101 is
+       expected
+
+Intra-word coupling, data retention and read disturb are not run, since the
+specification does not claim them.
 
 Running the bench
 -----------------
