@@ -167,10 +167,13 @@ before sign-off.
 Open cases
 ----------
 
-One case found while writing the testbench is not settled yet. A symbol
-restarted by ``sym_start`` after its first subchannel, with the same leaf on
-that subchannel in both symbols, reads the coefficient of (leaf, subchannel)
-again a few cycles after the earlier subchannel's last subcarrier. Its
-write-back after pilot 28 may not have landed by then, while the
-specification assumes that the pair recurs only a full symbol later. No run
-covers it yet, and the specification states no outcome for it.
+One case found while writing the testbench is settled in the specification
+but not yet met by the RTL. A symbol restarted by ``sym_start`` after its
+first subchannel, with the same leaf on that subchannel in both symbols,
+reads the coefficient of (leaf, subchannel) again a few cycles after the
+earlier subchannel's pilot 28, before its write-back can have reached the
+SRAM. "Short subchannels and restarted symbols" in :doc:`specification` now
+gives the outcome: the read sees the value written back, and a subchannel
+cut before its pilot 28 writes nothing. The ``short_symbols`` run covers it
+and fails on the current RTL, as it does for subchannels of one or two
+subcarriers and for pilots that a restart brings closer than four cycles.

@@ -216,8 +216,15 @@ count and the grant reads follow stream 0 alone. While streams are
 misaligned the output and the leaf states it touches are not specified,
 but the rate is kept and nothing locks up. After the streams are aligned
 again and ``rst_dsp_n`` has been pulsed, the output matches the reference
-model. Likewise, a ``sym_start`` that cuts a subchannel short leaves that
-subchannel's output and its leaf's stored state unspecified.
+model.
+
+A ``sym_start`` may come in any valid cycle, also in the one right after the
+previous subcarrier, and cuts the subchannel in progress short. The
+subcarriers of a cut subchannel are sent and its pilots update the leaf's
+state as in a full subchannel, and its coefficient is written back only if
+its pilot 28 arrived. The same holds for a symbol that ends by an idle gap.
+"Short subchannels and restarted symbols" in :doc:`specification` gives the
+full rule.
 
 Grant stream
 ------------
@@ -498,6 +505,13 @@ On
    once both ``init_done`` are high, 2 and 3 join the mask at the next symbol
    boundary, or at once when no symbol is in progress.
 
+A request reaches ``ubc_pair_ctrl`` through the configuration copy at a
+cycle that the synchronizers set. When it comes within a few cycles of a
+boundary it takes effect at that boundary or at the next one. Either way
+every subcarrier of a symbol is combined with one mask, and the clamps close
+only after the last subcarrier combined with the pair has left the
+combiner's input register.
+
 No symbol is in progress when no valid subcarrier has entered the top's
 sample port for 64 cycles and the branch and combiner pipelines hold no
 valid subcarrier. A symbol that stops in the middle is then over; when its
@@ -591,7 +605,8 @@ Requests that meet
        write of one single-port SRAM never fall in one cycle: a write waits
        for the next cycle without a read
    * - coefficient read against write-back of one (leaf, subchannel)
-     - cannot meet: the pair recurs one symbol later
+     - meet only when a restarted symbol brings the pair back a few cycles
+       after its pilot 28. The read sees the value written back
    * - grant load against playback
      - the loader writes only a free buffer and playback reads only the
        playing one; a frame changes from ready to playing at ``sym_start``,
@@ -600,3 +615,6 @@ Requests that meet
      - BIST wins; functional accesses are dropped until ``rst_dsp_n``
    * - pair request against a symbol in progress
      - the mask changes only between symbols (see "Pair off and on")
+   * - pair request against a symbol boundary
+     - takes effect at that boundary or at the next one, never inside a
+       symbol (see "Pair off and on")

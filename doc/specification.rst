@@ -160,8 +160,10 @@ for those before it, so the filter never mixes two leaves:
    H_j = (C + g_j) >>> 1                (per component, 12 bits)
 
 C is the stored coefficient of (leaf, subchannel), read at the start of the
-subchannel. At the end of a non-guard subchannel ``H_7`` is written back as
-the new C, so each coefficient is an average over symbols with weight 1/2.
+subchannel. Once pilot 28 of a non-guard subchannel has arrived, ``H_7`` is
+written back as the new C, so each coefficient is an average over symbols
+with weight 1/2. A subchannel that ends before its pilot 28 leaves C as it
+was (see "Short subchannels and restarted symbols").
 
 The equalizer uses ``H = C`` for the first group of four subcarriers
 (positions 0 to 3) and ``H = H_(g-1)`` for group g (positions ``4g`` to
@@ -230,9 +232,12 @@ leaf, is guard, or has burst start), the state after every update is
 written back to the leaf. Guard subchannels, and subcarriers outside a
 symbol, make no update and write nothing back.
 
-The rule lets the RTL take up to 6 cycles from a pilot entering the
-equalizer to its update landing (the loop latency), since the next pilot but
-one comes 8 cycles later at the earliest.
+Within a subchannel the rule lets the RTL take up to 6 cycles from a pilot
+entering the equalizer to its update landing (the loop latency), since the
+next pilot but one comes 8 cycles later at the earliest. The rule also holds
+where a restarted symbol brings the pilots closer together, so the results
+depend only on the order of the subcarriers, never on their spacing in
+cycles.
 
 Combiner
 ~~~~~~~~
@@ -332,8 +337,56 @@ cycle without a read. A fetch of a leaf whose write-back has not reached the
 SRAM is served from the write-back register.
 
 The coefficient of (leaf, subchannel) is read once per subchannel at edge 4
-and written back after the subchannel's last pilot; the same pair recurs
-only one symbol later, so it needs no forwarding.
+and written back after pilot 28. In a stream of full symbols the same pair
+recurs only one symbol later, but a restarted symbol can bring it back a few
+cycles after that write-back, and the read must then see the new value.
+
+Short subchannels and restarted symbols
+---------------------------------------
+
+A subchannel normally ends after its 32nd subcarrier. It ends early when a
+``sym_start`` restarts the symbol, which may happen in any valid cycle, the
+one right after the previous subcarrier included, or when the stream stops
+and the symbol ends after 64 idle cycles. The subcarriers that did arrive are
+treated exactly like the same subcarriers of a full subchannel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - outcome for a subchannel cut short
+   * - output
+     - every subcarrier that arrived is sent, with the H, phase and gain of
+       its group
+   * - phase loop
+     - every pilot that arrived updates the leaf's sequence, in order. The
+       next subchannel continues that sequence by the usual rule (same leaf,
+       neither is guard, no burst start), also when it is subchannel 0 of the
+       restarted symbol; otherwise the state after the last update is
+       written back
+   * - group state
+     - the n - 2 rule of "Phase and gain loop", even when the next pilot
+       comes one cycle after the last one of the cut subchannel
+   * - coefficient
+     - ``H_7`` is written back if pilot 28 arrived; otherwise C is left as it
+       was
+   * - later reads
+     - the next read of the same (leaf, subchannel) and the next fetch of the
+       same leaf see every update and write-back of the cut subchannel,
+       however soon they follow
+
+A subchannel that never started (the restart came in place of its
+subcarrier 0) has no grant read and no effect.
+
+For example, take leaf 5 on subchannel 1 of a symbol and on subchannel 0 of
+the next, and a ``sym_start`` in place of subcarrier 61. Subcarriers 32 to 60
+of subchannel 1 are sent, pilot 28 (subcarrier 60) has arrived, so (5, 1)
+takes ``H_7``. Leaf 5's sequence goes on into the new symbol. Its pilot 0
+comes one cycle after pilot 28 and is the next update of the sequence, and
+group 1 of the new subchannel uses the state after pilot 28's update. Had the
+restart come in place of subcarrier 60, (5, 1) would keep its old C and
+pilot 24 would be the last update of subchannel 1.
 
 Clocks, resets and crossings
 ----------------------------
