@@ -53,8 +53,8 @@
       "+test=workload",
       "+test=resets",
       "+test=ring_stopped",
-      "+test=pair",
-      "+test=leaf_patterns",
+      "+test=pair +then=mode_phases",
+      "+test=leaf_patterns +then=short_symbols",
       "+test=backpressure",
       "+test=first_symbol",
       "+test=underrun",

@@ -367,7 +367,9 @@ package ubc_ref_pkg;
       if (position % 4 == 0)
         pilot_update(position / 4, x_i, x_q, v_i, v_q);
 
-      if (position == SUBCHANNEL_LENGTH - 1) begin
+      // H_7 is written back at pilot 28, so a subchannel cut after it still
+      // writes and one cut before it leaves C as it was
+      if (position == SUBCHANNEL_LENGTH - 4) begin
         coef_i[leaf * SUBCHANNELS + subchannel] = next_h_i;
         coef_q[leaf * SUBCHANNELS + subchannel] = next_h_q;
       end

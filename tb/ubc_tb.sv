@@ -2302,6 +2302,199 @@ module ubc_tb;
     expect_running(3, "ALIGN_ERROR cleared after the stopped symbol");
   endtask
 
+  // Short and restarted symbols
+  // Each case is a symbol cut by the next sym_start at subcarrier 32k + c
+  // (repeated where asked), then a full symbol with the same grant pattern,
+  // so the coefficient and leaf state left by the cut are used again at once.
+  // Link 0 puts the leaf of the last subchannel started onto subchannel 0 of
+  // the next symbol, link 1 keeps subchannel 0's leaf there, link 2 puts an
+  // unrelated leaf there, and link 3 gives both symbols one leaf throughout.
+  task automatic run_short_symbols();
+    int cut_subchannel [15] = '{3, 2, 2, 1, 1, 1, 0, 0, 0, 5, 2, 0, 0, 7, 1};
+    int cut_offset [15]     = '{0, 1, 2, 10, 28, 29, 29, 28, 31, 17, 20, 1, 5, 13, 28};
+    int link [15]           = '{0, 0, 0, 1, 0, 0, 0, 0, 0, 2, 0, 0, 0, 3, 1};
+    int repeats [15]        = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 3, 3, 1, 1};
+    int idle_after [15]     = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 300, 0, 0, 0, 0};
+    int first_slot;
+    int slot;
+    int only_case = -1;
+    int queued_symbol;
+
+    frame_random(0, 0, 127, 0, 11, 0, 0, 16);
+    first_slot = 6;
+    slot = first_slot;
+    foreach (cut_subchannel[i]) begin
+      int pattern [16];
+      int started;
+      for (int s = 0; s < SUBCHANNELS; s++)
+        pattern[s] = 4 * i + s % 4;
+      started = cut_offset[i] == 0 ? cut_subchannel[i] - 1 : cut_subchannel[i];
+      for (int r = 0; r <= repeats[i]; r++) begin
+        if (link[i] == 3)
+          frame_one_leaf(0, slot + r, 61, -1);
+        else begin
+          frame_pattern(0, slot + r, pattern, -1, -1);
+          if (r > 0 && link[i] == 0)
+            frame_entry(0, slot + r, 0, pattern[started], 0, 0);
+          if (r > 0 && link[i] == 2)
+            frame_entry(0, slot + r, 0, 62, 0, 0);
+        end
+      end
+      slot += repeats[i] + 1;
+    end
+
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    wait_settled(12000, "short symbols");
+    wait_slot(0, first_slot - 1);
+    auto_symbols = 0;
+    if (model.grants.slot != first_slot - 1)
+      fail($sformatf("bench: short symbols begin after slot %0d, not %0d", model.grants.slot, first_slot - 1));
+
+    void'($value$plusargs("short_case=%d", only_case));
+    queued_symbol = model.symbol_count + 1;
+    foreach (cut_subchannel[i]) begin
+      if (only_case >= 0 && i != only_case) begin
+        queue_symbols(repeats[i] + 1, SYMBOL_LENGTH, 0, 0);
+        queued_symbol += repeats[i] + 1;
+        continue;
+      end
+      note($sformatf("short case %0d from symbol %0d: cut at subchannel %0d offset %0d, link %0d",
+                     i, queued_symbol, cut_subchannel[i], cut_offset[i], link[i]));
+      queued_symbol += repeats[i] + 1;
+      for (int r = 0; r < repeats[i]; r++)
+        queue_symbols(1, cut_subchannel[i] * SUBCHANNEL_LENGTH + cut_offset[i], 0, 0);
+      if (idle_after[i] > 0)
+        queue_idle(idle_after[i]);
+      queue_symbols(1, SYMBOL_LENGTH, 0, 0);
+    end
+    while (segments.size() > 0)
+      @(negedge clk_dsp);
+    auto_symbols = 1;
+    wait_symbols(2);
+    expect_running(15, "after the short symbols");
+  endtask
+
+  // Bench state back to power-up for a test that follows another one
+  string then_name;
+
+  task automatic restart_bench();
+    while (ring_tx.size() > 0 || ring_frames.size() > 0)
+      @(negedge clk_ring);
+    mac_jobs.delete();
+    mac_busy = 0;
+    mac_pending = 0;
+    mac_taken_while_full = 0;
+    grant_ready_seen = 0;
+    grant_stalled = 0;
+    gap_mode = 0;
+    ready_mode = 0;
+    drop_mode = 0;
+    test_mode = 0;
+    stop_at_position = -1;
+    for (int b = 0; b < BRANCHES; b++) begin
+      stream_mode[b] = 0;
+      stream_kill[b] = 0;
+    end
+    mirror_pair_ctrl = 0;
+    mirror_power_floor = POWER_FLOOR_DEFAULT;
+    for (int b = 0; b < 4; b++) begin
+      mirror_loop_gain[b] = LOOP_GAIN_DEFAULT;
+      mirror_loop_ctrl[b] = LOOP_CTRL_DEFAULT;
+    end
+    flag_underrun = 0;
+    flag_align = 0;
+    flag_drop = 0;
+    flag_grant = 0;
+    last_mask_seen = -1;
+    model = new;
+
+    // Both resets go low just after a rising edge, as in dsp_reset
+    @(posedge clk_dsp);
+    #0.5;
+    rst_dsp_n = 0;
+    rst_ring_n = 0;
+    #100;
+  endtask
+
+  // Mode changes at every phase of a symbol boundary
+  // Each request is sent on a clk_ring edge, and a gap before the next
+  // symbol start moves that boundary so that it reaches the combiner from
+  // three cycles before to three cycles after the request reaches clk_dsp.
+  // The latency is what simulation shows for the transfer, and the checks
+  // themselves hold for any latency.
+  int phase_latency = 13;
+
+  task automatic ask_pair_at(bit on, int offset);
+    int remaining;
+    int gap;
+    while (cycles_to_sym_start() != 7)
+      @(negedge clk_dsp);
+    @(negedge clk_ring);
+    #1;
+    remaining = cycles_to_sym_start();
+    gap = phase_latency + offset - remaining;
+    note($sformatf("pair %s asked with its boundary %0d cycles off, gap %0d", on ? "on" : "off", offset, gap));
+    for (int k = 0; k < gap; k++) begin
+      plan_valid.push_back(0);
+      plan_sym.push_back(0);
+    end
+    if (on)
+      pair_on($sformatf("pair on, boundary %0d cycles off", offset));
+    else begin
+      set_target(3, cycle + 2000);
+      ring_write(TOP, 'h00, 0);
+      wait_pair_off(1, 4000, $sformatf("pair off, boundary %0d cycles off", offset));
+    end
+  endtask
+
+  task automatic run_mode_phases();
+    frame_random(0, 0, 127, 0, 11, 0, 0, 16);
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    wait_settled(12000, "mode phases");
+    void'($value$plusargs("phase_latency=%d", phase_latency));
+
+    for (int offset = -3; offset <= 3; offset++) begin
+      ask_pair_at(0, offset);
+      wait_settled(4000, $sformatf("pair off, boundary %0d cycles off", offset));
+      wait_symbols(1);
+      ask_pair_at(1, offset);
+      wait_settled(12000, $sformatf("pair on, boundary %0d cycles off", offset));
+      wait_symbols(1);
+    end
+    expect_running(15, "after the mode changes");
+
+    // With the streams idle the mask follows an off request at once, so the
+    // first symbol after them is combined without the pair
+    auto_symbols = 0;
+    while (plan_valid.size() > 0 || segments.size() > 0)
+      @(negedge clk_dsp);
+    wait_dsp(300);
+    set_target(3, cycle);
+    ring_write(TOP, 'h00, 0);
+    wait_pair_off(1, 3000, "pair off with the streams idle");
+    auto_symbols = 1;
+    wait_symbols(2);
+    expect_running(3, "pair off with the streams idle");
+
+    // And on again while idle, joining at a boundary once traffic is back
+    auto_symbols = 0;
+    while (plan_valid.size() > 0 || segments.size() > 0)
+      @(negedge clk_dsp);
+    wait_dsp(300);
+    pair_on("pair on with the streams idle");
+    wait_dsp(300);
+    auto_symbols = 1;
+    wait_settled(12000, "pair on after the idle streams");
+    wait_symbols(2);
+    expect_running(15, "after the idle mode changes");
+  endtask
+
   // Main
 
   longint watchdog_ns = 2000000;
@@ -2352,8 +2545,29 @@ module ubc_tb;
       "bist": run_bist();
       "review_a": run_review_a();
       "review_b": run_review_b();
+      "short_symbols": run_short_symbols();
+      "mode_phases": run_mode_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // A second test in the same run, after the first has drained. The bench
+    // may have at most twelve runs, so the newer tests follow an older one.
+    if ($value$plusargs("then=%s", then_name)) begin
+      auto_symbols = 0;
+      while (plan_valid.size() > 0 || segments.size() > 0)
+        @(negedge clk_dsp);
+      wait_drained(200);
+      if (model.expected.size() > 0 && !ignore_output)
+        fail($sformatf("%s: %0d subcarriers were never sent", test_name, model.expected.size()));
+      restart_bench();
+      test_name = then_name;
+      $display("run %s follows", test_name);
+      case (test_name)
+        "short_symbols": run_short_symbols();
+        "mode_phases": run_mode_phases();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     // Whatever is still in flight is checked before the end
     auto_symbols = 0;
