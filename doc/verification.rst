@@ -18,15 +18,19 @@ The model takes the same samples, grant words and configuration as the
 design and gives, for every subcarrier that the design must send, its leaf,
 subchannel, symbol and the returns (``ret_i``, ``ret_q``, ``ret_power``) of
 each branch. It follows "Datapath arithmetic" of :doc:`specification` to the
-bit: pilot estimates, smoothing, the channel estimate and its write-back, the
-equalizer with the sine table, the phase and gain loop with the n - 2 rule and
-its continuation across subchannels of one leaf, and the combiner with the
-reciprocal and ``POWER_FLOOR``. Each branch keeps its own coefficients and
-leaf states, which start at the values of the sweep (coefficients, phase and
-rate zero, gain 16384). The model has no hazard flags, since the flags must
+bit: pilot estimates, smoothing, the channel estimate and its write-back at
+pilot 28, the equalizer with the sine table, the phase and gain loop with
+the n - 2 rule and its continuation across subchannels of one leaf, and the
+combiner with the reciprocal and ``POWER_FLOOR``. Each branch keeps its own
+coefficients and leaf states, which start at the values of the sweep
+(coefficients, phase and rate zero, gain 16384). The model has no hazard flags, since the flags must
 never change a result: a subchannel continues the sequence of the one before
 it when it has the same leaf, neither is guard and it has no burst start, and
-otherwise the leaf's stored state is loaded.
+otherwise the leaf's stored state is loaded. The model has no notion of
+cycles, so a subchannel cut short by a restarted symbol, pilots that come
+closer than four cycles apart and a coefficient read a few cycles after its
+write-back all come out as "Short subchannels and restarted symbols" of
+:doc:`specification` asks.
 
 The smoothing filter uses ``SMOOTH_TAPS`` = 2, the default of ``ubc_branch``
 that trial synthesis chose. The bench builds ``ubc_top`` as it stands, so the
@@ -186,12 +190,22 @@ RTL or to the bench under which the check fails. To repeat one, apply the patch 
    * - ``bench_ring_timeout.patch`` (bench)
      - ring_stopped
      - ring bytes of frames that the host gave up on
+   * - ``bench_coef_written_early.patch``
+     - short_symbols
+     - the coefficient of a subchannel cut before its pilot 28 is written
+   * - ``bench_mask_late.patch``
+     - mode_phases
+     - the first subcarrier of a symbol is combined with the old mask
 
 Runs
 ----
 
-The bench has twelve runs, selected by ``+test=NAME``. Cycles are clk_dsp
-cycles of the whole run.
+The bench has twelve runs, the most that sign-off takes, selected by
+``+test=NAME``. Two tests follow an older one in the same run, given by
+``+then=NAME``: the bench drains the first test, checks that every
+subcarrier was sent, and brings the block up again from both resets before
+the second. Cycles are clk_dsp cycles of the whole run, or of the test alone
+for the two that follow another.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +323,29 @@ cycles of the whole run.
        to have moved past a guard subchannel and past a dropped subcarrier 0
      - R8; second review 4 to 6; models: reset inside a frame
      - 13,084
+   * - ``short_symbols`` (after ``leaf_patterns``)
+     - symbols cut by the next ``sym_start`` at subchannel boundaries, after
+       one and two subcarriers of a subchannel, between pilots, right
+       before and right after pilot 28 and one subcarrier before the end,
+       then a full symbol with the same grant pattern. The leaf of the cut
+       subchannel, or the leaf of subchannel 0, is on subchannel 0 of the
+       next symbol with no gap in between; three symbols of 1 and of 5
+       subcarriers in a row; one leaf on every subchannel; a cut followed
+       by 300 idle cycles. ``+short_case=N`` runs case N alone. Cases 1,
+       2, 3, 5, 6, 8, 11, 12 and 13 fail on the current RTL
+     - open review case
+     - 14,909
+   * - ``mode_phases`` (after ``pair``)
+     - the pair asked off and on seven times each, with the symbol start
+       moved by a gap so that it reaches the combiner from three cycles
+       before to three cycles after the request reaches ``clk_dsp`` (the
+       transfer latency that simulation shows), then off with the streams
+       idle, which takes effect at once, and on again while idle
+     - R3
+     - 25,455
 
-All twelve runs take about 167,000 cycles together.
+All twelve runs take about 207,000 cycles together, of which
+``short_symbols`` takes 14,909 and ``mode_phases`` 25,455.
 
 Not covered by the bench
 ------------------------
@@ -345,16 +380,6 @@ Not covered by the bench
      - no fault can be put into a macro from the ports
    * - ``DROP_COUNT`` saturation, ``FRAME_COUNT`` wrap, the age of status
      - too long for a short run; status is read only after it has settled
-   * - a subchannel cut short by a stream that stalls inside it
-     - the specification states no outcome for its coefficient and leaf
-       state, so the bench stalls streams only at subchannel boundaries
-   * - one (leaf, subchannel) in two symbols in a row that are one
-       subchannel long
-     - not run. The coefficient is then read again a few cycles after the
-       earlier subchannel's last subcarrier, before the write-back that
-       follows its pilot 28 can have landed, while the specification says the pair recurs only a full
-       symbol later and needs no forwarding. The runs with short symbols
-       never repeat a leaf in consecutive subchannels
    * - ``PAIR_OFF`` and ``ring_pair_off`` in ``test_mode``
      - not specified, so not checked
 
@@ -369,102 +394,151 @@ states somewhere (each sticky flag set, left clear where it must be, and
 cleared by ``FLAG_CLEAR``), and every ring byte and TAP bit is compared.
 Configuration values differ in every field from the defaults.
 
-The figures below come from sign-off runs of this bench
-(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``)
-on RTL commit 06f62be.
+The figures below come from sign-off runs of the bench
+(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``).
+The rows "before" are the bench without ``short_symbols`` and
+``mode_phases``, with coverage from RTL commit 06f62be and mutants and run
+times from run folders ``top.base`` and ``branch.base`` of the build, on
+the current RTL. Since 06f62be the RTL has changed only in an assertion.
+
+With both new tests in, the ``leaf_patterns`` run fails on the current RTL in
+its ``short_symbols`` part (see "Open cases" in :doc:`design_review`). The
+bench check then fails, and sign-off runs neither coverage nor mutants,
+because every run must pass with no mutant on (run folders ``top.mut`` and
+``branch.mut`` of the build). The rows "after" were therefore measured on a
+copy of the bench whose ``short_symbols`` keeps only the six cases that the
+RTL passes (0, 4, 7, 9, 10 and 14), run folders ``est.top`` and
+``est.branch``. The nine failing cases may catch more once the RTL meets
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - bench
      - lines
      - branches
      - mutants, all
      - mutants, control
      - run time of the twelve runs
    * - ``ubc_top``
+     - before
      - 98.6%
      - 95.0%
      - 24 of 30
      - 19 of 20
-     - 4.8 s
+     - 4.4 s
+   * - ``ubc_top``
+     - after
+     - 98.6%
+     - 95.0%
+     - 25 of 30
+     - 19 of 20
+     - 5.5 s
    * - ``ubc_branch``
+     - before
      - 98.8%
      - 95.2%
      - 25 of 30
      - 19 of 20
-     - 5.3 s
+     - 4.3 s
+   * - ``ubc_branch``
+     - after
+     - 98.8%
+     - 95.2%
+     - 25 of 30
+     - 19 of 20
+     - 3.9 s
 
-Both levels miss the bar of 26 for all modules. We looked at every survivor,
-and none of them changes what the ports show under inputs that the
-specification allows, so no test can catch them:
+Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
+twelve runs, taken with other jobs on the machine. With all fifteen cases of
+``short_symbols`` the runs took 4.7 s at the top and 4.4 s at the partition
+(``top.mut``, ``branch.mut``).
+
+Both levels still miss the bar of 26 for all modules, at 25 of 30 each in
+the runs "after", and meet the control bar. The new tests catch top 29 (the
+last-pilot flag of ``u_branch1``'s estimator stuck at 1) with the cases cut
+before pilot 28. The table gives every other survivor, the runs aimed at it,
+and why it stays. None of them changes what the ports show under inputs that
+the specification allows and that the current RTL meets. Top 109 shows only
+with the short subchannels that the RTL fails today.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 10 28 18 44
 
    * - level, number
      - mutant
-     - why the ports cannot show it
+     - tried by
+     - why it stays
    * - top 17
      - ``test_mode`` inverted in the reset synchronizer of ``u_branch2``
-     - the pair is then released by ``pair_rst`` two cycles early in
-       normal operation, or two cycles late in ``test_mode``. The pair's
-       reset comes from a ``clk_dsp`` register, so nothing else changes
+     - ``mode_phases``
+     - the pair is released by ``pair_rst`` two cycles early. Its reset
+       comes from a ``clk_dsp`` register, it drives zeros until then, and
+       it joins the mask only at a boundary after ``init_done``
    * - top 18
      - ``take`` stuck at 1 in the register select of ``u_branch1``'s copy
-     - the copy loads the word that the station holds as soon as it is
-       held, a few cycles before the handshake would. The instant a transfer
-       lands is left to the synchronizers
+     - ``resets``, ``ring_stopped``
+     - the copy loads the word that the station holds a few cycles before
+       the handshake would. The instant a transfer lands is left to the
+       synchronizers
    * - top 21
      - bit 1 of the pair control wait counter inverted
+     - ``mode_phases``, requests from three cycles before to three after
+       the boundary
      - the waits after ``pair_rst`` falls and after the mask request falls
-       shrink from three cycles to one. Opening the clamps early is hidden
-       because the pair is still in reset and drives zeros, and the mask
-       check only differs when the request crosses a symbol boundary in the
-       same cycle
+       shrink from three cycles to one. The combiner's mask register is
+       what the pair control checks, so a request that the combiner took at
+       the boundary shows one cycle later and the pair is never isolated
+       inside a symbol. Only the instant of ``ring_pair_off`` moves, which
+       the specification leaves to the synchronizers
    * - top 24
      - the clamp of ``ret_power`` bit 14 of branch 2 stuck closed
-     - ``ret_power`` never exceeds 8,192. H is 12 bits and G never
-       exceeds 16,384, so bit 14 is always 0
+     - every run
+     - ``ret_power`` never exceeds 8,192. H is 12 bits and G never exceeds
+       16,384, so bit 14 is always 0
    * - top 26
      - the state sweep address of ``u_branch1`` without reset
+     - not aimed at
      - every sweep still ends with all 64 words written, unless the
-       simulation starts with the address at a random value. From a random
-       start the bench catches it (``+verilator+rand+reset+2``), but sign-off
-       runs its mutants from one fixed start
-   * - top 29
-     - the last-pilot flag of ``u_branch1``'s estimator stuck at 1
-     - the coefficient is then written in every cycle of a subchannel and
-       ends at H_7 as before. It differs only for a subchannel that stops
-       before its pilot 28, whose outcome the specification leaves open
+       simulation starts with the address at a random value
+   * - top 109 (control)
+     - the write-back capture condition of ``u_branch3`` inverted
+     - ``short_symbols``
+     - the write-back register takes the new outgoing leaf two cycles before
+       its state. Only a fetch within those cycles, after a subchannel of
+       about 10 to 16 subcarriers, or a write-back held up by subchannels of
+       a few subcarriers, can see it. Those are cases 1, 2, 3, 11 and 12,
+       which the RTL fails, so they are not in the measured copy
    * - branch 6
      - the BIST write enable of the odd coefficient SRAM stuck at 1
-     - every BIST read also writes the expected value, so BIST still passes.
-       No fault can be put into a macro from the ports
+     - not aimed at
+     - every BIST read also writes the expected value, so BIST still passes
    * - branch 8
      - bit 1 of the state SRAM's functional address inverted
-     - every read and write moves to the same other word
+     - every run
+     - every read and write, the sweep included, moves to the same other
+       word
    * - branch 9
      - register 0 left out of the copy's completeness for one cycle
+     - ``resets``
      - ``cfg_complete`` rises one cycle later when register 0 is loaded
-       last
+       last, and the instant a transfer lands is left to the synchronizers
    * - branch 12
-     - the clock of the write-back register's gate inverted
-     - the register takes the same value half a cycle earlier
+     - the clock of the coefficient write-back register's gate inverted
+     - ``short_symbols``
+     - the register takes the same value half a cycle earlier, also for a
+       subchannel cut right after its pilot 28
    * - branch 24
      - BIST goes from its last element straight to done
+     - not aimed at
      - ``done`` rises two cycles early, and the last reads are still
        compared
-
-The control bar is met at both levels, with one survivor each. At the
-partition (97) it is the BIST fail register stuck at 0, which no input can
-set. At the top (109) it is the write-back capture condition of
-``u_branch3`` inverted. The write-back register then takes the new outgoing
-leaf two cycles before its state, and the SRAM word written in between is
-rewritten with the right state at the capture. A fetch could only see the
-wrong pair in those two cycles, which come about 8 cycles after the last
-fetch of a 32-subcarrier subchannel.
+   * - branch 97 (control)
+     - the BIST fail register stuck at 0
+     - not aimed at
+     - no input can set it without a faulty macro
 
 Lines and branches that no run reaches are the saturations of the equalizer
 output, the loop rate and gain, the raw pilot estimate and the smoothed
