@@ -2539,6 +2539,7 @@ module ubc_tb;
     wait_settled(12000, "TAP reset during the sweep");
     wait_symbols(3);
     expect_running(15, "TAP reset during the sweep");
+  endtask
 
   // Short and restarted symbols
   // Each case is a symbol cut by the next sym_start at subcarrier 32k + c
