@@ -183,24 +183,37 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Coefficient shadow (edge 6)
+// Coefficient queue (edge 6)
+// A subchannel can be one subcarrier long, so up to four coefficients wait
+// between edge 6 and the estimator at edge 10. Each one leaves the queue
+// exactly 4 cycles after it entered.
+localparam DEPTH = 4;
+
 wire [47:0] read_word = read2_odd ? odd_dout : even_dout;
 wire [23:0] read_half = read2_upper ? read_word[47:24] : read_word[23:0];
 
-reg        shadow_valid;
-reg        shadow_guard;
-reg [5:0]  shadow_leaf;
-reg [23:0] shadow_coef;
+reg [DEPTH-1:0] shadow_due;
+reg [1:0]       shadow_write;
+reg [1:0]       shadow_read;
+reg             shadow_guard [0:DEPTH-1];
+reg [5:0]       shadow_leaf [0:DEPTH-1];
+reg [23:0]      shadow_coef [0:DEPTH-1];
+
+wire shadow_valid = shadow_due[DEPTH-1];
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        shadow_valid <= 1'b0;
-        shadow_guard <= 1'b1;
-        shadow_leaf <= 6'd0;
-    end else if (read2_event) begin
-        shadow_valid <= 1'b1;
-        shadow_guard <= read2_guard;
-        shadow_leaf <= read2_leaf;
+        shadow_due <= {DEPTH{1'b0}};
+        shadow_write <= 2'd0;
+        shadow_read <= 2'd0;
+    end else begin
+        shadow_due <= {shadow_due[DEPTH-2:0], read2_event};
+        if (read2_event) begin
+            shadow_write <= shadow_write + 2'd1;
+        end
+        if (shadow_valid) begin
+            shadow_read <= shadow_read + 2'd1;
+        end
     end
 end
 
@@ -214,14 +227,19 @@ ubc_clock_gate u_shadow_gate (
 );
 
 always @(posedge shadow_clk) begin
-    shadow_coef <= read2_guard ? 24'd0 : read_half;
+    shadow_guard[shadow_write] <= read2_guard;
+    shadow_leaf[shadow_write] <= read2_leaf;
+    shadow_coef[shadow_write] <= read2_guard ? 24'd0 : read_half;
 end
 
+wire        head_guard = shadow_guard[shadow_read];
+wire [23:0] head_coef = shadow_coef[shadow_read];
+
 assign cs_valid = shadow_valid;
-assign cs_guard = shadow_guard;
-assign cs_leaf = shadow_leaf;
-assign cs_i = shadow_coef[11:0];
-assign cs_q = shadow_coef[23:12];
+assign cs_guard = head_guard;
+assign cs_leaf = shadow_leaf[shadow_read];
+assign cs_i = head_coef[11:0];
+assign cs_q = head_coef[23:12];
 assign sweep_done = !sweeping;
 
 endmodule

@@ -163,6 +163,8 @@ end
 // subchannel short. The shadow holds until the next subchannel's edge 6.
 reg signed [11:0] coef_reg_i;
 reg signed [11:0] coef_reg_q;
+wire [11:0] start_i;
+wire [11:0] start_q;
 reg [5:0]  coef_leaf;
 reg [3:0]  coef_subch;
 reg        coef_guard;
@@ -176,8 +178,8 @@ ubc_clock_gate u_coef_gate (
 );
 
 always @(posedge coef_clk) begin
-    coef_reg_i <= cs_i;
-    coef_reg_q <= cs_q;
+    coef_reg_i <= start_i;
+    coef_reg_q <= start_q;
     coef_leaf <= cs_leaf;
     coef_subch <= s2_subch;
 end
@@ -190,6 +192,53 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// Coefficient for the equalizer's first group
+// Pilot 0 reaches the equalizer 4 cycles after coef_reg took its C, and the
+// next subchannel can start one cycle later, so up to four wait here.
+reg        s3_first;
+reg        s4_first;
+reg        s5_first;
+reg        s6_first;
+reg [1:0]  first_write;
+reg [1:0]  first_read;
+reg [23:0] first_coef [0:3];
+wire       first_clk;
+
+ubc_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(s2_first),
+    .test_enable(scan_en),
+    .gclk(first_clk)
+);
+
+always @(posedge first_clk) begin
+    first_coef[first_write] <= {start_q, start_i};
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        s3_first <= 1'b0;
+        s4_first <= 1'b0;
+        s5_first <= 1'b0;
+        s6_first <= 1'b0;
+        first_write <= 2'd0;
+        first_read <= 2'd0;
+    end else begin
+        s3_first <= s2_first;
+        s4_first <= s3_first;
+        s5_first <= s4_first;
+        s6_first <= s5_first;
+        if (s2_first) begin
+            first_write <= first_write + 2'd1;
+        end
+        if (s6_first) begin
+            first_read <= first_read + 2'd1;
+        end
+    end
+end
+
+wire [23:0] first_head = first_coef[first_read];
+
 // Channel estimate, stage 4
 wire signed [11:0] smooth_i = (scaled_i > 16'sd2047) ? 12'sd2047 :
                               (scaled_i < -16'sd2048) ? -12'sd2048 : scaled_i[11:0];
@@ -200,6 +249,9 @@ wire signed [12:0] blend_i = coef_reg_i + smooth_i;
 wire signed [12:0] blend_q = coef_reg_q + smooth_q;
 /* verilator lint_on UNUSEDSIGNAL */
 wire       writeback = s3_last & ~coef_guard;
+
+assign start_i = cs_i;
+assign start_q = cs_q;
 
 reg        s4_pilot;
 reg        s5_pilot;
@@ -295,8 +347,8 @@ always @(posedge clk) begin
     s2_subch <= s1_subch;
 end
 
-assign coef_i = coef_reg_i;
-assign coef_q = coef_reg_q;
+assign coef_i = first_head[11:0];
+assign coef_q = first_head[23:12];
 assign channel_i = channel_reg_i;
 assign channel_q = channel_reg_q;
 assign wb_valid = wb_pulse;

@@ -242,32 +242,41 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // Own checks of the hazard flags
-wire active_hit = active_valid && (active_leaf == fetch2_leaf);
 wire writeback_hit = writeback_valid && (writeback_leaf == fetch2_leaf);
-wire use_continue = !fetch2_guard && !fetch2_burst && fetch2_from_active && active_hit;
 wire use_writeback = writeback_hit && (fetch2_from_writeback || fetch2_unwritten);
 
-wire [1:0] select_mode = fetch2_guard ? MODE_GUARD : (use_continue ? MODE_CONTINUE : MODE_LOAD);
+// Shadow queue (edge 6)
+// Subchannels can be one subcarrier long, so up to eight descriptors wait
+// between edge 6 and their boundary at edge 14. Each one leaves the queue
+// exactly 8 cycles after it entered, which the due line tracks.
+localparam DEPTH = 8;
 
-// Shadow registers (edge 6)
-reg        shadow_valid;
-reg [1:0]  shadow_mode;
-reg [5:0]  shadow_leaf;
-reg [15:0] shadow_phase;
-reg [15:0] shadow_rate;
-reg [15:0] shadow_gain;
+reg [DEPTH-1:0] shadow_due;
+reg [2:0]       shadow_write;
+reg [2:0]       shadow_read;
+reg             shadow_guard [0:DEPTH-1];
+reg             shadow_burst [0:DEPTH-1];
+reg             shadow_from_active [0:DEPTH-1];
+reg [5:0]       shadow_leaf [0:DEPTH-1];
+reg [15:0]      shadow_phase [0:DEPTH-1];
+reg [15:0]      shadow_rate [0:DEPTH-1];
+reg [15:0]      shadow_gain [0:DEPTH-1];
+
+wire shadow_valid = shadow_due[DEPTH-1];
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        shadow_valid <= 1'b0;
-        shadow_mode <= MODE_GUARD;
-        shadow_leaf <= 6'd0;
-    end else if (fetch2_event) begin
-        shadow_valid <= 1'b1;
-        shadow_mode <= select_mode;
-        shadow_leaf <= fetch2_leaf;
-    end else if (boundary) begin
-        shadow_valid <= 1'b0;
+        shadow_due <= {DEPTH{1'b0}};
+        shadow_write <= 3'd0;
+        shadow_read <= 3'd0;
+    end else begin
+        shadow_due <= {shadow_due[DEPTH-2:0], fetch2_event};
+        if (fetch2_event) begin
+            shadow_write <= shadow_write + 3'd1;
+        end
+        if (shadow_valid) begin
+            shadow_read <= shadow_read + 3'd1;
+        end
     end
 end
 
@@ -281,20 +290,34 @@ ubc_clock_gate u_shadow_gate (
 );
 
 always @(posedge shadow_clk) begin
+    shadow_guard[shadow_write] <= fetch2_guard;
+    shadow_burst[shadow_write] <= fetch2_burst;
+    shadow_from_active[shadow_write] <= fetch2_from_active;
+    shadow_leaf[shadow_write] <= fetch2_leaf;
     if (fetch2_burst) begin
-        shadow_phase <= 16'h0000;
-        shadow_rate <= 16'h0000;
-        shadow_gain <= UNITY_GAIN;
+        shadow_phase[shadow_write] <= 16'h0000;
+        shadow_rate[shadow_write] <= 16'h0000;
+        shadow_gain[shadow_write] <= UNITY_GAIN;
     end else if (use_writeback) begin
-        shadow_phase <= writeback_phase;
-        shadow_rate <= writeback_rate;
-        shadow_gain <= writeback_gain;
+        shadow_phase[shadow_write] <= writeback_phase;
+        shadow_rate[shadow_write] <= writeback_rate;
+        shadow_gain[shadow_write] <= writeback_gain;
     end else begin
-        shadow_phase <= sram_dout[15:0];
-        shadow_rate <= sram_dout[31:16];
-        shadow_gain <= sram_dout[47:32];
+        shadow_phase[shadow_write] <= sram_dout[15:0];
+        shadow_rate[shadow_write] <= sram_dout[31:16];
+        shadow_gain[shadow_write] <= sram_dout[47:32];
     end
 end
+
+// Mode at the boundary
+// The active leaf is checked here rather than at the fetch, because a short
+// subchannel can reach its boundary after the fetch behind it.
+wire       head_guard = shadow_guard[shadow_read];
+wire       head_burst = shadow_burst[shadow_read];
+wire [5:0] head_leaf = shadow_leaf[shadow_read];
+wire       head_active_hit = active_valid && (active_leaf == head_leaf);
+wire       head_continue = !head_burst && shadow_from_active[shadow_read] && head_active_hit;
+wire [1:0] shadow_mode = head_guard ? MODE_GUARD : (head_continue ? MODE_CONTINUE : MODE_LOAD);
 
 // Boundary (edge 14)
 wire taken_continue = shadow_valid && (shadow_mode == MODE_CONTINUE);
@@ -306,13 +329,20 @@ always @(posedge clk or negedge rst_n) begin
         active_leaf <= 6'd0;
         outgoing_valid <= 1'b0;
         outgoing_leaf <= 6'd0;
-    end else if (boundary) begin
-        active_valid <= taken_continue || taken_load;
-        active_leaf <= shadow_leaf;
-        outgoing_valid <= active_valid && !taken_continue;
-        outgoing_leaf <= active_leaf;
-    end else if (capture) begin
-        outgoing_valid <= 1'b0;
+    end else begin
+        if (boundary) begin
+            active_valid <= taken_continue || taken_load;
+            active_leaf <= head_leaf;
+        end
+
+        // A boundary that continues must not drop a leaf whose final state
+        // is still on its way back, which a short subchannel can bring.
+        if (boundary && active_valid && !taken_continue) begin
+            outgoing_valid <= 1'b1;
+            outgoing_leaf <= active_leaf;
+        end else if (capture) begin
+            outgoing_valid <= 1'b0;
+        end
     end
 end
 
@@ -354,9 +384,9 @@ end
 
 assign nx_valid = shadow_valid;
 assign nx_mode = shadow_mode;
-assign nx_phase = shadow_phase;
-assign nx_rate = shadow_rate;
-assign nx_gain = shadow_gain;
+assign nx_phase = shadow_phase[shadow_read];
+assign nx_rate = shadow_rate[shadow_read];
+assign nx_gain = shadow_gain[shadow_read];
 assign init_done = init_done_flag;
 
 endmodule
