@@ -310,12 +310,15 @@ always @(posedge shadow_clk) begin
 end
 
 // Mode at the boundary
-// The active leaf is checked here rather than at the fetch, because a short
-// subchannel can reach its boundary after the fetch behind it.
+// The active and write-back registers are checked again here, because a
+// short subchannel can reach its boundary after the fetch behind it. The
+// write-back register holds the newest state of its leaf whenever that leaf
+// is not active.
 wire       head_guard = shadow_guard[shadow_read];
 wire       head_burst = shadow_burst[shadow_read];
 wire [5:0] head_leaf = shadow_leaf[shadow_read];
 wire       head_active_hit = active_valid && (active_leaf == head_leaf);
+wire       head_writeback_hit = writeback_valid && (writeback_leaf == head_leaf) && !head_burst;
 wire       head_continue = !head_burst && shadow_from_active[shadow_read] && head_active_hit;
 wire [1:0] shadow_mode = head_guard ? MODE_GUARD : (head_continue ? MODE_CONTINUE : MODE_LOAD);
 
@@ -384,9 +387,9 @@ end
 
 assign nx_valid = shadow_valid;
 assign nx_mode = shadow_mode;
-assign nx_phase = shadow_phase[shadow_read];
-assign nx_rate = shadow_rate[shadow_read];
-assign nx_gain = shadow_gain[shadow_read];
+assign nx_phase = head_writeback_hit ? writeback_phase : shadow_phase[shadow_read];
+assign nx_rate = head_writeback_hit ? writeback_rate : shadow_rate[shadow_read];
+assign nx_gain = head_writeback_hit ? writeback_gain : shadow_gain[shadow_read];
 assign init_done = init_done_flag;
 
 endmodule
