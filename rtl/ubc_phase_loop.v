@@ -226,31 +226,51 @@ end
 
 // Phase and gain of the group, with its pilot
 // While the previous pilot's update is in flight, the active state is the
-// one before the last two updates. Within a symbol that pilot can only sit
-// at index 3 to 5, but a sym_start can bring the next pilot a cycle after it.
-wire       previous_in_flight = |(update_live & ~update_out);
+// one before the last two updates. A sym_start can bring a pilot one cycle
+// after the one before it, so the update of pilot n - 2 may still be in
+// flight too. It then lands in this cycle (taken at once) or in the next,
+// when the equalizer's stage 1 takes it straight from the loop and the held
+// registers are loaded again.
+wire [5:0] same_in_flight = update_live & ~update_out;
+wire       previous_in_flight = |same_in_flight;
+wire       older_landing = same_in_flight[5] & (same_in_flight[4:0] != 5'd0);
+wire       older_next = same_in_flight[4] & (same_in_flight[3:0] != 4'd0) & ~older_landing;
 wire       held_load = in_pilot & next_live;
-wire [15:0] lagged_phase = previous_in_flight ? active_phase : previous_phase;
-wire [15:0] lagged_gain = previous_in_flight ? active_gain : previous_gain;
+wire [15:0] lagged_phase = older_landing ? updated_phase : (previous_in_flight ? active_phase : previous_phase);
+wire [15:0] lagged_gain = older_landing ? updated_gain : (previous_in_flight ? active_gain : previous_gain);
 
+reg        held_late;
 reg [15:0] held_phase;
 reg [15:0] held_gain;
 wire       held_clk;
 
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        held_late <= 1'b0;
+    end else begin
+        held_late <= held_load & older_next & ~seq_break;
+    end
+end
+
 ubc_clock_gate u_held_gate (
     .clk(clk),
-    .enable(held_load),
+    .enable(held_load | held_late),
     .test_enable(scan_en),
     .gclk(held_clk)
 );
 
 always @(posedge held_clk) begin
-    held_phase <= (eq_first & take_load) ? nx_phase : lagged_phase;
-    held_gain <= (eq_first & take_load) ? nx_gain : lagged_gain;
+    if (held_load) begin
+        held_phase <= (eq_first & take_load) ? nx_phase : lagged_phase;
+        held_gain <= (eq_first & take_load) ? nx_gain : lagged_gain;
+    end else begin
+        held_phase <= updated_phase;
+        held_gain <= updated_gain;
+    end
 end
 
-assign group_phase = held_phase;
-assign group_gain = held_gain;
+assign group_phase = held_late ? updated_phase : held_phase;
+assign group_gain = held_late ? updated_gain : held_gain;
 assign group_live = active_live;
 assign pilot_symbol = update_symbol[3];
 assign wb_valid = outgoing_done;
