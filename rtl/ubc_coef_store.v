@@ -150,11 +150,13 @@ reg       read1_event;
 reg       read1_guard;
 reg       read1_odd;
 reg       read1_upper;
+reg [1:0] read1_row;
 reg [5:0] read1_leaf;
 reg       read2_event;
 reg       read2_guard;
 reg       read2_odd;
 reg       read2_upper;
+reg [1:0] read2_row;
 reg [5:0] read2_leaf;
 
 always @(posedge clk or negedge rst_n) begin
@@ -163,22 +165,26 @@ always @(posedge clk or negedge rst_n) begin
         read1_guard <= 1'b1;
         read1_odd <= 1'b0;
         read1_upper <= 1'b0;
+        read1_row <= 2'd0;
         read1_leaf <= 6'd0;
         read2_event <= 1'b0;
         read2_guard <= 1'b1;
         read2_odd <= 1'b0;
         read2_upper <= 1'b0;
+        read2_row <= 2'd0;
         read2_leaf <= 6'd0;
     end else begin
         read1_event <= fetch;
         read1_guard <= !read_request;
         read1_odd <= d3_subch[0];
         read1_upper <= d3_subch[1];
+        read1_row <= d3_subch[3:2];
         read1_leaf <= fetch_leaf;
         read2_event <= read1_event;
         read2_guard <= read1_guard;
         read2_odd <= read1_odd;
         read2_upper <= read1_upper;
+        read2_row <= read1_row;
         read2_leaf <= read1_leaf;
     end
 end
@@ -197,6 +203,7 @@ reg [1:0]       shadow_write;
 reg [1:0]       shadow_read;
 reg             shadow_guard [0:DEPTH-1];
 reg [5:0]       shadow_leaf [0:DEPTH-1];
+reg [3:0]       shadow_subch [0:DEPTH-1];
 reg [23:0]      shadow_coef [0:DEPTH-1];
 
 wire shadow_valid = shadow_due[DEPTH-1];
@@ -229,11 +236,34 @@ ubc_clock_gate u_shadow_gate (
 always @(posedge shadow_clk) begin
     shadow_guard[shadow_write] <= read2_guard;
     shadow_leaf[shadow_write] <= read2_leaf;
+    shadow_subch[shadow_write] <= {read2_row, read2_upper, read2_odd};
     shadow_coef[shadow_write] <= read2_guard ? 24'd0 : read_half;
 end
 
+// Write-back forwarding
+// A restarted symbol can read a coefficient a few cycles after the
+// write-back of the same (leaf, subchannel), before or just after it reaches
+// the macro. The estimator's write-back register holds the value until the
+// next write-back, at least 29 cycles later, so the head of the queue takes
+// it from there while the write is pending or landed after the head's read.
+// write_age counts the cycles since the last write, and a write that landed
+// after the read at edge 4 is at most 5 cycles old at edge 10.
+reg [2:0] write_age;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        write_age <= 3'd7;
+    end else if (write_even || write_odd) begin
+        write_age <= 3'd1;
+    end else if (write_age != 3'd7) begin
+        write_age <= write_age + 3'd1;
+    end
+end
+
 wire        head_guard = shadow_guard[shadow_read];
-wire [23:0] head_coef = shadow_coef[shadow_read];
+wire        head_match = (wb_leaf == shadow_leaf[shadow_read]) && (wb_subch == shadow_subch[shadow_read]);
+wire        head_forward = !head_guard && head_match && (wb_valid || pending_valid || (write_age <= 3'd5));
+wire [23:0] head_coef = head_forward ? {wb_q, wb_i} : shadow_coef[shadow_read];
 
 assign cs_valid = shadow_valid;
 assign cs_guard = head_guard;

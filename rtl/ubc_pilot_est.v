@@ -250,8 +250,13 @@ wire signed [12:0] blend_q = coef_reg_q + smooth_q;
 /* verilator lint_on UNUSEDSIGNAL */
 wire       writeback = s3_last & ~coef_guard;
 
-assign start_i = cs_i;
-assign start_q = cs_q;
+// A subchannel cut right after pilot 28 and restarted on the same (leaf,
+// subchannel) takes its C in the cycle that H7 is formed, before the
+// coefficient store can see it, so H7 is passed on here.
+wire       writeback_now = writeback & ~cs_guard & (coef_leaf == cs_leaf) & (coef_subch == s2_subch);
+
+assign start_i = writeback_now ? blend_i[12:1] : cs_i;
+assign start_q = writeback_now ? blend_q[12:1] : cs_q;
 
 reg        s4_pilot;
 reg        s5_pilot;
