@@ -189,56 +189,68 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Coefficient queue (edge 6)
-// A subchannel can be one subcarrier long, so up to four coefficients wait
-// between edge 6 and the estimator at edge 10. Each one leaves the queue
-// exactly 4 cycles after it entered.
+// Coefficient line (edges 6 to 9)
+// A subchannel can be one subcarrier long, so up to four coefficients are
+// on their way from edge 6 to the estimator at edge 10. Each one moves one
+// stage a cycle and is taken from the last stage.
 localparam DEPTH = 4;
 
 wire [47:0] read_word = read2_odd ? odd_dout : even_dout;
 wire [23:0] read_half = read2_upper ? read_word[47:24] : read_word[23:0];
 
 reg [DEPTH-1:0] shadow_due;
-reg [1:0]       shadow_write;
-reg [1:0]       shadow_read;
-reg             shadow_guard [0:DEPTH-1];
-reg [5:0]       shadow_leaf [0:DEPTH-1];
-reg [3:0]       shadow_subch [0:DEPTH-1];
-reg [23:0]      shadow_coef [0:DEPTH-1];
-
-wire shadow_valid = shadow_due[DEPTH-1];
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         shadow_due <= {DEPTH{1'b0}};
-        shadow_write <= 2'd0;
-        shadow_read <= 2'd0;
     end else begin
         shadow_due <= {shadow_due[DEPTH-2:0], read2_event};
-        if (read2_event) begin
-            shadow_write <= shadow_write + 2'd1;
-        end
-        if (shadow_valid) begin
-            shadow_read <= shadow_read + 2'd1;
-        end
     end
 end
 
-wire shadow_clk;
+wire shadow_valid = shadow_due[DEPTH-1];
 
-ubc_clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(read2_event),
-    .test_enable(scan_en),
-    .gclk(shadow_clk)
-);
+genvar stage;
 
-always @(posedge shadow_clk) begin
-    shadow_guard[shadow_write] <= read2_guard;
-    shadow_leaf[shadow_write] <= read2_leaf;
-    shadow_subch[shadow_write] <= {read2_row, read2_upper, read2_odd};
-    shadow_coef[shadow_write] <= read2_guard ? 24'd0 : read_half;
-end
+generate
+    for (stage = 0; stage < DEPTH; stage = stage + 1) begin : shadow_line
+        reg        guard;
+        reg [5:0]  leaf;
+        reg [3:0]  subch;
+        reg [23:0] coef;
+        wire       stage_clk;
+
+        if (stage == 0) begin : first
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(read2_event),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= read2_guard;
+                leaf <= read2_leaf;
+                subch <= {read2_row, read2_upper, read2_odd};
+                coef <= read2_guard ? 24'd0 : read_half;
+            end
+        end else begin : next
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(shadow_due[stage-1]),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= shadow_line[stage-1].guard;
+                leaf <= shadow_line[stage-1].leaf;
+                subch <= shadow_line[stage-1].subch;
+                coef <= shadow_line[stage-1].coef;
+            end
+        end
+    end
+endgenerate
 
 // Write-back forwarding
 // A restarted symbol can read a coefficient a few cycles after the
@@ -260,14 +272,14 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-wire        head_guard = shadow_guard[shadow_read];
-wire        head_match = (wb_leaf == shadow_leaf[shadow_read]) && (wb_subch == shadow_subch[shadow_read]);
+wire        head_guard = shadow_line[DEPTH-1].guard;
+wire        head_match = (wb_leaf == shadow_line[DEPTH-1].leaf) && (wb_subch == shadow_line[DEPTH-1].subch);
 wire        head_forward = !head_guard && head_match && (wb_valid || pending_valid || (write_age <= 3'd5));
-wire [23:0] head_coef = head_forward ? {wb_q, wb_i} : shadow_coef[shadow_read];
+wire [23:0] head_coef = head_forward ? {wb_q, wb_i} : shadow_line[DEPTH-1].coef;
 
 assign cs_valid = shadow_valid;
 assign cs_guard = head_guard;
-assign cs_leaf = shadow_leaf[shadow_read];
+assign cs_leaf = shadow_line[DEPTH-1].leaf;
 assign cs_i = head_coef[11:0];
 assign cs_q = head_coef[23:12];
 assign sweep_done = !sweeping;

@@ -194,25 +194,63 @@ end
 
 // Coefficient for the equalizer's first group
 // Pilot 0 reaches the equalizer 4 cycles after coef_reg took its C, and the
-// next subchannel can start one cycle later, so up to four wait here.
+// next subchannel can start one cycle later, so C moves along its own line
+// of four stages beside pilot 0.
 reg        s3_first;
 reg        s4_first;
 reg        s5_first;
 reg        s6_first;
-reg [1:0]  first_write;
-reg [1:0]  first_read;
-reg [23:0] first_coef [0:3];
-wire       first_clk;
+reg [23:0] first_coef_3;
+reg [23:0] first_coef_4;
+reg [23:0] first_coef_5;
+reg [23:0] first_coef_6;
+wire       first_3_clk;
+wire       first_4_clk;
+wire       first_5_clk;
+wire       first_6_clk;
 
-ubc_clock_gate u_first_gate (
+ubc_clock_gate u_first_3_gate (
     .clk(clk),
     .enable(s2_first),
     .test_enable(scan_en),
-    .gclk(first_clk)
+    .gclk(first_3_clk)
 );
 
-always @(posedge first_clk) begin
-    first_coef[first_write] <= {start_q, start_i};
+ubc_clock_gate u_first_4_gate (
+    .clk(clk),
+    .enable(s3_first),
+    .test_enable(scan_en),
+    .gclk(first_4_clk)
+);
+
+ubc_clock_gate u_first_5_gate (
+    .clk(clk),
+    .enable(s4_first),
+    .test_enable(scan_en),
+    .gclk(first_5_clk)
+);
+
+ubc_clock_gate u_first_6_gate (
+    .clk(clk),
+    .enable(s5_first),
+    .test_enable(scan_en),
+    .gclk(first_6_clk)
+);
+
+always @(posedge first_3_clk) begin
+    first_coef_3 <= {start_q, start_i};
+end
+
+always @(posedge first_4_clk) begin
+    first_coef_4 <= first_coef_3;
+end
+
+always @(posedge first_5_clk) begin
+    first_coef_5 <= first_coef_4;
+end
+
+always @(posedge first_6_clk) begin
+    first_coef_6 <= first_coef_5;
 end
 
 always @(posedge clk or negedge rst_n) begin
@@ -221,23 +259,15 @@ always @(posedge clk or negedge rst_n) begin
         s4_first <= 1'b0;
         s5_first <= 1'b0;
         s6_first <= 1'b0;
-        first_write <= 2'd0;
-        first_read <= 2'd0;
     end else begin
         s3_first <= s2_first;
         s4_first <= s3_first;
         s5_first <= s4_first;
         s6_first <= s5_first;
-        if (s2_first) begin
-            first_write <= first_write + 2'd1;
-        end
-        if (s6_first) begin
-            first_read <= first_read + 2'd1;
-        end
     end
 end
 
-wire [23:0] first_head = first_coef[first_read];
+wire [23:0] first_head = first_coef_6;
 
 // Channel estimate, stage 4
 wire signed [11:0] smooth_i = (scaled_i > 16'sd2047) ? 12'sd2047 :

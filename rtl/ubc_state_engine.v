@@ -245,81 +245,96 @@ end
 wire writeback_hit = writeback_valid && (writeback_leaf == fetch2_leaf);
 wire use_writeback = writeback_hit && (fetch2_from_writeback || fetch2_unwritten);
 
-// Shadow queue (edge 6)
-// Subchannels can be one subcarrier long, so up to eight descriptors wait
-// between edge 6 and their boundary at edge 14. Each one leaves the queue
-// exactly 8 cycles after it entered, which the due line tracks.
+// Shadow line (edges 6 to 13)
+// Subchannels can be one subcarrier long, so up to eight descriptors are
+// on their way from edge 6 to their boundary at edge 14. Each one moves one
+// stage a cycle and is taken from the last stage.
 localparam DEPTH = 8;
 
 reg [DEPTH-1:0] shadow_due;
-reg [2:0]       shadow_write;
-reg [2:0]       shadow_read;
-reg             shadow_guard [0:DEPTH-1];
-reg             shadow_burst [0:DEPTH-1];
-reg             shadow_from_active [0:DEPTH-1];
-reg [5:0]       shadow_leaf [0:DEPTH-1];
-reg [15:0]      shadow_phase [0:DEPTH-1];
-reg [15:0]      shadow_rate [0:DEPTH-1];
-reg [15:0]      shadow_gain [0:DEPTH-1];
-
-wire shadow_valid = shadow_due[DEPTH-1];
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         shadow_due <= {DEPTH{1'b0}};
-        shadow_write <= 3'd0;
-        shadow_read <= 3'd0;
     end else begin
         shadow_due <= {shadow_due[DEPTH-2:0], fetch2_event};
-        if (fetch2_event) begin
-            shadow_write <= shadow_write + 3'd1;
-        end
-        if (shadow_valid) begin
-            shadow_read <= shadow_read + 3'd1;
-        end
     end
 end
 
-wire shadow_clk;
+wire shadow_valid = shadow_due[DEPTH-1];
 
-ubc_clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(fetch2_event),
-    .test_enable(scan_en),
-    .gclk(shadow_clk)
-);
+genvar stage;
 
-always @(posedge shadow_clk) begin
-    shadow_guard[shadow_write] <= fetch2_guard;
-    shadow_burst[shadow_write] <= fetch2_burst;
-    shadow_from_active[shadow_write] <= fetch2_from_active;
-    shadow_leaf[shadow_write] <= fetch2_leaf;
-    if (fetch2_burst) begin
-        shadow_phase[shadow_write] <= 16'h0000;
-        shadow_rate[shadow_write] <= 16'h0000;
-        shadow_gain[shadow_write] <= UNITY_GAIN;
-    end else if (use_writeback) begin
-        shadow_phase[shadow_write] <= writeback_phase;
-        shadow_rate[shadow_write] <= writeback_rate;
-        shadow_gain[shadow_write] <= writeback_gain;
-    end else begin
-        shadow_phase[shadow_write] <= sram_dout[15:0];
-        shadow_rate[shadow_write] <= sram_dout[31:16];
-        shadow_gain[shadow_write] <= sram_dout[47:32];
+generate
+    for (stage = 0; stage < DEPTH; stage = stage + 1) begin : shadow_line
+        reg        guard;
+        reg        burst;
+        reg        from_active;
+        reg [5:0]  leaf;
+        reg [15:0] phase;
+        reg [15:0] rate;
+        reg [15:0] gain;
+        wire       stage_clk;
+
+        if (stage == 0) begin : first
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(fetch2_event),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= fetch2_guard;
+                burst <= fetch2_burst;
+                from_active <= fetch2_from_active;
+                leaf <= fetch2_leaf;
+                if (fetch2_burst) begin
+                    phase <= 16'h0000;
+                    rate <= 16'h0000;
+                    gain <= UNITY_GAIN;
+                end else if (use_writeback) begin
+                    phase <= writeback_phase;
+                    rate <= writeback_rate;
+                    gain <= writeback_gain;
+                end else begin
+                    phase <= sram_dout[15:0];
+                    rate <= sram_dout[31:16];
+                    gain <= sram_dout[47:32];
+                end
+            end
+        end else begin : next
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(shadow_due[stage-1]),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= shadow_line[stage-1].guard;
+                burst <= shadow_line[stage-1].burst;
+                from_active <= shadow_line[stage-1].from_active;
+                leaf <= shadow_line[stage-1].leaf;
+                phase <= shadow_line[stage-1].phase;
+                rate <= shadow_line[stage-1].rate;
+                gain <= shadow_line[stage-1].gain;
+            end
+        end
     end
-end
+endgenerate
 
 // Mode at the boundary
 // The active and write-back registers are checked again here, because a
 // short subchannel can reach its boundary after the fetch behind it. The
 // write-back register holds the newest state of its leaf whenever that leaf
 // is not active.
-wire       head_guard = shadow_guard[shadow_read];
-wire       head_burst = shadow_burst[shadow_read];
-wire [5:0] head_leaf = shadow_leaf[shadow_read];
+wire       head_guard = shadow_line[DEPTH-1].guard;
+wire       head_burst = shadow_line[DEPTH-1].burst;
+wire [5:0] head_leaf = shadow_line[DEPTH-1].leaf;
 wire       head_active_hit = active_valid && (active_leaf == head_leaf);
 wire       head_writeback_hit = writeback_valid && (writeback_leaf == head_leaf) && !head_burst;
-wire       head_continue = !head_burst && shadow_from_active[shadow_read] && head_active_hit;
+wire       head_continue = !head_burst && shadow_line[DEPTH-1].from_active && head_active_hit;
 wire [1:0] shadow_mode = head_guard ? MODE_GUARD : (head_continue ? MODE_CONTINUE : MODE_LOAD);
 
 // Boundary (edge 14)
@@ -387,9 +402,9 @@ end
 
 assign nx_valid = shadow_valid;
 assign nx_mode = shadow_mode;
-assign nx_phase = head_writeback_hit ? writeback_phase : shadow_phase[shadow_read];
-assign nx_rate = head_writeback_hit ? writeback_rate : shadow_rate[shadow_read];
-assign nx_gain = head_writeback_hit ? writeback_gain : shadow_gain[shadow_read];
+assign nx_phase = head_writeback_hit ? writeback_phase : shadow_line[DEPTH-1].phase;
+assign nx_rate = head_writeback_hit ? writeback_rate : shadow_line[DEPTH-1].rate;
+assign nx_gain = head_writeback_hit ? writeback_gain : shadow_line[DEPTH-1].gain;
 assign init_done = init_done_flag;
 
 endmodule
