@@ -229,3 +229,13 @@ its record in this folder. Figures are at the slow corner
      - 
      - 
      - handoff-views.rst
+   * - rtl-short-symbols, restarted symbols in the partition
+     - 0328353, bench files of the testbench branch uncommitted
+     - partition routed (layout flow's report), bench of both levels
+     - +0.469 (flow)
+     - 0
+     - +0.067 (flow)
+     - 
+     - 0 (router)
+     - 951,210 die (goal 859,718)
+     - rtl-short-symbols.rst
