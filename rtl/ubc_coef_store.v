@@ -1,9 +1,11 @@
 // Coefficient store of one branch, two 256x48 SRAMs.
 // Subchannel s of a leaf lives in macro s[0] at address {leaf, s[3:2]}, in
-// the half s[1]. Each subchannel's coefficient is read at edge 4 and held in
-// the shadow from edge 6; the pilot estimator's update is written back into
-// its half through the bit mask in a later cycle that has no read of that
-// macro. After reset both macros are swept to zero.
+// the half s[1]. Each subchannel's coefficient is read at edge 4 and moves
+// along a short line from edge 6 to the estimator, which takes it at edge
+// 10. The estimator's update is written back into its half through the bit
+// mask in a later cycle that has no read of that macro, and is forwarded to
+// a read that came too early to see it. After reset both macros are swept
+// to zero.
 module ubc_coef_store (
     input         clk,
     input         rst_n,

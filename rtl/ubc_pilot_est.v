@@ -160,7 +160,7 @@ end
 // Coefficient of the subchannel
 // Taken when pilot 0 moves into stage 3, so that a pilot still in stage 3 of
 // the subchannel before keeps its own C even when a sym_start cuts that
-// subchannel short. The shadow holds until the next subchannel's edge 6.
+// subchannel short.
 reg signed [11:0] coef_reg_i;
 reg signed [11:0] coef_reg_q;
 wire [11:0] start_i;
