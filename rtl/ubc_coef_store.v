@@ -1,9 +1,11 @@
 // Coefficient store of one branch, two 256x48 SRAMs.
 // Subchannel s of a leaf lives in macro s[0] at address {leaf, s[3:2]}, in
-// the half s[1]. Each subchannel's coefficient is read at edge 4 and held in
-// the shadow from edge 6; the pilot estimator's update is written back into
-// its half through the bit mask in a later cycle that has no read of that
-// macro. After reset both macros are swept to zero.
+// the half s[1]. Each subchannel's coefficient is read at edge 4 and moves
+// along a short line from edge 6 to the estimator, which takes it at edge
+// 10. The estimator's update is written back into its half through the bit
+// mask in a later cycle that has no read of that macro, and is forwarded to
+// a read that came too early to see it. After reset both macros are swept
+// to zero.
 module ubc_coef_store (
     input         clk,
     input         rst_n,
@@ -150,11 +152,13 @@ reg       read1_event;
 reg       read1_guard;
 reg       read1_odd;
 reg       read1_upper;
+reg [1:0] read1_row;
 reg [5:0] read1_leaf;
 reg       read2_event;
 reg       read2_guard;
 reg       read2_odd;
 reg       read2_upper;
+reg [1:0] read2_row;
 reg [5:0] read2_leaf;
 
 always @(posedge clk or negedge rst_n) begin
@@ -163,65 +167,123 @@ always @(posedge clk or negedge rst_n) begin
         read1_guard <= 1'b1;
         read1_odd <= 1'b0;
         read1_upper <= 1'b0;
+        read1_row <= 2'd0;
         read1_leaf <= 6'd0;
         read2_event <= 1'b0;
         read2_guard <= 1'b1;
         read2_odd <= 1'b0;
         read2_upper <= 1'b0;
+        read2_row <= 2'd0;
         read2_leaf <= 6'd0;
     end else begin
         read1_event <= fetch;
         read1_guard <= !read_request;
         read1_odd <= d3_subch[0];
         read1_upper <= d3_subch[1];
+        read1_row <= d3_subch[3:2];
         read1_leaf <= fetch_leaf;
         read2_event <= read1_event;
         read2_guard <= read1_guard;
         read2_odd <= read1_odd;
         read2_upper <= read1_upper;
+        read2_row <= read1_row;
         read2_leaf <= read1_leaf;
     end
 end
 
-// Coefficient shadow (edge 6)
+// Coefficient line (edges 6 to 9)
+// A subchannel can be one subcarrier long, so up to four coefficients are
+// on their way from edge 6 to the estimator at edge 10. Each one moves one
+// stage a cycle and is taken from the last stage.
+localparam DEPTH = 4;
+
 wire [47:0] read_word = read2_odd ? odd_dout : even_dout;
 wire [23:0] read_half = read2_upper ? read_word[47:24] : read_word[23:0];
 
-reg        shadow_valid;
-reg        shadow_guard;
-reg [5:0]  shadow_leaf;
-reg [23:0] shadow_coef;
+reg [DEPTH-1:0] shadow_due;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        shadow_valid <= 1'b0;
-        shadow_guard <= 1'b1;
-        shadow_leaf <= 6'd0;
-    end else if (read2_event) begin
-        shadow_valid <= 1'b1;
-        shadow_guard <= read2_guard;
-        shadow_leaf <= read2_leaf;
+        shadow_due <= {DEPTH{1'b0}};
+    end else begin
+        shadow_due <= {shadow_due[DEPTH-2:0], read2_event};
     end
 end
 
-wire shadow_clk;
+wire shadow_valid = shadow_due[DEPTH-1];
 
-ubc_clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(read2_event),
-    .test_enable(scan_en),
-    .gclk(shadow_clk)
-);
+genvar stage;
 
-always @(posedge shadow_clk) begin
-    shadow_coef <= read2_guard ? 24'd0 : read_half;
+generate
+    for (stage = 0; stage < DEPTH; stage = stage + 1) begin : shadow_line
+        reg        guard;
+        reg [5:0]  leaf;
+        reg [3:0]  subch;
+        reg [23:0] coef;
+        wire       stage_clk;
+
+        if (stage == 0) begin : first
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(read2_event),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= read2_guard;
+                leaf <= read2_leaf;
+                subch <= {read2_row, read2_upper, read2_odd};
+                coef <= read2_guard ? 24'd0 : read_half;
+            end
+        end else begin : next
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(shadow_due[stage-1]),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= shadow_line[stage-1].guard;
+                leaf <= shadow_line[stage-1].leaf;
+                subch <= shadow_line[stage-1].subch;
+                coef <= shadow_line[stage-1].coef;
+            end
+        end
+    end
+endgenerate
+
+// Write-back forwarding
+// A restarted symbol can read a coefficient a few cycles after the
+// write-back of the same (leaf, subchannel), before or just after it reaches
+// the macro. The estimator's write-back register holds the value until the
+// next write-back, at least 29 cycles later, so the head of the queue takes
+// it from there while the write is pending or landed after the head's read.
+// write_age counts the cycles since the last write, and a write that landed
+// after the read at edge 4 is at most 5 cycles old at edge 10.
+reg [2:0] write_age;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        write_age <= 3'd7;
+    end else if (write_even || write_odd) begin
+        write_age <= 3'd1;
+    end else if (write_age != 3'd7) begin
+        write_age <= write_age + 3'd1;
+    end
 end
 
+wire        head_guard = shadow_line[DEPTH-1].guard;
+wire        head_match = (wb_leaf == shadow_line[DEPTH-1].leaf) && (wb_subch == shadow_line[DEPTH-1].subch);
+wire        head_forward = !head_guard && head_match && (wb_valid || pending_valid || (write_age <= 3'd5));
+wire [23:0] head_coef = head_forward ? {wb_q, wb_i} : shadow_line[DEPTH-1].coef;
+
 assign cs_valid = shadow_valid;
-assign cs_guard = shadow_guard;
-assign cs_leaf = shadow_leaf;
-assign cs_i = shadow_coef[11:0];
-assign cs_q = shadow_coef[23:12];
+assign cs_guard = head_guard;
+assign cs_leaf = shadow_line[DEPTH-1].leaf;
+assign cs_i = head_coef[11:0];
+assign cs_q = head_coef[23:12];
 assign sweep_done = !sweeping;
 
 endmodule

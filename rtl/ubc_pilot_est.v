@@ -160,9 +160,11 @@ end
 // Coefficient of the subchannel
 // Taken when pilot 0 moves into stage 3, so that a pilot still in stage 3 of
 // the subchannel before keeps its own C even when a sym_start cuts that
-// subchannel short. The shadow holds until the next subchannel's edge 6.
+// subchannel short.
 reg signed [11:0] coef_reg_i;
 reg signed [11:0] coef_reg_q;
+wire [11:0] start_i;
+wire [11:0] start_q;
 reg [5:0]  coef_leaf;
 reg [3:0]  coef_subch;
 reg        coef_guard;
@@ -176,8 +178,8 @@ ubc_clock_gate u_coef_gate (
 );
 
 always @(posedge coef_clk) begin
-    coef_reg_i <= cs_i;
-    coef_reg_q <= cs_q;
+    coef_reg_i <= start_i;
+    coef_reg_q <= start_q;
     coef_leaf <= cs_leaf;
     coef_subch <= s2_subch;
 end
@@ -190,6 +192,83 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// Coefficient for the equalizer's first group
+// Pilot 0 reaches the equalizer 4 cycles after coef_reg took its C, and the
+// next subchannel can start one cycle later, so C moves along its own line
+// of four stages beside pilot 0.
+reg        s3_first;
+reg        s4_first;
+reg        s5_first;
+reg        s6_first;
+reg [23:0] first_coef_3;
+reg [23:0] first_coef_4;
+reg [23:0] first_coef_5;
+reg [23:0] first_coef_6;
+wire       first_3_clk;
+wire       first_4_clk;
+wire       first_5_clk;
+wire       first_6_clk;
+
+ubc_clock_gate u_first_3_gate (
+    .clk(clk),
+    .enable(s2_first),
+    .test_enable(scan_en),
+    .gclk(first_3_clk)
+);
+
+ubc_clock_gate u_first_4_gate (
+    .clk(clk),
+    .enable(s3_first),
+    .test_enable(scan_en),
+    .gclk(first_4_clk)
+);
+
+ubc_clock_gate u_first_5_gate (
+    .clk(clk),
+    .enable(s4_first),
+    .test_enable(scan_en),
+    .gclk(first_5_clk)
+);
+
+ubc_clock_gate u_first_6_gate (
+    .clk(clk),
+    .enable(s5_first),
+    .test_enable(scan_en),
+    .gclk(first_6_clk)
+);
+
+always @(posedge first_3_clk) begin
+    first_coef_3 <= {start_q, start_i};
+end
+
+always @(posedge first_4_clk) begin
+    first_coef_4 <= first_coef_3;
+end
+
+always @(posedge first_5_clk) begin
+    first_coef_5 <= first_coef_4;
+end
+
+always @(posedge first_6_clk) begin
+    first_coef_6 <= first_coef_5;
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        s3_first <= 1'b0;
+        s4_first <= 1'b0;
+        s5_first <= 1'b0;
+        s6_first <= 1'b0;
+    end else begin
+        s3_first <= s2_first;
+        s4_first <= s3_first;
+        s5_first <= s4_first;
+        s6_first <= s5_first;
+    end
+end
+
+wire [23:0] first_head = first_coef_6;
+
 // Channel estimate, stage 4
 wire signed [11:0] smooth_i = (scaled_i > 16'sd2047) ? 12'sd2047 :
                               (scaled_i < -16'sd2048) ? -12'sd2048 : scaled_i[11:0];
@@ -200,6 +279,14 @@ wire signed [12:0] blend_i = coef_reg_i + smooth_i;
 wire signed [12:0] blend_q = coef_reg_q + smooth_q;
 /* verilator lint_on UNUSEDSIGNAL */
 wire       writeback = s3_last & ~coef_guard;
+
+// A subchannel cut right after pilot 28 and restarted on the same (leaf,
+// subchannel) takes its C in the cycle that H7 is formed, before the
+// coefficient store can see it, so H7 is passed on here.
+wire       writeback_now = writeback & ~cs_guard & (coef_leaf == cs_leaf) & (coef_subch == s2_subch);
+
+assign start_i = writeback_now ? blend_i[12:1] : cs_i;
+assign start_q = writeback_now ? blend_q[12:1] : cs_q;
 
 reg        s4_pilot;
 reg        s5_pilot;
@@ -295,8 +382,8 @@ always @(posedge clk) begin
     s2_subch <= s1_subch;
 end
 
-assign coef_i = coef_reg_i;
-assign coef_q = coef_reg_q;
+assign coef_i = first_head[11:0];
+assign coef_q = first_head[23:12];
 assign channel_i = channel_reg_i;
 assign channel_q = channel_reg_q;
 assign wb_valid = wb_pulse;

@@ -242,59 +242,100 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // Own checks of the hazard flags
-wire active_hit = active_valid && (active_leaf == fetch2_leaf);
 wire writeback_hit = writeback_valid && (writeback_leaf == fetch2_leaf);
-wire use_continue = !fetch2_guard && !fetch2_burst && fetch2_from_active && active_hit;
 wire use_writeback = writeback_hit && (fetch2_from_writeback || fetch2_unwritten);
 
-wire [1:0] select_mode = fetch2_guard ? MODE_GUARD : (use_continue ? MODE_CONTINUE : MODE_LOAD);
+// Shadow line (edges 6 to 13)
+// Subchannels can be one subcarrier long, so up to eight descriptors are
+// on their way from edge 6 to their boundary at edge 14. Each one moves one
+// stage a cycle and is taken from the last stage.
+localparam DEPTH = 8;
 
-// Shadow registers (edge 6)
-reg        shadow_valid;
-reg [1:0]  shadow_mode;
-reg [5:0]  shadow_leaf;
-reg [15:0] shadow_phase;
-reg [15:0] shadow_rate;
-reg [15:0] shadow_gain;
+reg [DEPTH-1:0] shadow_due;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        shadow_valid <= 1'b0;
-        shadow_mode <= MODE_GUARD;
-        shadow_leaf <= 6'd0;
-    end else if (fetch2_event) begin
-        shadow_valid <= 1'b1;
-        shadow_mode <= select_mode;
-        shadow_leaf <= fetch2_leaf;
-    end else if (boundary) begin
-        shadow_valid <= 1'b0;
-    end
-end
-
-wire shadow_clk;
-
-ubc_clock_gate u_shadow_gate (
-    .clk(clk),
-    .enable(fetch2_event),
-    .test_enable(scan_en),
-    .gclk(shadow_clk)
-);
-
-always @(posedge shadow_clk) begin
-    if (fetch2_burst) begin
-        shadow_phase <= 16'h0000;
-        shadow_rate <= 16'h0000;
-        shadow_gain <= UNITY_GAIN;
-    end else if (use_writeback) begin
-        shadow_phase <= writeback_phase;
-        shadow_rate <= writeback_rate;
-        shadow_gain <= writeback_gain;
+        shadow_due <= {DEPTH{1'b0}};
     end else begin
-        shadow_phase <= sram_dout[15:0];
-        shadow_rate <= sram_dout[31:16];
-        shadow_gain <= sram_dout[47:32];
+        shadow_due <= {shadow_due[DEPTH-2:0], fetch2_event};
     end
 end
+
+wire shadow_valid = shadow_due[DEPTH-1];
+
+genvar stage;
+
+generate
+    for (stage = 0; stage < DEPTH; stage = stage + 1) begin : shadow_line
+        reg        guard;
+        reg        burst;
+        reg        from_active;
+        reg [5:0]  leaf;
+        reg [15:0] phase;
+        reg [15:0] rate;
+        reg [15:0] gain;
+        wire       stage_clk;
+
+        if (stage == 0) begin : first
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(fetch2_event),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= fetch2_guard;
+                burst <= fetch2_burst;
+                from_active <= fetch2_from_active;
+                leaf <= fetch2_leaf;
+                if (fetch2_burst) begin
+                    phase <= 16'h0000;
+                    rate <= 16'h0000;
+                    gain <= UNITY_GAIN;
+                end else if (use_writeback) begin
+                    phase <= writeback_phase;
+                    rate <= writeback_rate;
+                    gain <= writeback_gain;
+                end else begin
+                    phase <= sram_dout[15:0];
+                    rate <= sram_dout[31:16];
+                    gain <= sram_dout[47:32];
+                end
+            end
+        end else begin : next
+            ubc_clock_gate u_shadow_gate (
+                .clk(clk),
+                .enable(shadow_due[stage-1]),
+                .test_enable(scan_en),
+                .gclk(stage_clk)
+            );
+
+            always @(posedge stage_clk) begin
+                guard <= shadow_line[stage-1].guard;
+                burst <= shadow_line[stage-1].burst;
+                from_active <= shadow_line[stage-1].from_active;
+                leaf <= shadow_line[stage-1].leaf;
+                phase <= shadow_line[stage-1].phase;
+                rate <= shadow_line[stage-1].rate;
+                gain <= shadow_line[stage-1].gain;
+            end
+        end
+    end
+endgenerate
+
+// Mode at the boundary
+// The active and write-back registers are checked again here, because a
+// short subchannel can reach its boundary after the fetch behind it. The
+// write-back register holds the newest state of its leaf whenever that leaf
+// is not active.
+wire       head_guard = shadow_line[DEPTH-1].guard;
+wire       head_burst = shadow_line[DEPTH-1].burst;
+wire [5:0] head_leaf = shadow_line[DEPTH-1].leaf;
+wire       head_active_hit = active_valid && (active_leaf == head_leaf);
+wire       head_writeback_hit = writeback_valid && (writeback_leaf == head_leaf) && !head_burst;
+wire       head_continue = !head_burst && shadow_line[DEPTH-1].from_active && head_active_hit;
+wire [1:0] shadow_mode = head_guard ? MODE_GUARD : (head_continue ? MODE_CONTINUE : MODE_LOAD);
 
 // Boundary (edge 14)
 wire taken_continue = shadow_valid && (shadow_mode == MODE_CONTINUE);
@@ -306,13 +347,20 @@ always @(posedge clk or negedge rst_n) begin
         active_leaf <= 6'd0;
         outgoing_valid <= 1'b0;
         outgoing_leaf <= 6'd0;
-    end else if (boundary) begin
-        active_valid <= taken_continue || taken_load;
-        active_leaf <= shadow_leaf;
-        outgoing_valid <= active_valid && !taken_continue;
-        outgoing_leaf <= active_leaf;
-    end else if (capture) begin
-        outgoing_valid <= 1'b0;
+    end else begin
+        if (boundary) begin
+            active_valid <= taken_continue || taken_load;
+            active_leaf <= head_leaf;
+        end
+
+        // A boundary that continues must not drop a leaf whose final state
+        // is still on its way back, which a short subchannel can bring.
+        if (boundary && active_valid && !taken_continue) begin
+            outgoing_valid <= 1'b1;
+            outgoing_leaf <= active_leaf;
+        end else if (capture) begin
+            outgoing_valid <= 1'b0;
+        end
     end
 end
 
@@ -354,9 +402,9 @@ end
 
 assign nx_valid = shadow_valid;
 assign nx_mode = shadow_mode;
-assign nx_phase = shadow_phase;
-assign nx_rate = shadow_rate;
-assign nx_gain = shadow_gain;
+assign nx_phase = head_writeback_hit ? writeback_phase : shadow_line[DEPTH-1].phase;
+assign nx_rate = head_writeback_hit ? writeback_rate : shadow_line[DEPTH-1].rate;
+assign nx_gain = head_writeback_hit ? writeback_gain : shadow_line[DEPTH-1].gain;
 assign init_done = init_done_flag;
 
 endmodule
