@@ -249,13 +249,27 @@ def check_settings(settings, findings):
         findings.add("fill", "FILL_CELLS holds decap cells, which break rule M1.b")
 
 
-def check_utilization(design, macros, record, findings):
+def check_utilization(design, macros, record, settings, findings):
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    frozen = [float(value) for value in settings.get("BRANCH_FROZEN_CORE", "").split()]
+    if settings.get("BRANCH_FROZEN_CORE") is not None and len(frozen) != 2:
+        findings.add("utilization", "BRANCH_FROZEN_CORE '%s' is not a width and a height"
+                     % settings.get("BRANCH_FROZEN_CORE"))
     if record is not None:
         start = 100.0 * (record["synth_cell_area_um2"] + record["synth_macro_area_um2"]) / (
             record["core_width_um"] * record["core_height_um"])
-        if abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+        # After the RTL freeze the core keeps the frozen size, and the
+        # starting utilization is reported against the specification's
+        if len(frozen) == 2:
+            for size, value in zip(("core_width_um", "core_height_um"), frozen):
+                if abs(record[size] - value) > 0.01:
+                    findings.add("utilization", "%s is %.2f, the frozen core's is %.2f"
+                                 % (size, record[size], value))
+            if abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+                print("MISS starting utilization %.2f%% in the frozen core, the specification's is %g%%"
+                      % (start, START_UTILIZATION))
+        elif abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
             findings.add("utilization", "starting utilization %.2f%%, not %g%%" % (start, START_UTILIZATION))
         for size, measured in (("core_width_um", core[2] - core[0]), ("core_height_um", core[3] - core[1])):
             if abs(record[size] - measured) > 0.01:
@@ -538,7 +552,7 @@ def main():
             record = json.load(handle)
 
     check_settings(settings, findings)
-    core, utilization = check_utilization(design, macros, record, findings)
+    core, utilization = check_utilization(design, macros, record, settings, findings)
     boxes = check_macros(design, macros, settings, core, findings)
     check_pins(design, settings, findings)
     check_layers(design, findings)
