@@ -55,8 +55,12 @@ export TAPCELL_TCL = $(BRANCH_FLOW_DIR)/keepout.tcl
 export PDN_TCL = $(BRANCH_FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY_LB_ADDON = 0.20
-export GPL_TIMING_DRIVEN = 0
+# With the short-subchannel fixes in the frozen core (57% starting
+# utilization) the reset tree's buffers detoured and setup failed by 2.45 ns
+# at the end of the flow. A lower density target and timing-driven global
+# placement bring it back to +0.52 ns (runs/layout-frozen-core.rst).
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(BRANCH_FLOW_DIR)/global_place.tcl
 export CHECK_MACRO_ORIENTS = RM_IHPSG13_1P_*:R0,MY
