@@ -239,3 +239,13 @@ its record in this folder. Figures are at the slow corner
      - 0 (router)
      - 951,210 die (goal 859,718)
      - rtl-short-symbols.rst
+   * - layout-decap, decap before detailed routing at both levels
+     - db5d043 with the flow changes of the record
+     - GDS, sign-off timing and routing, partition DRC and LVS
+     - +0.853 / +0.588 (sign-off)
+     - 0
+     - +0.074 / +0.093 (sign-off, fast)
+     - 0
+     - 0 (partition, sign-off); 0 on M1 at the top (kit's main deck)
+     - 
+     - layout-decap.rst

@@ -89,7 +89,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Finishing
-# Decap cells break rule M1.b of the kit's deck, so the fill is fill cells alone.
+# Decap cells that the filler placement puts in after detailed routing break
+# rule M1.b of the kit's deck, so the fill is fill cells alone. The decap is
+# placed before detailed routing, by decap.tcl.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # After placement
@@ -108,6 +110,12 @@ export BRANCH_REPAIR_SDC := $(SDC_FILE)
 # Global routing, with its repair and the antenna repair of the flow
 export PRE_GLOBAL_ROUTE_TCL = $(BRANCH_FLOW_DIR)/wire_rc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BRANCH_FLOW_DIR)/global_route.tcl
+
+# Decap, placed after the repairs of global routing and before detailed routing
+export BRANCH_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export BRANCH_DECAP_SRAM_REACH = 30
+export BRANCH_DECAP_CLOCK_REACH = 10
+export BRANCH_DECAP_SPARE_SITES = 8
 
 # Final checks
 # The flow drops MACRO_PLACE_HALO after the floorplan, so the final checks

@@ -110,8 +110,16 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
+# Decap, placed after the repairs of global routing and before detailed routing
+export TOP_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export TOP_DECAP_SRAM_REACH = 30
+export TOP_DECAP_CLOCK_REACH = 10
+export TOP_DECAP_SPARE_SITES = 8
+
 # Finishing
-# Decap cells break rule M1.b of the kit's deck, so the fill is fill cells alone.
+# Decap cells that the filler placement puts in after detailed routing break
+# rule M1.b of the kit's deck, so the fill is fill cells alone. The decap is
+# placed before detailed routing, by decap.tcl.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Hold ECO on the routed database, in the final report's session

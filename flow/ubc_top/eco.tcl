@@ -40,14 +40,22 @@ if { $worst >= $margin } {
 }
 puts [format "Hold ECO: worst hold slack %.3f ns, repairing to %.3f ns" $worst $margin]
 
-# Cells before the repair, and their masters
+# Fill cells make way for the repair
+# Only the fill cells go. remove_fillers would take the decap cells as
+# well, and they can only come back before detailed routing.
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(TOP_ECO_FILL_CELLS) } {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Cells before the repair, and their masters
 array set master_before {}
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 
-remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $margin -verbose
 

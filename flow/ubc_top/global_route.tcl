@@ -3,3 +3,5 @@
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 report_stage "global route"
+
+source [file join [file dirname [info script]] decap.tcl]
