@@ -62,3 +62,13 @@ sign-off). vC is kept: ``PLACE_DENSITY_LB_ADDON`` 0.10 and
 hold violation, an overflow of 34 before the last incremental pass and 9
 after it, and no router violation. Sign-off timing of this layout comes
 with the next full run.
+
+The top, laid out on this partition's views with decap at both levels
+(``layout-decap.rst``), failed its own final check once: a clamp of the pair
+ended 44.0 um from its partition pin, past the 40 um reach. The anchors put
+every clamp within 17.6 um at the floorplan, but detailed placement leaves
+them movable, and the legalizations after it (clock tree, repairs, hold ECO
+around the decap) moved one. ``flow/ubc_top/detail_place.tcl`` now fixes the
+116 clamp gates where detailed placement left them. The next build ended
+with every clamp within 24.7 um, setup +0.981 ns and hold +0.145 ns (flow's
+report) and 1,669 hold cells.

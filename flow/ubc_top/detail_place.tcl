@@ -42,3 +42,16 @@ if { [llength $intruders] > 0 } {
 
 # DEF of the placed top, for the floorplan check and the pictures
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# Pair clamps stay where detailed placement left them
+# The anchors put each clamp right below its partition pin, but the later
+# legalizations of the clock tree, the repairs and the hold ECO, with decap
+# in the rows, moved one 44 um away, past TOP_CLAMP_REACH.
+set clamps_fixed 0
+foreach inst [$block getInsts] {
+  if { [string match "u_clamp*" [$inst getName]] && [$inst isDoNotTouch] } {
+    $inst setPlacementStatus FIRM
+    incr clamps_fixed
+  }
+}
+puts "Clamps: $clamps_fixed gates fixed after detailed placement"
