@@ -167,13 +167,21 @@ before sign-off.
 Open cases
 ----------
 
-One case found while writing the testbench is settled in the specification
-but not yet met by the RTL. A symbol restarted by ``sym_start`` after its
-first subchannel, with the same leaf on that subchannel in both symbols,
-reads the coefficient of (leaf, subchannel) again a few cycles after the
-earlier subchannel's pilot 28, before its write-back can have reached the
-SRAM. "Short subchannels and restarted symbols" in :doc:`specification` now
-gives the outcome: the read sees the value written back, and a subchannel
-cut before its pilot 28 writes nothing. The ``short_symbols`` run covers it
-and fails on the current RTL, as it does for subchannels of one or two
-subcarriers and for pilots that a restart brings closer than four cycles.
+One case found while writing the testbench was open until the specification
+settled it. A symbol restarted by ``sym_start`` after its first subchannel,
+with the same leaf on that subchannel in both symbols, reads the coefficient
+of (leaf, subchannel) again a few cycles after the earlier subchannel's
+pilot 28, before its write-back can have reached the SRAM. "Short
+subchannels and restarted symbols" in :doc:`specification` now gives the
+outcome: the read sees the value written back, and a subchannel cut before
+its pilot 28 writes nothing. The ``short_symbols`` run covers it. It failed
+on the frozen RTL, as it did for subchannels of one or two subcarriers and
+for pilots that a restart brings closer than four cycles, and the RTL was
+changed from those failures (``runs/rtl-short-symbols.rst``).
+
+Two weaknesses of that change are known from reading the RTL and are not
+covered by a run. A leaf that comes back within a few cycles of leaving (a
+subchannel on leaf A, one of a single subcarrier on leaf B, then A again)
+may be fetched before A's final state is captured. With pilots in every
+cycle, which only a chain of one-subcarrier symbols gives, the n - 2 rule
+cannot be met exactly.

@@ -20,10 +20,9 @@ Partition
 Size
 ~~~~
 
-The core is sized from the synthesized netlist at the specification's
-starting utilization of 52%, counting standard cells and SRAMs alike. The
-flow does this itself in ``flow/ubc_branch/floorplan.tcl`` on every run, so
-the figures below follow the netlist. For the current RTL:
+The core was sized from the synthesized netlist at the specification's
+starting utilization of 52%, counting standard cells and SRAMs alike, by
+``flow/ubc_branch/floorplan.tcl``. At the RTL freeze (3a3f1e9) that gave:
 
 .. list-table::
    :header-rows: 1
@@ -45,11 +44,18 @@ the figures below follow the netlist. For the current RTL:
    * - die
      - 928.32 x 926.10 um
 
-The core is rounded up, so the utilization never lands above 52%. The die adds
-a margin of 4.8 um (ten sites) east and west and one row north and south,
-which keeps the rails, the SRAM straps and the cells off the partition edge,
-so that only the TopMetal1 straps become supply pins. Scan flops, repair and
-port buffers raise the placed utilization to 58.1%.
+The die adds a margin of 4.8 um (ten sites) east and west and one row north
+and south, which keeps the rails, the SRAM straps and the cells off the
+partition edge, so that only the TopMetal1 straps become supply pins.
+
+The limits hold this outline since the freeze, so ``BRANCH_FROZEN_CORE``
+now gives the core and the flow no longer sizes it. The fixes for short and
+restarted subchannels grew the standard cells to 292,381 um2 (18,412
+cells), which puts the starting utilization in the frozen core at 57.4%,
+above the specification's 52% (``runs/layout-frozen-core.rst``). Scan flops,
+repair and port buffers raise the placed utilization to about 65%. The
+partition carries decap cells near its SRAMs and clock buffers, placed before
+detailed routing (``runs/layout-decap.rst``).
 
 SRAM rows and logic bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,8 +254,9 @@ targets above:
    * - rule
      - holds
    * - utilization
-     - starting utilization 52% within 0.5 points, from the flow's record of
-       the synthesized area, and a core that matches the record
+     - a core that matches the flow's record and, with ``BRANCH_FROZEN_CORE``
+       set, the frozen size. Without it the starting utilization must be 52%
+       within 0.5 points; with it a different one is printed as a miss
    * - keep-outs
      - no cell and no row in a macro's halo, halo at least 5 um
    * - bands
@@ -268,7 +275,8 @@ targets above:
        with no net over a fanout of 8
    * - layers
      - signal routing Metal1 to Metal5 with Metal5 on top, grid wires on
-       Metal1, Metal5 and TopMetal1 alone, no decap cells in the fill
+       Metal1, Metal5 and TopMetal1 alone, no decap cells in the fill (decap
+       is placed before detailed routing instead)
 
 ``make check`` runs it on the last placement. The case in
 ``tests/cases/floorplan_bad.def`` (an SRAM with its pins facing north and a
