@@ -249,3 +249,13 @@ its record in this folder. Figures are at the slow corner
      - 0 (partition, sign-off); 0 on M1 at the top (kit's main deck)
      - 
      - layout-decap.rst
+   * - layout-frozen-core, partition in its frozen core after the RTL fixes
+     - c3689cf, 4b4b9ce
+     - partition and top routed (layout flow's reports)
+     - -2.45, then +0.52 (partition); +0.981 (top)
+     - 0
+     - +0.145 (top, fast)
+     - 34, then 9 (partition)
+     - 0 (router)
+     - 928.32 x 926.10 die, 57.4% start
+     - layout-frozen-core.rst
