@@ -68,7 +68,7 @@
       "+test=leaf_patterns +then=short_symbols",
       "+test=backpressure",
       "+test=first_symbol",
-      "+test=underrun",
+      "+test=underrun +then=hazards",
       "+test=misaligned",
       "+test=bist +bist_resets",
       "+test=review_a",

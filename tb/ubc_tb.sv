@@ -2616,6 +2616,168 @@ module ubc_tb;
     expect_running(15, "after the short symbols");
   endtask
 
+  // Hazards of short subchannels
+  // Each case is a run of symbols, the last one full. A symbol's entry gives
+  // its length, the leaf of subchannel 0, the leaf of the subchannel its
+  // last subcarrier falls in and the leaf of the subchannel before that one
+  // (-1 keeps the background, leaf s on subchannel s). Leaves 16 to 62 are
+  // the cases' own, so no case sees the state that another one left.
+  typedef struct {
+    int length;
+    int first_leaf;
+    int cut_leaf;
+    int before_leaf;
+  } hazard_symbol_t;
+
+  hazard_symbol_t hazard_symbols [$];
+  int hazard_case_first [$];
+  string hazard_case_name [$];
+
+  bit hazard_open = 0;
+
+  function automatic void hazard_case(string name, bit open, int lengths [$], int first_leaves [$],
+                                      int cut_leaves [$], int before_leaves [$]);
+    hazard_symbol_t symbol;
+    if (open != hazard_open)
+      return;
+    hazard_case_first.push_back(hazard_symbols.size());
+    hazard_case_name.push_back(name);
+    foreach (lengths[k]) begin
+      symbol.length = lengths[k];
+      symbol.first_leaf = first_leaves[k];
+      symbol.cut_leaf = cut_leaves[k];
+      symbol.before_leaf = before_leaves[k];
+      hazard_symbols.push_back(symbol);
+    end
+  endfunction
+
+  function automatic void hazard_slot(int slot, hazard_symbol_t symbol);
+    int cut;
+    int pattern [16];
+    for (int s = 0; s < SUBCHANNELS; s++)
+      pattern[s] = s;
+    cut = (symbol.length - 1) / SUBCHANNEL_LENGTH;
+    if (cut > 0 && symbol.before_leaf >= 0)
+      pattern[cut - 1] = symbol.before_leaf;
+    if (symbol.cut_leaf >= 0)
+      pattern[cut] = symbol.cut_leaf;
+    if (symbol.first_leaf >= 0)
+      pattern[0] = symbol.first_leaf;
+    frame_pattern(0, slot, pattern, -1, -1);
+  endfunction
+
+  task automatic run_hazards(bit open);
+    localparam int FULL = 512;
+    localparam int STALE_LEAF = 62;
+    localparam int STALE_SLOTS = 24;
+    int first_slot = 6;
+    int only_case = -1;
+    int case_count;
+    int queued_symbol;
+
+    hazard_symbols.delete();
+    hazard_case_first.delete();
+    hazard_case_name.delete();
+    hazard_open = open;
+
+    // One leaf back on subchannel 0 right after a subchannel of 1 to 4
+    // subcarriers of another, so the coefficient write-back of (A, 0) lands
+    // just before, at or after the read of the same pair
+    hazard_case("A, B of 1, A on the same pair", 1, '{33, FULL}, '{16, 16}, '{17, -1}, '{16, -1});
+    hazard_case("A, B of 2, A on the same pair", 1, '{34, FULL}, '{18, 18}, '{19, -1}, '{18, -1});
+    hazard_case("A, B of 3, A on the same pair", 1, '{35, FULL}, '{20, 20}, '{21, -1}, '{20, -1});
+    hazard_case("A, B of 4, A on the same pair", 0, '{36, FULL}, '{22, 22}, '{23, -1}, '{22, -1});
+    hazard_case("A, B of 6, A on the same pair", 0, '{38, FULL}, '{24, 24}, '{25, -1}, '{24, -1});
+    hazard_case("A whole, A on the same pair", 0, '{32, FULL}, '{26, 26}, '{-1, -1}, '{-1, -1});
+    hazard_case("A cut after 30, A on the same pair", 0, '{30, FULL}, '{27, 27}, '{-1, -1}, '{-1, -1});
+
+    // A leaf that returns on another subchannel one or two cycles after it left
+    hazard_case("A, B of 1, A from subchannel 2", 1, '{97, FULL}, '{-1, 28}, '{29, -1}, '{28, -1});
+    hazard_case("A, B of 2, A from subchannel 2", 1, '{98, FULL}, '{-1, 30}, '{31, -1}, '{30, -1});
+
+    // Whole symbols of one or a few subcarriers between the two visits
+    hazard_case("A cut after pilot 28, B of 1, A", 1, '{29, 1, FULL}, '{32, 33, 32}, '{-1, -1, -1}, '{-1, -1, -1});
+    hazard_case("A, B of 1, C of 1, A", 1, '{33, 1, FULL}, '{34, 36, 34}, '{35, -1, -1}, '{34, -1, -1});
+    hazard_case("A cut after 30, B of 1, C of 1, A", 1, '{30, 1, 1, FULL}, '{37, 38, 39, 37},
+                '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
+
+    // A restart right after every pilot, first on one leaf, then alternating
+    hazard_case("A restarted after each pilot", 0, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
+                '{40, 40, 40, 40, 40, 40, 40, 40, 40}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
+                '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
+    hazard_case("A and B restarted after each pilot", 1, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
+                '{41, 42, 41, 42, 41, 42, 41, 42, 41}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
+                '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
+
+    // The odd coefficient SRAM: (A, 1) cut after its pilot 28 and read again
+    // as soon as a restarted symbol can reach subchannel 1
+    hazard_case("A on subchannel 1 cut after pilot 28, B of 1, A", 1, '{61, 33, FULL}, '{44, 45, 45},
+                '{43, 43, -1}, '{-1, 45, -1});
+    hazard_case("A on subchannel 1 cut after 30, A on 0 and 1", 0, '{62, 33, FULL}, '{47, 46, 46},
+                '{46, 46, -1}, '{-1, -1, -1});
+
+    case_count = hazard_case_first.size();
+    frame_random(0, 0, 127, 0, 11, 0, 0, 16);
+    for (int k = 0; k < hazard_symbols.size(); k++)
+      hazard_slot(first_slot + k, hazard_symbols[k]);
+
+    // After the cases, one leaf on subchannel 0 alone, so its write-back is
+    // the last one before the reset and its read the first one after it
+    for (int slot = first_slot + hazard_symbols.size(); slot < 128; slot++) begin
+      frame_guard(0, slot, slot);
+      frame_entry(0, slot, 0, STALE_LEAF, 0, 0);
+    end
+    // The frame after the reset starts the same way, and once every branch
+    // is back in the mask it plays the background leaves again, whose states
+    // and coefficients the sweep must have cleared
+    frame_guard(1, 0, STALE_SLOTS - 1);
+    for (int slot = 0; slot < STALE_SLOTS; slot++)
+      frame_entry(1, slot, 0, STALE_LEAF, 0, 0);
+    frame_random(1, STALE_SLOTS, 127, 0, 15, 0, 0, 16);
+
+    auto_symbols = 1;
+    bring_up(1);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    wait_settled(12000, "hazards");
+    wait_slot(0, first_slot - 1);
+    auto_symbols = 0;
+    if (model.grants.slot != first_slot - 1)
+      fail($sformatf("bench: hazard cases begin after slot %0d, not %0d", model.grants.slot, first_slot - 1));
+
+    // +hazard_case=N keeps the other cases' symbols at full length
+    void'($value$plusargs("hazard_case=%d", only_case));
+    queued_symbol = model.symbol_count + 1;
+    for (int c = 0; c < case_count; c++) begin
+      int last;
+      last = (c == case_count - 1) ? hazard_symbols.size() : hazard_case_first[c + 1];
+      if (only_case < 0 || c == only_case)
+        note($sformatf("hazard case %0d from symbol %0d: %s", c, queued_symbol, hazard_case_name[c]));
+      for (int k = hazard_case_first[c]; k < last; k++) begin
+        if (only_case >= 0 && c != only_case)
+          queue_symbols(1, FULL, 0, 0);
+        else
+          queue_symbols(1, hazard_symbols[k].length, 0, 0);
+        queued_symbol++;
+      end
+    end
+    while (segments.size() > 0)
+      @(negedge clk_dsp);
+    auto_symbols = 1;
+    wait_symbols(3);
+    expect_running(15, "after the hazard cases");
+    if (open)
+      return;
+
+    // rst_dsp_n in traffic. The coefficient SRAMs are swept to zero, so the
+    // first read of the leaf must not take the value written back before
+    reset_into_traffic(1, 15, "rst_dsp_n after a write-back of the leaf read first");
+    if (model.grants.slot >= STALE_SLOTS - 1)
+      fail($sformatf("bench: the frame after the reset reached slot %0d before every branch was back", model.grants.slot));
+    wait_slot(1, STALE_SLOTS + 4);
+    expect_running(15, "background leaves after the reset");
+  endtask
+
   // Bench state back to power-up for a test that follows another one
   string then_name;
 
@@ -2787,6 +2949,8 @@ module ubc_tb;
       "bist_resets": run_bist_resets(1);
       "short_symbols": run_short_symbols();
       "mode_phases": run_mode_phases();
+      "hazards": run_hazards(0);
+      "hazards_open": run_hazards(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2810,6 +2974,8 @@ module ubc_tb;
       case (test_name)
         "short_symbols": run_short_symbols();
         "mode_phases": run_mode_phases();
+        "hazards": run_hazards(0);
+        "hazards_open": run_hazards(1);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
