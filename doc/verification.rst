@@ -206,16 +206,20 @@ RTL or to the bench under which the check fails. To repeat one, apply the patch 
    * - ``bench_mask_late.patch``
      - mode_phases
      - the first subcarrier of a symbol is combined with the old mask
+   * - ``bench_coef_forward_stale.patch``
+     - hazards
+     - the first read of a leaf after ``rst_dsp_n`` takes the coefficient
+       that was written back before the reset
 
 Runs
 ----
 
 The bench has twelve runs, the most that sign-off takes, selected by
-``+test=NAME``. Two tests follow an older one in the same run, given by
+``+test=NAME``. Three tests follow an older one in the same run, given by
 ``+then=NAME``: the bench drains the first test, checks that every
 subcarrier was sent, and brings the block up again from both resets before
 the second. Cycles are clk_dsp cycles of the whole run, or of the test alone
-for the two that follow another.
+for the three that follow another.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +303,21 @@ for the two that follow another.
        one. ``UNDERRUN`` cleared
      - models: last word in the ``sym_start`` cycle
      - 9,107
+   * - ``hazards`` (after ``underrun``)
+     - leaf A on subchannel 0 and a subchannel of 4 or 6 subcarriers of
+       another leaf, cut by ``sym_start``, then A on subchannel 0 again, so
+       that the write-back of (A, 0) lands around the read of the same pair;
+       subchannel 0 whole or cut after 30 subcarriers and then the same leaf;
+       one leaf restarted right after each of its pilots (symbols of 1, 5,
+       ..., 29 subcarriers); a leaf on subchannel 1 cut after 30 and back on
+       subchannels 0 and 1 of the next symbol. Then one leaf on subchannel 0
+       alone, ``rst_dsp_n`` in its traffic and the same leaf first after the
+       reset, whose coefficient must be the swept zero and not the value the
+       estimator wrote back before. Once every branch is back in the mask,
+       leaves 0 to 15 play again from their swept state.
+       ``+hazard_case=N`` runs case N alone
+     - mutants top 15, partition 90
+     - 25,170
    * - ``misaligned``
      - five subcarriers outside a symbol (guard, ``ALIGN_ERROR``, cleared),
        then branch 1 a cycle late and branch 2 missing one valid. From the
@@ -334,7 +353,7 @@ for the two that follow another.
        ``BIST_FAIL`` through the ring, and traffic compared with the model.
        The leaves span 0 to 31 and 63, so the words that a sweep cut short
        would leave at BIST's zeros are fetched
-     - top 26
+     - mutant top 6, tried
      - 115,200 more, 128,243 for the run
    * - ``review_a``
      - gaps of 1 to 6 cycles before subchannel boundaries, symbol starts and
@@ -361,8 +380,7 @@ for the two that follow another.
        subchannel, or the leaf of subchannel 0, is on subchannel 0 of the
        next symbol with no gap in between; three symbols of 1 and of 5
        subcarriers in a row; one leaf on every subchannel; a cut followed
-       by 300 idle cycles. ``+short_case=N`` runs case N alone. Cases 1,
-       2, 3, 5, 6, 8, 11, 12 and 13 fail on the current RTL
+       by 300 idle cycles. ``+short_case=N`` runs case N alone
      - open review case
      - 14,909
    * - ``mode_phases`` (after ``pair``)
@@ -374,8 +392,65 @@ for the two that follow another.
      - R3
      - 25,455
 
-The twelve runs, with ``bist_resets``, ``short_symbols`` and ``mode_phases``
-chained into three of them, take about 322,000 cycles together.
+The twelve runs, with ``bist_resets``, ``short_symbols``, ``mode_phases``
+and ``hazards`` chained into four of them, take about 347,000 cycles
+together.
+
+Failing run
+-----------
+
+Ten more hazard cases fail on the current RTL. They are kept out of the
+sign-off runs, because one failing run stops sign-off before coverage and
+mutants, and they run as ``+test=hazards_open`` (``make sim
+TEST=hazards_open`` in the project's simulator, or the Verilator build of the
+bench), with ``+hazard_case=N`` for case N alone. Each one brings a leaf back
+within one to three cycles of leaving it, which the rule "later reads" of
+"Short subchannels and restarted symbols" in :doc:`specification` covers.
+The first mismatch of each case, run alone in the Verilator build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - case
+     - sequence
+     - first mismatch
+   * - 0
+     - A (leaf 16) whole on subchannel 0, one subcarrier of B on
+       subchannel 1, A on subchannel 0 of the next symbol
+     - symbol 11 subcarrier 0, Q 4129 where 4154 is expected, and the rest
+       of the subchannel (32 words)
+   * - 1, 2
+     - as case 0 with two and three subcarriers of B
+     - subcarrier 0 of the returning subchannel, 32 words each
+   * - 3, 4
+     - A on subchannel 2, one or two subcarriers of B on subchannel 3, A on
+       subchannel 0
+     - subcarrier 4 (group 1) of the returning subchannel, 28 words each
+   * - 5
+     - A cut after pilot 28, a symbol of one subcarrier of B, A
+     - symbol 22 subcarrier 0, Q 4190 where 4193 is expected
+   * - 6, 7
+     - A, one subcarrier of B, a symbol of one subcarrier of C, A
+     - subcarrier 0 of the returning subchannel
+   * - 8
+     - symbols of 1, 5, ..., 29 subcarriers with leaves A and B alternating
+     - leaf 15, on subchannel 15 of the symbol before them, is wrong the
+       next time it plays (symbol 38 subcarrier 480, I -2009 where -1999
+       is expected)
+   * - 9
+     - case 0 on the odd coefficient SRAM: A on subchannel 1 cut after
+       pilot 28, then B whole on subchannel 0 and one subcarrier of A on
+       subchannel 1, then B on subchannel 0
+     - symbol 41 subcarrier 0, Q 3788 where 3796 is expected
+
+Cases 0 to 2 pass with four or six subcarriers of B instead (the ``hazards``
+run). From reading the RTL, the state engine
+loads its outgoing leaf register again at a boundary that comes one or two
+cycles after the one before, while the first leaf's final state is still on
+its way back from the phase loop, and a leaf that returns that soon is
+fetched before its state has reached the write-back register. Case 8 shows
+the first. This was not confirmed by probing inside the design.
 
 Not covered by the bench
 ------------------------
@@ -426,21 +501,13 @@ cleared by ``FLAG_CLEAR``), and every ring byte and TAP bit is compared.
 Configuration values differ in every field from the defaults.
 
 The figures below come from sign-off runs of the bench
-(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``).
-The rows "before" are the bench without ``short_symbols`` and
-``mode_phases``, with coverage from RTL commit 06f62be and mutants and run
-times from run folders ``top.base`` and ``branch.base`` of the build, on
-the current RTL. Since 06f62be the RTL has changed only in an assertion.
-
-With both new tests in, the ``leaf_patterns`` run fails on the current RTL in
-its ``short_symbols`` part (see "Open cases" in :doc:`design_review`). The
-bench check then fails, and sign-off runs neither coverage nor mutants,
-because every run must pass with no mutant on (run folders ``top.mut`` and
-``branch.mut`` of the build). The rows "after" were therefore measured on a
-copy of the bench whose ``short_symbols`` keeps only the six cases that the
-RTL passes (0, 4, 7, 9, 10 and 14), run folders ``est.top`` and
-``est.branch``. The nine failing cases may catch more once the RTL meets
-them.
+(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
+-j 3``) on the current RTL, which has the forwarding and queued shadows for
+short and restarted subchannels. The rows "before" are the bench of commit
+4b4b9ce, without the ``hazards`` run. The rows "after" add it, run folders
+``top.mut`` and ``branch.mut`` of the build of commit 092dd54. Every run of
+both benches passes with no mutant on, ``short_symbols`` included. The draw
+is sign-off's own, with no other seed.
 
 .. list-table::
    :header-rows: 1
@@ -455,44 +522,43 @@ them.
    * - ``ubc_top``
      - before
      - 98.6%
-     - 95.0%
-     - 24 of 30
+     - 95.2%
+     - 23 of 30
      - 19 of 20
-     - 4.4 s
+     - 9.1 s
    * - ``ubc_top``
      - after
      - 98.6%
-     - 95.0%
-     - 25 of 30
+     - 95.2%
+     - 24 of 30
      - 19 of 20
-     - 5.5 s
+     - 7.9 s
    * - ``ubc_branch``
      - before
-     - 98.8%
-     - 95.2%
-     - 25 of 30
-     - 19 of 20
-     - 4.3 s
+     - 98.9%
+     - 95.6%
+     - 23 of 30
+     - 18 of 20
+     - 8.9 s
    * - ``ubc_branch``
      - after
-     - 98.8%
-     - 95.2%
-     - 25 of 30
+     - 98.9%
+     - 95.6%
+     - 23 of 30
      - 19 of 20
-     - 3.9 s
+     - 9.4 s
 
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
-twelve runs, taken with other jobs on the machine. With all fifteen cases of
-``short_symbols`` the runs took 4.7 s at the top and 4.4 s at the partition
-(``top.mut``, ``branch.mut``).
+twelve runs, taken with other jobs on the machine. The partition's count of
+30 leaves out one mutant that sign-off proved equivalent.
 
-Both levels still miss the bar of 26 for all modules, at 25 of 30 each in
-the runs "after", and meet the control bar. The new tests catch top 29 (the
-last-pilot flag of ``u_branch1``'s estimator stuck at 1) with the cases cut
-before pilot 28. The table gives every other survivor, the runs aimed at it,
-and why it stays. None of them changes what the ports show under inputs that
-the specification allows and that the current RTL meets. Top 109 shows only
-with the short subchannels that the RTL fails today.
+Both levels still miss the bar of 26 for all modules, at 24 and 23 of 30,
+and meet the control bar. The ``hazards`` run catches top 15 and partition
+90 (control), both in the age check of the coefficient forwarding, with the
+reset after a write-back of the leaf that is read first. The table gives
+every survivor of the current draw, the runs aimed at it, and why it stays.
+The ten cases of ``hazards_open`` are not counted, since sign-off runs only
+a bench that passes.
 
 .. list-table::
    :header-rows: 1
@@ -501,89 +567,120 @@ with the short subchannels that the RTL fails today.
    * - level, number
      - mutant
      - tried by
-     - why it stays
+     - result
+   * - top 15
+     - ``write_age <= 5`` inverted in the forwarding of ``u_branch3``'s
+       coefficient store
+     - ``hazards``
+     - caught. After ``rst_dsp_n`` the estimator's write-back register
+       still holds the last coefficient of the leaf, and the mutant forwards
+       it to the first read instead of the swept zero
+   * - partition 90 (control)
+     - the write age of the coefficient store set to 1 in every cycle
+     - ``hazards``
+     - caught, in the same way
+   * - top 6
+     - the state sweep address of ``u_branch1`` without reset
+     - ``hazards`` (``rst_dsp_n`` after leaves 0 to 15 were written back,
+       then those leaves again), ``bist`` with ``+bist_resets``
+     - the address goes on counting while the reset is held, and the sweep
+       writes a word at every count, so the words that it skips after the
+       reset were written during the reset. After a reset that finds the
+       address at 0 or within a sweep, and after power-up with the address
+       at all zeros or all ones, every word is swept. Only another power-up
+       value leaves words unswept. Sign-off's mutant build of ``top.mut``
+       with ``+signoff_mutant=6`` shows this: with ``+verilator+rand+reset+2``
+       the ``hazards`` run fails at symbol 4 (leaf 2, subchannel 3), and
+       with ``+verilator+rand+reset+0`` or ``+1`` it passes
    * - top 17
      - ``test_mode`` inverted in the reset synchronizer of ``u_branch2``
-     - ``mode_phases``
-     - the pair is released by ``pair_rst`` two cycles early. Its reset
-       comes from a ``clk_dsp`` register, it drives zeros until then, and
-       it joins the mask only at a boundary after ``init_done``
+     - ``pair``, ``mode_phases``
+     - the pair's reset is released two cycles early. It comes from
+       ``pair_rst``, a ``clk_dsp`` register, the branch drives zeros until
+       then, and the subchannel at which a restarted branch begins is left
+       to timing
    * - top 18
      - ``take`` stuck at 1 in the register select of ``u_branch1``'s copy
      - ``resets``, ``ring_stopped``
      - the copy loads the word that the station holds a few cycles before
        the handshake would. The instant a transfer lands is left to the
        synchronizers
-   * - top 21
+   * - top 20
      - bit 1 of the pair control wait counter inverted
-     - ``mode_phases``, requests from three cycles before to three after
-       the boundary
+     - ``mode_phases``
      - the waits after ``pair_rst`` falls and after the mask request falls
-       shrink from three cycles to one. The combiner's mask register is
-       what the pair control checks, so a request that the combiner took at
-       the boundary shows one cycle later and the pair is never isolated
-       inside a symbol. Only the instant of ``ring_pair_off`` moves, which
-       the specification leaves to the synchronizers
+       shrink from three cycles to one. The clamps then open about when
+       the pair's reset synchronizers release, with the outputs still at
+       their reset values, and the combiner's mask register already shows
+       a request that it took at the boundary
+   * - top 23
+     - the clock gate of the smoothing sum in ``u_branch3``'s estimator
+       always open
+     - every run
+     - the sum and history registers load in every cycle instead of at
+       pilots only. The raw estimate in front of them changes only at
+       pilots, so they hold the same values whenever they are used
    * - top 24
      - the clamp of ``ret_power`` bit 14 of branch 2 stuck closed
      - every run
-     - ``ret_power`` never exceeds 8,192. H is 12 bits and G never exceeds
-       16,384, so bit 14 is always 0
-   * - top 26
-     - the state sweep address of ``u_branch1`` without reset
-     - ``bist`` with ``+bist_resets``, and the same change written into
-       the RTL (``bench_sweep_restart_kept.patch``)
-     - the run cuts a sweep by ``rst_dsp_n`` while BIST's zeros stand below
-       its address. The same change written into the RTL, in ``u_branch1``
-       alone or in every branch, fails that run in the bench's simulator and
-       in the project's. Sign-off's mutant 26 still passes it with the same
-       word counts as the clean design, from its own start of all ones and
-       from zeros. How the mutant differs from that RTL change was not found,
-       since sign-off builds it into a flattened netlist. From a random start
-       the bench catches it (``+verilator+rand+reset+2``)
-   * - top 109 (control)
+     - ``ret_power`` never exceeds 8,192. The power term is at most 8,192
+       and G never exceeds 16,384, since the gain law cannot raise a gain
+       of 16,384 or less above 16,384 and the sweep starts it there
+   * - top 111 (control)
      - the write-back capture condition of ``u_branch3`` inverted
-     - ``short_symbols``
-     - the write-back register takes the new outgoing leaf two cycles before
-       its state. Only a fetch within those cycles, after a subchannel of
-       about 10 to 16 subcarriers, or a write-back held up by subchannels of
-       a few subcarriers, can see it. Those are cases 1, 2, 3, 11 and 12,
-       which the RTL fails, so they are not in the measured copy
-   * - branch 6
+     - ``hazards``
+     - the write-back register takes the outgoing leaf two cycles before
+       its state. Only a fetch of that leaf within those cycles sees it,
+       which is the sequence of ``hazards_open``
+   * - partition 6
      - the BIST write enable of the odd coefficient SRAM stuck at 1
-     - the BIST fault runs (``make bist-faults``)
+     - the BIST fault runs
      - every BIST read also writes the expected value, which the macro
-       passes straight to its output, so BIST passes on any macro. No fault
-       can be put into a macro from the ports. The BIST fault runs catch it:
-       with this change made in the RTL, ``make bist-faults`` misses all 8
-       faults of the coefficient SRAM. Sign-off counts only the bench
-   * - branch 8
+       passes to its output, so BIST passes on any macro. No fault can be
+       put into a macro from the ports
+   * - partition 7
+     - bit 0 of the coefficient read's row stuck at 0
+     - ``hazards``, the cases on subchannels 0 and 1
+     - the row is used only to match a read against the write-back
+       register. A restart brings a (leaf, subchannel) pair back within the
+       forwarding window only on subchannel 0, whose row is 0, and a false
+       match on subchannel s needs a write-back of s - 4 within five
+       cycles, which is 128 subcarriers earlier in a symbol
+   * - partition 8
      - bit 1 of the state SRAM's functional address inverted
      - every run
-     - every read and write, the sweep included, moves to the same other
-       word
-   * - branch 9
+     - every functional read and write, the sweep included, moves to the
+       same other word. BIST has its own address, and traffic after BIST
+       needs a reset, whose sweep clears every word
+   * - partition 9
      - register 0 left out of the copy's completeness for one cycle
      - ``resets``
      - ``cfg_complete`` rises one cycle later when register 0 is loaded
        last, and the instant a transfer lands is left to the synchronizers
-   * - branch 12
-     - the clock of the coefficient write-back register's gate inverted
-     - ``short_symbols``
-     - the register takes the same value half a cycle earlier, also for a
-       subchannel cut right after its pilot 28
-   * - branch 24
+   * - partition 21
+     - the coefficient store's fetch stuck at 1
+     - ``hazards``
+     - a guard entry enters the coefficient line in every cycle without a
+       fetch, so the line's head holds a subchannel's coefficient for one
+       cycle only. The estimator takes it in exactly that cycle, six cycles
+       after the fetch, through the fixed delay line
+   * - partition 26
+     - the leaf compare of the active-state check stuck at 1
+     - ``hazards``, ``short_symbols``, ``leaf_patterns``
+     - the check differs only when ``from_active`` is set and the active
+       leaf is another one. The sequencer sets the flag only when the
+       broadcast before had the same leaf, and the branch takes every
+       broadcast at its boundary in order, so the active leaf is that one
+       whenever it is valid
+   * - partition 28
      - BIST goes from its last element straight to done
      - ``bist`` with ``+bist_resets``, the BIST fault runs
-     - ``done`` rises two cycles early, and the last reads are still
+     - ``done`` rises two cycles early and the last reads are still
        compared, so ``fail`` follows two cycles later. The status reaches
-       the TAP through a synchronizer and is read many cycles later. The
-       ``+bist_resets`` part reads it after every run, and the BIST fault
-       runs with this change made in the RTL still find all 8 faults of the
-       state SRAM, the last one tested
-   * - branch 97 (control)
+       the TAP through a synchronizer and is read many cycles later
+   * - partition 98 (control)
      - the BIST fail register stuck at 0
-     - not aimed at
+     - the BIST fault runs
      - no input can set it without a faulty macro
 
 Lines and branches that no run reaches are the saturations of the equalizer
