@@ -452,6 +452,10 @@ its way back from the phase loop, and a leaf that returns that soon is
 fetched before its state has reached the write-back register. Case 8 shows
 the first. This was not confirmed by probing inside the design.
 
+Run whole, ``hazards_open`` stops after 340 failed checks, with the same
+first mismatch (case 0) in the Verilator build and in ``make sim
+TEST=hazards_open``. ``make sim TEST=hazards`` passes.
+
 Not covered by the bench
 ------------------------
 
