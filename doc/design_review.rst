@@ -179,9 +179,18 @@ on the frozen RTL, as it did for subchannels of one or two subcarriers and
 for pilots that a restart brings closer than four cycles, and the RTL was
 changed from those failures (``runs/rtl-short-symbols.rst``).
 
-Two weaknesses of that change are known from reading the RTL and are not
-covered by a run. A leaf that comes back within a few cycles of leaving (a
-subchannel on leaf A, one of a single subcarrier on leaf B, then A again)
-may be fetched before A's final state is captured. With pilots in every
-cycle, which only a chain of one-subcarrier symbols gives, the n - 2 rule
-cannot be met exactly.
+The change still misses the rule in one pattern, found by the directed
+cases of the ``hazards_open`` run (``doc/verification.rst``, failing run):
+a subchannel on leaf A, then one to three subcarriers on leaf B cut by a
+``sym_start``, then A again. Ten of its sixteen cases fail, for example
+case 0 (``value mismatch at symbol 11 subcarrier 0 ... leaf 16 subch 0:
+seen q 4129, expected 4154``), and in case 8 (symbols of 1, 5, ..., 29
+subcarriers on two alternating leaves) leaf 15 is wrong the next time it
+plays. From reading ``ubc_state_engine.v``, a boundary one or two cycles
+after the previous one overwrites ``outgoing_leaf`` before the first leaf's
+state has come back, and a leaf that returns that soon is fetched before its
+state reaches the write-back register. This is an open design fault. It
+needs ``sym_start`` within three subcarriers of the previous one, which an
+FFT that sends whole symbols never gives. With pilots in every cycle,
+which only a chain of one-subcarrier symbols gives, the n - 2 rule cannot
+be met exactly either.
