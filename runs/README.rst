@@ -259,3 +259,13 @@ its record in this folder. Figures are at the slow corner
      - 0 (router)
      - 928.32 x 926.10 die, 57.4% start
      - layout-frozen-core.rst
+   * - signoff-clean, make signoff on a clean clone
+     - 4b4b9ce
+     - GDS and full sign-off of both levels, checks, hand-off views
+     - +0.307 / +0.723
+     - 0
+     - +0.074 / +0.049 (fast)
+     - 0
+     - 0
+     - 859,717 / 4,871,444 die
+     - signoff-clean.rst
