@@ -10,5 +10,6 @@ Tonalite-UBC
    top_floorplan
    verification
    integration
+   release
    models
    design_review
