@@ -8,9 +8,9 @@ on its north edge. It holds four instances of the hardened partition
 ``ubc_branch``, and the east pair of them (``u_branch2``, ``u_branch3``) runs
 on ``VDD_SW``, a supply that the board may cut.
 
-Every figure here is of the present layout and names its run (the sign-off
-runs are in ``runs/signoff-final.rst``). The layout will be rebuilt with
-decap cells, so no figure is final, and neither level is signed off yet.
+Every figure here comes from the clean ``make signoff`` run of commit
+4b4b9ce (``runs/signoff-clean.rst``) unless it names another run. Neither
+level is signed off (see "Open items").
 
 Views
 -----
@@ -25,11 +25,11 @@ GDS         ``ubc_top`` with the partitions merged in, and          none
             ``ubc_branch`` alone
 DEF         routed ``ubc_top``                                      none
 netlist     both levels, with and without the physical-only cells   none
-            (fill, tap and antenna cells)
+            (fill and decap cells)
 SPEF        sign-off extraction                                     slow, typical, fast
 LEF         abstract of ``ubc_top`` and of ``ubc_branch``           none
 Liberty     timing view of ``ubc_top`` and of ``ubc_branch``        slow, typical, fast
-SDC         every mode of both levels, port budgets as numbers      one file per corner
+SDC         every mode of both levels, port budgets as numbers      one file per mode and corner
 UPF         ``ubc_top.upf``                                         none
 ==========  ======================================================  ===================
 
@@ -103,10 +103,10 @@ net          layer      x (um)                      y (um)
 ===========  =========  ==========================  ================
 
 On the four-branch workload at the slow corner one partition takes
-17.26 mW (sign-off run of ``ubc_branch``) and the block 93.8 mW (sign-off
-run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 34.5 mW, and
-``VDD_AON`` the rest, about 59.3 mW. At 1.25 times the workload and 1.08 V
-that is about 40 mA, 69 mA and 109 mA on ``VDD_SW``, ``VDD_AON`` and
+17.86 mW (sign-off run of ``ubc_branch``) and the block 96.4 mW (sign-off
+run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 35.7 mW, and
+``VDD_AON`` the rest, about 60.7 mW. At 1.25 times the workload and 1.08 V
+that is about 41 mA, 70 mA and 112 mA on ``VDD_SW``, ``VDD_AON`` and
 ``VSS``.
 
 The specification allows 2% per rail at 1.25 times the workload power,
@@ -117,9 +117,9 @@ where that is larger, from the two sign-off runs and scales it by 1.25.
 =========  ============  ===============  ===================  ===============
 rail       top alone     partition alone  both levels, x 1.25  left of 2%
 =========  ============  ===============  ===================  ===============
-VDD_AON    0.31%         0.039%           0.386%               1.61% (17.4 mV)
-VDD_SW     0.11%         0.039%           0.181%               1.82% (19.6 mV)
-VSS        0.19%         0.048%           0.295%               1.70% (18.4 mV)
+VDD_AON    0.299%        0.077%           0.374%               1.63% (17.6 mV)
+VDD_SW     0.110%        0.077%           0.233%               1.77% (19.1 mV)
+VSS        0.194%        0.045%           0.300%               1.70% (18.4 mV)
 run        sign-off of   sign-off of      ``make check-ir``    2% less the
            ``ubc_top``   ``ubc_branch``                        previous column
 =========  ============  ===============  ===================  ===============
@@ -145,17 +145,17 @@ this mean comes out of the port budgets.
 ================  ============  ============  =============  ==============
 corner            insertion     skew          mean clk_dsp   mean clk_ring
 ================  ============  ============  =============  ==============
-slow_1p08V_125C   3.244 ns      0.538 ns      2.815 ns       1.743 ns
-typ_1p20V_25C     not measured  not measured  1.816 ns       1.131 ns
-fast_1p32V_m40C   1.497 ns      0.284 ns      1.262 ns       0.780 ns
+slow_1p08V_125C   3.215 ns      0.380 ns      2.919 ns       2.350 ns
+typ_1p20V_25C     not measured  not measured  1.879 ns       1.484 ns
+fast_1p32V_m40C   1.478 ns      0.200 ns      1.306 ns       0.999 ns
 limit             5.1 ns        0.7 ns
 ================  ============  ============  =============  ==============
 
 Insertion (the latest late arrival) and skew (the spread of the mid
-arrivals) of ``clk_dsp`` are flat over all 12,312 register and SRAM clock
+arrivals) of ``clk_dsp`` are flat over all 14,816 register and SRAM clock
 pins of both levels, the same in every mode (``make check-clock-tree``, which
 reads slow and fast only). The mean arrivals come from the sign-off run of
-``ubc_top``, which puts all port registers within 0.161 ns of the mean. Both
+``ubc_top``, which puts all port registers within 0.135 ns of the mean. Both
 clocks are constrained with a setup uncertainty of 0.22 ns and a hold
 uncertainty of 0.05 ns in every mode, with 5% early and late derates on cells
 and nets (``constraints/ubc_top.common.sdc``).
@@ -285,12 +285,12 @@ both resets while it shifts. No chain crosses a level, a clock or a supply.
 ===========  ===========================  =======================  =====
 chains       registers                    clock, supply            flops
 ===========  ===========================  =======================  =====
-4b to 4b+3   partition ``u_branch<b>``    clk_dsp, its supply      577
+4b to 4b+3   partition ``u_branch<b>``    clk_dsp, its supply      733, 734
 16, 17, 18   top                          clk_dsp, VDD_AON         1,022
 19           ring stations and TAP        clk_ring, VDD_AON        577
 ===========  ===========================  =======================  =====
 
-That makes 20 chains and 12,875 flops. The scan simulation of the final
+That makes 20 chains and 15,379 flops. The scan simulation of the final
 netlists (``make netlist-checks``) shifted through every chain of the top and
 of the partition alone, found each chain's length equal to the netlist's,
 and compared every bit without an error. Chains 8 to 15 need ``VDD_SW`` on.
@@ -336,19 +336,23 @@ Open items
 ----------
 
 - Neither level is signed off. Both sign-off runs are OPEN on the mutant
-  bar alone (24 of 30 at the top and 25 of 30 in the partition, against 26),
-  and the top's ``levels`` check follows the partition's verdict
+  bar alone (23 of 30 at each level in the clean run, against 26), and the
+  top's ``levels`` check follows the partition's verdict
   (``signoff/pending``).
-- A symbol restarted by ``sym_start`` after its first subchannel, with the
-  same leaf on that subchannel, can read a coefficient before its
-  write-back lands, and the specification states no outcome for it yet
-  (:doc:`design_review`). It needs a ``sym_start`` inside a symbol, which an
-  FFT that always sends whole symbols never gives.
+- A leaf that comes back within one to three subcarriers of leaving gives
+  wrong output (``doc/design_review.rst``, run ``hazards_open``). It needs a
+  ``sym_start`` within three subcarriers of the previous one, which an FFT
+  that always sends whole symbols never gives.
+- The hand-off SDC of the ``four_branch`` mode times the clamp path to
+  ``scan_out[8]`` 7.4 ps later than sign-off at the slow corner
+  (``runs/signoff-clean.rst``). The clamps of the pair drive the long wires
+  to the scan output buffers with slews up to 1.87 ns.
 - Clock insertion and skew at typical are not measured, and power was
   analysed on the four-branch workload only, none with ``VDD_SW`` off.
-- The UPF names the RTL hierarchy. In the flat netlists ``pair_iso`` is a
-  buffered net of another name, and no run of the project reads the UPF.
-- The partition's LEF obstruction reaches y = 932.32 um, 6.22 um above its
-  926.10 um outline. Inside the top this lies in the 11.34 um north margin.
+- The UPF names the RTL hierarchy. ``make handoff`` resolves each of its
+  elements in the flat netlist (``scripts/check_upf.py``), where
+  ``pair_iso`` is the output of ``u_pair_ctrl/_041_``.
+- The partition's LEF obstruction reaches 6.22 um above its 926.10 um
+  outline. Inside the top this lies in the 11.34 um north margin.
 - No test patterns have been generated, and capture (``test_mode`` high,
   ``scan_en`` low) is not timed as a mode of its own.
