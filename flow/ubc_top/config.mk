@@ -96,6 +96,7 @@ export TOP_CLOCK_MAX_SKEW = 0.3
 export TOP_CLOCK_BALANCE_STAGES = 10
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLAMP_BUFFER = sg13g2_buf_4
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_REPAIR_SDC := $(SDC_FILE)
 

@@ -182,6 +182,7 @@ report_stage "clock tree, before repair"
 # than a buffer drives gets a buffer at its pin. The port keeps its net,
 # and the driver moves to a new one.
 set port_buffers 0
+set clamp_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" } {
@@ -204,12 +205,31 @@ foreach bterm [$block getBTerms] {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       incr port_buffers
+
+      # A clamp is a small NOR gate in the strip, some 300 to 750 um from
+      # its port, and its slew on that wire reached 1.9 ns with no limit
+      # broken. It gets a buffer of its own beside it, which drives the wire.
+      if { $kept } {
+        set strong [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLAMP_BUFFER)] clamp_buffer_$port_name]
+        set clamped [odb::dbNet_create $block clamp_driver_$port_name]
+        $driver setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $clamped
+        $driver setDoNotTouch $kept
+        [$strong findITerm A] connect $clamped
+        [$strong findITerm X] connect $driven
+        lassign [$driver getLocation] clamp_x clamp_y
+        $strong setLocation $clamp_x $clamp_y
+        $strong setPlacementStatus PLACED
+        $strong setDoNotTouch 1
+        incr clamp_buffers
+      }
       break
     }
   }
 }
 detailed_placement
-puts "Output port buffers: $port_buffers added"
+puts "Output port buffers: $port_buffers added, $clamp_buffers of them with a buffer beside their clamp"
 
 # Timing repair
 repair_timing_helper
