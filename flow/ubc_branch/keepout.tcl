@@ -8,7 +8,8 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # Routing keep-out beside the SRAMs
 # A macro that stands flush with the core leaves only the margin between it
 # and the partition's edge, and the router takes that strip for a channel
-# past the macro and overflows it. The strip is closed on the routing layers.
+# past the macro and overflows it. The strip is closed on the routing layers,
+# within the die, since the abstract's obstruction follows it.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
@@ -31,6 +32,8 @@ foreach inst [$block getInsts] {
   }
   foreach strip $strips {
     lassign $strip x1 y1 x2 y2
+    set y1 [expr {max($y1, [$die yMin])}]
+    set y2 [expr {min($y2, [$die yMax])}]
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
       odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
     }
