@@ -177,6 +177,7 @@ wire [1:0]  nx_mode;
 wire [15:0] nx_phase;
 wire [15:0] nx_rate;
 wire [15:0] nx_gain;
+wire        nx_return;
 wire        state_wb_valid;
 wire [15:0] state_wb_phase;
 wire [15:0] state_wb_rate;
@@ -207,6 +208,7 @@ ubc_state_engine u_state_engine (
     .nx_phase(nx_phase),
     .nx_rate(nx_rate),
     .nx_gain(nx_gain),
+    .nx_return(nx_return),
     .wb_valid(state_wb_valid),
     .wb_phase(state_wb_phase),
     .wb_rate(state_wb_rate),
@@ -318,6 +320,7 @@ ubc_phase_loop u_phase_loop (
     .nx_phase(nx_phase),
     .nx_rate(nx_rate),
     .nx_gain(nx_gain),
+    .nx_return(nx_return),
     .pilot_error(pilot_error),
     .loop_gain(loop_gain),
     .freeze(loop_freeze),

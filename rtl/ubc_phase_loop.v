@@ -20,6 +20,7 @@ module ubc_phase_loop (
     input  [15:0] nx_phase,
     input  [15:0] nx_rate,
     input  [15:0] nx_gain,
+    input         nx_return,
     input  [15:0] pilot_error,
     input  [15:0] loop_gain,
     input         freeze,
@@ -53,12 +54,15 @@ reg  active_live;
 wire take_load = nx_valid & (nx_mode == 2'd1);
 wire take_continue = nx_valid & (nx_mode == 2'd0) & active_live;
 wire seq_break = eq_first & ~take_continue;
+wire take_return = eq_first & take_load & nx_return;
 wire next_live = eq_first ? (take_load | take_continue) : active_live;
 
 // Pilot pipeline
 // Index k holds the pilot that entered the equalizer k edges ago. A break
 // marks every pilot in flight as outgoing, so that its update lands in the
 // write-back register; one already outgoing at a second break is dropped.
+// When the break brings back the outgoing leaf, the two swap: its pilots
+// land in the active state and those of the leaf that leaves go out.
 reg [5:0] update_live;
 reg [5:0] update_out;
 reg [1:0] update_symbol [0:3];
@@ -72,8 +76,8 @@ always @(posedge clk or negedge rst_n) begin
         update_live[0] <= in_pilot & next_live;
         update_out[0] <= 1'b0;
         for (stage = 1; stage <= 5; stage = stage + 1) begin
-            update_live[stage] <= update_live[stage-1] & ~(update_out[stage-1] & seq_break);
-            update_out[stage] <= update_out[stage-1] | seq_break;
+            update_live[stage] <= update_live[stage-1] & ~(update_out[stage-1] & seq_break & ~take_return);
+            update_out[stage] <= take_return ? ~update_out[stage-1] : (update_out[stage-1] | seq_break);
         end
     end
 end
@@ -154,6 +158,15 @@ wire [15:0]        updated_phase = freeze ? base_phase : phase_next;
 wire signed [15:0] updated_rate = freeze ? base_rate : rate_next;
 wire [15:0]        updated_gain = freeze ? base_gain : gain_next;
 
+// State that a break loads, the outgoing one with its landing update when the
+// leaf comes back
+wire [15:0]        returned_phase = land_writeback ? updated_phase : outgoing_phase;
+wire signed [15:0] returned_rate = land_writeback ? updated_rate : outgoing_rate;
+wire [15:0]        returned_gain = land_writeback ? updated_gain : outgoing_gain;
+wire [15:0]        loaded_phase = take_return ? returned_phase : nx_phase;
+wire signed [15:0] loaded_rate = take_return ? returned_rate : nx_rate;
+wire [15:0]        loaded_gain = take_return ? returned_gain : nx_gain;
+
 // Active state and the state before its latest update
 wire active_load = land_active | seq_break;
 wire active_clk;
@@ -167,11 +180,11 @@ ubc_clock_gate u_active_gate (
 
 always @(posedge active_clk) begin
     if (seq_break) begin
-        active_phase <= nx_phase;
-        active_rate <= nx_rate;
-        active_gain <= nx_gain;
-        previous_phase <= nx_phase;
-        previous_gain <= nx_gain;
+        active_phase <= loaded_phase;
+        active_rate <= loaded_rate;
+        active_gain <= loaded_gain;
+        previous_phase <= loaded_phase;
+        previous_gain <= loaded_gain;
     end else begin
         active_phase <= updated_phase;
         active_rate <= updated_rate;
@@ -219,7 +232,7 @@ always @(posedge clk or negedge rst_n) begin
         outgoing_done <= 1'b0;
     end else begin
         active_live <= next_live;
-        outgoing_wait <= leave | (outgoing_wait & ~outgoing_final);
+        outgoing_wait <= leave | (outgoing_wait & ~outgoing_final & ~take_return);
         outgoing_done <= outgoing_final;
     end
 end
@@ -236,6 +249,10 @@ wire       previous_in_flight = |same_in_flight;
 wire       older_landing = same_in_flight[5] & (same_in_flight[4:0] != 5'd0);
 wire       older_next = same_in_flight[4] & (same_in_flight[3:0] != 4'd0) & ~older_landing;
 wire       held_load = in_pilot & next_live;
+
+// A returning leaf whose last update lands one cycle after the break gives
+// its first group that update in the same way.
+wire       return_next = take_return & update_live[4] & update_out[4];
 wire [15:0] lagged_phase = older_landing ? updated_phase : (previous_in_flight ? active_phase : previous_phase);
 wire [15:0] lagged_gain = older_landing ? updated_gain : (previous_in_flight ? active_gain : previous_gain);
 
@@ -248,7 +265,7 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         held_late <= 1'b0;
     end else begin
-        held_late <= held_load & older_next & ~seq_break;
+        held_late <= (held_load & older_next & ~seq_break) | (held_load & return_next);
     end
 end
 
@@ -261,8 +278,8 @@ ubc_clock_gate u_held_gate (
 
 always @(posedge held_clk) begin
     if (held_load) begin
-        held_phase <= (eq_first & take_load) ? nx_phase : lagged_phase;
-        held_gain <= (eq_first & take_load) ? nx_gain : lagged_gain;
+        held_phase <= (eq_first & take_load) ? loaded_phase : lagged_phase;
+        held_gain <= (eq_first & take_load) ? loaded_gain : lagged_gain;
     end else begin
         held_phase <= updated_phase;
         held_gain <= updated_gain;

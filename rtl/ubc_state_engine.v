@@ -31,6 +31,7 @@ module ubc_state_engine (
     output [15:0] nx_phase,
     output [15:0] nx_rate,
     output [15:0] nx_gain,
+    output        nx_return,
     input         wb_valid,
     input  [15:0] wb_phase,
     input  [15:0] wb_rate,
@@ -337,9 +338,15 @@ wire       head_writeback_hit = writeback_valid && (writeback_leaf == head_leaf)
 wire       head_continue = !head_burst && shadow_line[DEPTH-1].from_active && head_active_hit;
 wire [1:0] shadow_mode = head_guard ? MODE_GUARD : (head_continue ? MODE_CONTINUE : MODE_LOAD);
 
+// A leaf that comes back before its final state has reached the write-back
+// register is loaded from the phase loop's outgoing state, and its updates
+// still in flight then land in the active state.
+wire       head_return = outgoing_valid && (outgoing_leaf == head_leaf) && !head_burst;
+
 // Boundary (edge 14)
 wire taken_continue = shadow_valid && (shadow_mode == MODE_CONTINUE);
 wire taken_load = shadow_valid && (shadow_mode == MODE_LOAD);
+wire taken_return = taken_load && head_return;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -358,7 +365,7 @@ always @(posedge clk or negedge rst_n) begin
         if (boundary && active_valid && !taken_continue) begin
             outgoing_valid <= 1'b1;
             outgoing_leaf <= active_leaf;
-        end else if (capture) begin
+        end else if (capture || (boundary && taken_return)) begin
             outgoing_valid <= 1'b0;
         end
     end
@@ -402,6 +409,7 @@ end
 
 assign nx_valid = shadow_valid;
 assign nx_mode = shadow_mode;
+assign nx_return = head_return;
 assign nx_phase = head_writeback_hit ? writeback_phase : shadow_line[DEPTH-1].phase;
 assign nx_rate = head_writeback_hit ? writeback_rate : shadow_line[DEPTH-1].rate;
 assign nx_gain = head_writeback_hit ? writeback_gain : shadow_line[DEPTH-1].gain;
