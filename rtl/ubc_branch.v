@@ -177,7 +177,10 @@ wire [1:0]  nx_mode;
 wire [15:0] nx_phase;
 wire [15:0] nx_rate;
 wire [15:0] nx_gain;
-wire        nx_return;
+wire [5:0]  nx_leaf;
+wire        nx_burst;
+wire        state_wb_ready;
+wire [5:0]  state_wb_leaf;
 wire        state_wb_valid;
 wire [15:0] state_wb_phase;
 wire [15:0] state_wb_rate;
@@ -208,8 +211,11 @@ ubc_state_engine u_state_engine (
     .nx_phase(nx_phase),
     .nx_rate(nx_rate),
     .nx_gain(nx_gain),
-    .nx_return(nx_return),
+    .nx_leaf(nx_leaf),
+    .nx_burst(nx_burst),
     .wb_valid(state_wb_valid),
+    .wb_ready(state_wb_ready),
+    .wb_leaf(state_wb_leaf),
     .wb_phase(state_wb_phase),
     .wb_rate(state_wb_rate),
     .wb_gain(state_wb_gain),
@@ -320,7 +326,8 @@ ubc_phase_loop u_phase_loop (
     .nx_phase(nx_phase),
     .nx_rate(nx_rate),
     .nx_gain(nx_gain),
-    .nx_return(nx_return),
+    .nx_leaf(nx_leaf),
+    .nx_burst(nx_burst),
     .pilot_error(pilot_error),
     .loop_gain(loop_gain),
     .freeze(loop_freeze),
@@ -330,6 +337,8 @@ ubc_phase_loop u_phase_loop (
     .group_live(group_live),
     .pilot_symbol(pilot_symbol),
     .wb_valid(state_wb_valid),
+    .wb_ready(state_wb_ready),
+    .wb_leaf(state_wb_leaf),
     .wb_phase(state_wb_phase),
     .wb_rate(state_wb_rate),
     .wb_gain(state_wb_gain)

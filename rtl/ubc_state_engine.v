@@ -4,9 +4,10 @@
 // holds what the phase loop takes at the boundary: continue the active state,
 // load a state (from the SRAM, the write-back register or the initial
 // values), or guard. We use the sequencer's hazard flags only where our own
-// active and write-back registers agree with them. The outgoing leaf's final
-// state comes back from the phase loop into the write-back register and is
-// written to the SRAM in the next cycle without a read.
+// active and write-back registers agree with them. A leaf's final state comes
+// back from the phase loop into the write-back register, which takes it only
+// once the one before has been written, and is written to the SRAM in a cycle
+// without a read.
 module ubc_state_engine (
     input         clk,
     input         rst_n,
@@ -31,8 +32,11 @@ module ubc_state_engine (
     output [15:0] nx_phase,
     output [15:0] nx_rate,
     output [15:0] nx_gain,
-    output        nx_return,
+    output [5:0]  nx_leaf,
+    output        nx_burst,
     input         wb_valid,
+    output        wb_ready,
+    input  [5:0]  wb_leaf,
     input  [15:0] wb_phase,
     input  [15:0] wb_rate,
     input  [15:0] wb_gain,
@@ -114,11 +118,9 @@ assign fetch_leaf = bc_reg_leaf;
 
 wire read_request = fetch && !fetch_guard && !bc_reg_burst;
 
-// Active and outgoing leaf
+// Active leaf
 reg        active_valid;
 reg [5:0]  active_leaf;
-reg        outgoing_valid;
-reg [5:0]  outgoing_leaf;
 
 // Write-back register and pending SRAM write
 reg        writeback_valid;
@@ -128,8 +130,10 @@ reg [15:0] writeback_phase;
 reg [15:0] writeback_rate;
 reg [15:0] writeback_gain;
 
-wire capture = wb_valid && outgoing_valid;
 wire write_request = write_pending && !read_request && !sweeping;
+wire capture = wb_valid && wb_ready;
+
+assign wb_ready = !write_pending || write_request;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,7 +142,7 @@ always @(posedge clk or negedge rst_n) begin
         write_pending <= 1'b0;
     end else if (capture) begin
         writeback_valid <= 1'b1;
-        writeback_leaf <= outgoing_leaf;
+        writeback_leaf <= wb_leaf;
         write_pending <= 1'b1;
     end else if (write_request) begin
         write_pending <= 1'b0;
@@ -338,36 +342,17 @@ wire       head_writeback_hit = writeback_valid && (writeback_leaf == head_leaf)
 wire       head_continue = !head_burst && shadow_line[DEPTH-1].from_active && head_active_hit;
 wire [1:0] shadow_mode = head_guard ? MODE_GUARD : (head_continue ? MODE_CONTINUE : MODE_LOAD);
 
-// A leaf that comes back before its final state has reached the write-back
-// register is loaded from the phase loop's outgoing state, and its updates
-// still in flight then land in the active state.
-wire       head_return = outgoing_valid && (outgoing_leaf == head_leaf) && !head_burst;
-
 // Boundary (edge 14)
 wire taken_continue = shadow_valid && (shadow_mode == MODE_CONTINUE);
 wire taken_load = shadow_valid && (shadow_mode == MODE_LOAD);
-wire taken_return = taken_load && head_return;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         active_valid <= 1'b0;
         active_leaf <= 6'd0;
-        outgoing_valid <= 1'b0;
-        outgoing_leaf <= 6'd0;
-    end else begin
-        if (boundary) begin
-            active_valid <= taken_continue || taken_load;
-            active_leaf <= head_leaf;
-        end
-
-        // A boundary that continues must not drop a leaf whose final state
-        // is still on its way back, which a short subchannel can bring.
-        if (boundary && active_valid && !taken_continue) begin
-            outgoing_valid <= 1'b1;
-            outgoing_leaf <= active_leaf;
-        end else if (capture || (boundary && taken_return)) begin
-            outgoing_valid <= 1'b0;
-        end
+    end else if (boundary) begin
+        active_valid <= taken_continue || taken_load;
+        active_leaf <= head_leaf;
     end
 end
 
@@ -409,7 +394,8 @@ end
 
 assign nx_valid = shadow_valid;
 assign nx_mode = shadow_mode;
-assign nx_return = head_return;
+assign nx_leaf = head_leaf;
+assign nx_burst = head_burst;
 assign nx_phase = head_writeback_hit ? writeback_phase : shadow_line[DEPTH-1].phase;
 assign nx_rate = head_writeback_hit ? writeback_rate : shadow_line[DEPTH-1].rate;
 assign nx_gain = head_writeback_hit ? writeback_gain : shadow_line[DEPTH-1].gain;
