@@ -7,7 +7,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 FLAT_DIR = $(CHECKS_DIR)/flat
 FLAT_BAD_DIR = $(CHECKS_DIR)/flat_bad
 FLAT_MODES = four_branch two_branch scan_shift
-FLAT_CORNERS = slow fast
+FLAT_CORNERS = slow typ fast
 
 .PHONY: checks check-flat check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna check-antenna-bad checks-bad
 
@@ -20,14 +20,17 @@ SIGNOFF_BRANCH ?= $(BUILD)/signoff/ubc_branch
 SIGNOFF_TOP ?= $(BUILD)/signoff/ubc_top
 
 # Flat timing: both final netlists, each level's parasitics, every mode of
-# the top at both corners, one corner per session. FLAT_TOP_SPEF or
+# the top at each corner, one corner per session. The specification's limits
+# hold at slow and fast; typical gives the chip its nominal clock figures. FLAT_TOP_SPEF or
 # FLAT_BRANCH_SPEF gives one file for both corners, such as a flow's
 # 6_final.spef, which is nominal.
 FLAT_TOP_NETLIST ?= $(SIGNOFF_TOP)/layout/final.v
 FLAT_BRANCH_NETLIST ?= $(SIGNOFF_BRANCH)/layout/final.v
 FLAT_TOP_SPEF_slow ?= $(or $(FLAT_TOP_SPEF),$(SIGNOFF_TOP)/parasitics/slow_1p08V_125C.spef)
+FLAT_TOP_SPEF_typ ?= $(or $(FLAT_TOP_SPEF),$(SIGNOFF_TOP)/parasitics/typ_1p20V_25C.spef)
 FLAT_TOP_SPEF_fast ?= $(or $(FLAT_TOP_SPEF),$(SIGNOFF_TOP)/parasitics/fast_1p32V_m40C.spef)
 FLAT_BRANCH_SPEF_slow ?= $(or $(FLAT_BRANCH_SPEF),$(SIGNOFF_BRANCH)/parasitics/slow_1p08V_125C.spef)
+FLAT_BRANCH_SPEF_typ ?= $(or $(FLAT_BRANCH_SPEF),$(SIGNOFF_BRANCH)/parasitics/typ_1p20V_25C.spef)
 FLAT_BRANCH_SPEF_fast ?= $(or $(FLAT_BRANCH_SPEF),$(SIGNOFF_BRANCH)/parasitics/fast_1p32V_m40C.spef)
 
 # The layout flow's views, which sign-off times with too. The kit's own
@@ -37,6 +40,7 @@ FLAT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 flat_libs = $(FLAT_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
   $(foreach macro,$(BRANCH_MACROS) $(TOP_MACROS),$(FLAT_PLATFORM)/lib/$(macro)_$(2).lib)
 FLAT_LIBS_slow = $(call flat_libs,slow_1p08V_125C,slow_1p08V_125C)
+FLAT_LIBS_typ = $(call flat_libs,typ_1p20V_25C,typ_1p20V_25C)
 FLAT_LIBS_fast = $(call flat_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 FLAT_LEFS = $(FLAT_PLATFORM)/lef/sg13g2_tech.lef $(FLAT_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(BRANCH_MACROS) $(TOP_MACROS),$(FLAT_PLATFORM)/lef/$(macro).lef)
