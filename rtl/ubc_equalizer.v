@@ -133,28 +133,30 @@ always @(posedge clk) begin
 end
 
 // Sine and cosine lookup, stage 1
-// cos(a) is sin(16383 - a), and 16383 - a is the complement of a.
+// cos(a) is sin(16383 - a), and 16383 - a is the complement of a. The
+// interpolation's product waits for stage 2, because a late loop update
+// reaches group_phase in this stage.
 wire [1:0]  quadrant = group_phase[15:14];
 wire [13:0] angle = group_phase[13:0];
 wire [13:0] angle_c = quadrant[0] ? angle : ~angle;
 wire [13:0] angle_s = quadrant[0] ? ~angle : angle;
-/* verilator lint_off UNUSEDSIGNAL */
-wire [18:0] rise_full_c = sine_step(angle_c[13:10]) * angle_c[9:0];
-wire [18:0] rise_full_s = sine_step(angle_s[13:10]) * angle_s[9:0];
-/* verilator lint_on UNUSEDSIGNAL */
 
 reg [11:0] base_c;
 reg [11:0] base_s;
-reg [8:0]  rise_c;
-reg [8:0]  rise_s;
+reg [8:0]  slope_c;
+reg [8:0]  slope_s;
+reg [9:0]  fraction_c;
+reg [9:0]  fraction_s;
 reg        negate_c;
 reg        negate_s;
 
 always @(posedge clk) begin
     base_c <= sine_point(angle_c[13:10]);
     base_s <= sine_point(angle_s[13:10]);
-    rise_c <= rise_full_c[18:10];
-    rise_s <= rise_full_s[18:10];
+    slope_c <= sine_step(angle_c[13:10]);
+    slope_s <= sine_step(angle_s[13:10]);
+    fraction_c <= angle_c[9:0];
+    fraction_s <= angle_s[9:0];
     negate_c <= quadrant[1] ^ quadrant[0];
     negate_s <= quadrant[1];
 end
@@ -164,7 +166,11 @@ end
 wire signed [24:0] mix_sum_i = prod_ii + prod_qq;
 wire signed [24:0] mix_sum_q = prod_iq - prod_qi;
 wire [23:0]        square_sum = square_i + square_q;
+wire [18:0]        rise_full_c = slope_c * fraction_c;
+wire [18:0]        rise_full_s = slope_s * fraction_s;
 /* verilator lint_on UNUSEDSIGNAL */
+wire [8:0]         rise_c = rise_full_c[18:10];
+wire [8:0]         rise_s = rise_full_s[18:10];
 wire signed [12:0] magnitude_c = {1'b0, base_c + {3'd0, rise_c}};
 wire signed [12:0] magnitude_s = {1'b0, base_s + {3'd0, rise_s}};
 
