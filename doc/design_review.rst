@@ -179,18 +179,29 @@ on the frozen RTL, as it did for subchannels of one or two subcarriers and
 for pilots that a restart brings closer than four cycles, and the RTL was
 changed from those failures (``runs/rtl-short-symbols.rst``).
 
-The change still misses the rule in one pattern, found by the directed
-cases of the ``hazards_open`` run (``doc/verification.rst``, failing run):
-a subchannel on leaf A, then one to three subcarriers on leaf B cut by a
-``sym_start``, then A again. Ten of its sixteen cases fail, for example
-case 0 (``value mismatch at symbol 11 subcarrier 0 ... leaf 16 subch 0:
-seen q 4129, expected 4154``), and in case 8 (symbols of 1, 5, ..., 29
-subcarriers on two alternating leaves) leaf 15 is wrong the next time it
-plays. From reading ``ubc_state_engine.v``, a boundary one or two cycles
-after the previous one overwrites ``outgoing_leaf`` before the first leaf's
-state has come back, and a leaf that returns that soon is fetched before its
-state reaches the write-back register. This is an open design fault. It
-needs ``sym_start`` within three subcarriers of the previous one, which an
-FFT that sends whole symbols never gives. With pilots in every cycle,
-which only a chain of one-subcarrier symbols gives, the n - 2 rule cannot
-be met exactly either.
+The hazard cases of verification found the rule missed in one more
+pattern: a leaf that comes back within a few subcarriers of leaving, such
+as a subchannel on leaf A, one to three subcarriers on leaf B cut by a
+``sym_start``, then A again. The phase loop had one register for the state
+that was left, so a second boundary within the loop latency dropped the
+first leaf's updates still in flight, and a leaf that came back before its
+final state reached the state engine's write-back register was loaded from
+the older copy in the SRAM. Ten of the sixteen hazard cases failed. The
+phase loop now keeps up to two states that were left, each with its leaf,
+until the state engine takes them, and a leaf that is loaded while its state
+waits in a slot comes back from there (``runs/rtl-return-hazard.rst``).
+Eight of the ten cases pass since and joined the sign-off runs.
+
+Two limits stay, and the rule "later reads" of the specification is missed
+in them. The update of a pilot lands six cycles after the pilot enters the
+equalizer, and the equalizer can take a late update one cycle after its
+input register at most. A leaf that comes back fewer than five cycles after
+its last pilot therefore starts with a state that lacks that pilot's update
+(cases 5 and 7 of the failing run ``hazards_open``, two and four cycles),
+and for the same reason the n - 2 rule cannot be met when the pilots of one
+sequence come closer than five cycles. Three leaves that each leave within
+about six cycles, while the oldest one's last update is in flight, lose
+that oldest state, since there are two slots. Every one of these needs a
+``sym_start`` within a few subcarriers of the one before, which an FFT that
+sends whole symbols never gives. Meeting the rule there would take a stall
+of the sample stream, which the interface does not have.

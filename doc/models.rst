@@ -88,7 +88,11 @@ every subchannel start is treated alike, so a ``sym_start`` in the middle of a
 symbol that cuts a subchannel short is not covered, and after a reset the
 branch finds subcarrier 0 at once instead of waiting for ``sym_start``. The
 sweep lasts 16 edges or any number more instead of 256, one reset is allowed
-per run, and the sequencer's edges 1 and 2 are folded into edge 0.
+per run, and the sequencer's edges 1 and 2 are folded into edge 0. The
+phase loop's second slot for a state that was left, and the ready signal
+with which the state engine takes a slot, serve only subchannels cut short,
+and came later from the hazard runs (``runs/rtl-return-hazard.rst``). The
+model keeps one outgoing state, which is what whole subchannels need.
 
 Grant frames
 ------------
