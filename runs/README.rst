@@ -259,6 +259,16 @@ its record in this folder. Figures are at the slow corner
      - 0 (router)
      - 928.32 x 926.10 die, 57.4% start
      - layout-frozen-core.rst
+   * - rtl-return-hazard, a leaf back within the loop latency
+     - 558d346, 45fecaf
+     - partition routed, sign-off slack of the partition, bench of both levels
+     - -0.060, then +0.329 (sign-off)
+     - 
+     - +0.083 (sign-off, fast)
+     - 
+     - 
+     - 18,269 cells (synthesis)
+     - rtl-return-hazard.rst
    * - signoff-clean, make signoff on a clean clone
      - 4b4b9ce
      - GDS and full sign-off of both levels, checks, hand-off views
