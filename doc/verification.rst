@@ -304,20 +304,25 @@ for the three that follow another.
      - models: last word in the ``sym_start`` cycle
      - 9,107
    * - ``hazards`` (after ``underrun``)
-     - leaf A on subchannel 0 and a subchannel of 4 or 6 subcarriers of
-       another leaf, cut by ``sym_start``, then A on subchannel 0 again, so
-       that the write-back of (A, 0) lands around the read of the same pair;
-       subchannel 0 whole or cut after 30 subcarriers and then the same leaf;
-       one leaf restarted right after each of its pilots (symbols of 1, 5,
-       ..., 29 subcarriers); a leaf on subchannel 1 cut after 30 and back on
-       subchannels 0 and 1 of the next symbol. Then one leaf on subchannel 0
+     - leaf A on subchannel 0 and a subchannel of 1 to 4 or 6 subcarriers
+       of another leaf, cut by ``sym_start``, then A on subchannel 0 again,
+       so that the write-back of (A, 0) lands around the read of the same
+       pair; A on subchannel 2 and 1 or 2 subcarriers of B on subchannel 3,
+       then A on subchannel 0; A, one subcarrier of B, a symbol of one
+       subcarrier of C, then A; subchannel 0 whole or cut after 30
+       subcarriers and then the same leaf; one leaf restarted right after
+       each of its pilots (symbols of 1, 5, ..., 29 subcarriers), and two
+       leaves alternating in the same way; a leaf on subchannel 1 cut after
+       pilot 28 and back on it for one subcarrier in the next symbol, or cut
+       after 30 and back on subchannels 0 and 1. Then one leaf on subchannel 0
        alone, ``rst_dsp_n`` in its traffic and the same leaf first after the
        reset, whose coefficient must be the swept zero and not the value the
        estimator wrote back before. Once every branch is back in the mask,
        leaves 0 to 15 play again from their swept state.
        ``+hazard_case=N`` runs case N alone
-     - mutants top 15, partition 90
-     - 25,170
+     - mutants top 15, partition 90; eight cases of the failing run, which
+       pass on commit 558d346
+     - 29,811
    * - ``misaligned``
      - five subcarriers outside a symbol (guard, ``ALIGN_ERROR``, cleared),
        then branch 1 a cycle late and branch 2 missing one valid. From the
@@ -393,7 +398,7 @@ for the three that follow another.
      - 25,455
 
 The twelve runs, with ``bist_resets``, ``short_symbols``, ``mode_phases``
-and ``hazards`` chained into four of them, take about 347,000 cycles
+and ``hazards`` chained into four of them, take about 352,000 cycles
 together.
 
 Failing run

@@ -2683,21 +2683,21 @@ module ubc_tb;
     // One leaf back on subchannel 0 right after a subchannel of 1 to 4
     // subcarriers of another, so the coefficient write-back of (A, 0) lands
     // just before, at or after the read of the same pair
-    hazard_case("A, B of 1, A on the same pair", 1, '{33, FULL}, '{16, 16}, '{17, -1}, '{16, -1});
-    hazard_case("A, B of 2, A on the same pair", 1, '{34, FULL}, '{18, 18}, '{19, -1}, '{18, -1});
-    hazard_case("A, B of 3, A on the same pair", 1, '{35, FULL}, '{20, 20}, '{21, -1}, '{20, -1});
+    hazard_case("A, B of 1, A on the same pair", 0, '{33, FULL}, '{16, 16}, '{17, -1}, '{16, -1});
+    hazard_case("A, B of 2, A on the same pair", 0, '{34, FULL}, '{18, 18}, '{19, -1}, '{18, -1});
+    hazard_case("A, B of 3, A on the same pair", 0, '{35, FULL}, '{20, 20}, '{21, -1}, '{20, -1});
     hazard_case("A, B of 4, A on the same pair", 0, '{36, FULL}, '{22, 22}, '{23, -1}, '{22, -1});
     hazard_case("A, B of 6, A on the same pair", 0, '{38, FULL}, '{24, 24}, '{25, -1}, '{24, -1});
     hazard_case("A whole, A on the same pair", 0, '{32, FULL}, '{26, 26}, '{-1, -1}, '{-1, -1});
     hazard_case("A cut after 30, A on the same pair", 0, '{30, FULL}, '{27, 27}, '{-1, -1}, '{-1, -1});
 
     // A leaf that returns on another subchannel one or two cycles after it left
-    hazard_case("A, B of 1, A from subchannel 2", 1, '{97, FULL}, '{-1, 28}, '{29, -1}, '{28, -1});
-    hazard_case("A, B of 2, A from subchannel 2", 1, '{98, FULL}, '{-1, 30}, '{31, -1}, '{30, -1});
+    hazard_case("A, B of 1, A from subchannel 2", 0, '{97, FULL}, '{-1, 28}, '{29, -1}, '{28, -1});
+    hazard_case("A, B of 2, A from subchannel 2", 0, '{98, FULL}, '{-1, 30}, '{31, -1}, '{30, -1});
 
     // Whole symbols of one or a few subcarriers between the two visits
     hazard_case("A cut after pilot 28, B of 1, A", 1, '{29, 1, FULL}, '{32, 33, 32}, '{-1, -1, -1}, '{-1, -1, -1});
-    hazard_case("A, B of 1, C of 1, A", 1, '{33, 1, FULL}, '{34, 36, 34}, '{35, -1, -1}, '{34, -1, -1});
+    hazard_case("A, B of 1, C of 1, A", 0, '{33, 1, FULL}, '{34, 36, 34}, '{35, -1, -1}, '{34, -1, -1});
     hazard_case("A cut after 30, B of 1, C of 1, A", 1, '{30, 1, 1, FULL}, '{37, 38, 39, 37},
                 '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
 
@@ -2705,13 +2705,13 @@ module ubc_tb;
     hazard_case("A restarted after each pilot", 0, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
                 '{40, 40, 40, 40, 40, 40, 40, 40, 40}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
-    hazard_case("A and B restarted after each pilot", 1, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
+    hazard_case("A and B restarted after each pilot", 0, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
                 '{41, 42, 41, 42, 41, 42, 41, 42, 41}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
 
     // The odd coefficient SRAM: (A, 1) cut after its pilot 28 and read again
     // as soon as a restarted symbol can reach subchannel 1
-    hazard_case("A on subchannel 1 cut after pilot 28, B of 1, A", 1, '{61, 33, FULL}, '{44, 45, 45},
+    hazard_case("A on subchannel 1 cut after pilot 28, B of 1, A", 0, '{61, 33, FULL}, '{44, 45, 45},
                 '{43, 43, -1}, '{-1, 45, -1});
     hazard_case("A on subchannel 1 cut after 30, A on 0 and 1", 0, '{62, 33, FULL}, '{47, 46, 46},
                 '{46, 46, -1}, '{-1, -1, -1});
