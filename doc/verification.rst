@@ -404,14 +404,28 @@ together.
 Failing run
 -----------
 
-Ten more hazard cases fail on the current RTL. They are kept out of the
-sign-off runs, because one failing run stops sign-off before coverage and
-mutants, and they run as ``+test=hazards_open`` (``make sim
-TEST=hazards_open`` in the project's simulator, or the Verilator build of the
-bench), with ``+hazard_case=N`` for case N alone. Each one brings a leaf back
-within one to three cycles of leaving it, which the rule "later reads" of
-"Short subchannels and restarted symbols" in :doc:`specification` covers.
-The first mismatch of each case, run alone in the Verilator build:
+Seven hazard cases are kept out of the sign-off runs, because one failing
+run stops sign-off before coverage and mutants. They run as
+``+test=hazards_open`` (``make sim TEST=hazards_open`` in the project's
+simulator, or the Verilator build of the bench), with ``+hazard_case=N`` for
+case N alone, which plays every other case as full symbols. Each one breaks a
+rule of "Short subchannels and restarted symbols" in :doc:`specification`:
+"later reads" for cases 0 to 3 and "group state" for cases 4 to 6.
+
+Cases 0 and 1 bring a leaf back two and four cycles after its last pilot
+entered the equalizer, before that pilot's update has landed. Cases 2 and 3
+make three or more leaves leave within a few cycles, each with an update in
+flight, and then play each of them again. The phase loop keeps only two
+left states, so the oldest one is dropped without a write-back and its next
+fetch reads the state from before that subchannel. Cases 4 to 6 bring pilot
+n of one sequence less than 5 cycles after pilot n - 2, while update
+n - 2 is still in flight. In cases 2 to 6 every leaf has played subchannel 0
+whole before, because a leaf with a zero coefficient makes no update in
+group 0 and a state error would not show. The explanations come from
+reading the RTL and were not confirmed by probing inside the design.
+
+The first mismatch of each case, run alone in the Verilator build of commit
+558d346 with this bench:
 
 .. list-table::
    :header-rows: 1
@@ -421,45 +435,36 @@ The first mismatch of each case, run alone in the Verilator build:
      - sequence
      - first mismatch
    * - 0
-     - A (leaf 16) whole on subchannel 0, one subcarrier of B on
-       subchannel 1, A on subchannel 0 of the next symbol
-     - symbol 11 subcarrier 0, Q 4129 where 4154 is expected, and the rest
-       of the subchannel (32 words)
-   * - 1, 2
-     - as case 0 with two and three subcarriers of B
-     - subcarrier 0 of the returning subchannel, 32 words each
-   * - 3, 4
-     - A on subchannel 2, one or two subcarriers of B on subchannel 3, A on
-       subchannel 0
-     - subcarrier 4 (group 1) of the returning subchannel, 28 words each
-   * - 5
      - A cut after pilot 28, a symbol of one subcarrier of B, A
-     - symbol 22 subcarrier 0, Q 4190 where 4193 is expected
-   * - 6, 7
-     - A, one subcarrier of B, a symbol of one subcarrier of C, A
-     - subcarrier 0 of the returning subchannel
-   * - 8
-     - symbols of 1, 5, ..., 29 subcarriers with leaves A and B alternating
-     - leaf 15, on subchannel 15 of the symbol before them, is wrong the
-       next time it plays (symbol 38 subcarrier 480, I -2009 where -1999
-       is expected)
-   * - 9
-     - case 0 on the odd coefficient SRAM: A on subchannel 1 cut after
-       pilot 28, then B whole on subchannel 0 and one subcarrier of A on
-       subchannel 1, then B on subchannel 0
-     - symbol 41 subcarrier 0, Q 3788 where 3796 is expected
+     - none alone or whole. The state error does not reach the output words
+       with the symbols that the run plays around it
+   * - 1
+     - A cut after 30, symbols of one subcarrier of B and of C, A
+     - none alone. Run whole, symbol 16 subcarrier 0, Q 5075 where 5093 is
+       expected, 4 words
+   * - 2
+     - B, C and D whole on subchannel 0, A cut after pilot 28, symbols of
+       one subcarrier of B, C and D, then A to D on subchannels 1 to 4
+     - symbol 24 subcarrier 36 (A, group 1), Q 4096 where 4118 is
+       expected, 56 words
+   * - 3
+     - as case 2 with A whole and symbols of two subcarriers
+     - symbol 32 subcarrier 68 (B, group 1), Q 4048 where 4078 is
+       expected, 28 words
+   * - 4
+     - A cut after pilot 28, a symbol of one subcarrier of A, A
+     - symbol 35 subcarrier 0, Q 4127 where 4133 is expected, 8 words
+   * - 5
+     - A whole on subchannel 0, three symbols of one subcarrier of A, A
+     - symbol 39 subcarrier 0, Q 4523 where 4531 is expected, 9 words
+   * - 6
+     - as case 5 with symbols of two subcarriers
+     - symbol 44 subcarrier 0, I 1888 where 1892 is expected, 5 words
 
-Cases 0 to 2 pass with four or six subcarriers of B instead (the ``hazards``
-run). From reading the RTL, the state engine
-loads its outgoing leaf register again at a boundary that comes one or two
-cycles after the one before, while the first leaf's final state is still on
-its way back from the phase loop, and a leaf that returns that soon is
-fetched before its state has reached the write-back register. Case 8 shows
-the first. This was not confirmed by probing inside the design.
-
-Run whole, ``hazards_open`` stops after 340 failed checks, with the same
-first mismatch (case 0) in the Verilator build and in ``make sim
-TEST=hazards_open``. ``make sim TEST=hazards`` passes.
+Run whole, ``hazards_open`` ends with 104 value mismatches, the first in
+case 1, with the same first line in the Verilator build and in ``make sim
+TEST=hazards_open``. ``hazards`` passes in both, chained after ``underrun``,
+alone, and with each of its 14 cases alone in the Verilator build.
 
 Not covered by the bench
 ------------------------

@@ -2666,6 +2666,27 @@ module ubc_tb;
     frame_pattern(0, slot, pattern, -1, -1);
   endfunction
 
+  // Leaves that a case puts on further subchannels of its last symbol
+  typedef struct {
+    int symbol;
+    int subchannel;
+    int leaf;
+  } hazard_leaf_t;
+
+  hazard_leaf_t hazard_leaves [$];
+
+  function automatic void hazard_return(bit open, int subchannels [$], int leaves [$]);
+    hazard_leaf_t entry;
+    if (open != hazard_open)
+      return;
+    foreach (subchannels[k]) begin
+      entry.symbol = hazard_symbols.size() - 1;
+      entry.subchannel = subchannels[k];
+      entry.leaf = leaves[k];
+      hazard_leaves.push_back(entry);
+    end
+  endfunction
+
   task automatic run_hazards(bit open);
     localparam int FULL = 512;
     localparam int STALE_LEAF = 62;
@@ -2679,6 +2700,7 @@ module ubc_tb;
     hazard_case_first.delete();
     hazard_case_name.delete();
     hazard_open = open;
+    hazard_leaves.delete();
 
     // One leaf back on subchannel 0 right after a subchannel of 1 to 4
     // subcarriers of another, so the coefficient write-back of (A, 0) lands
@@ -2716,10 +2738,35 @@ module ubc_tb;
     hazard_case("A on subchannel 1 cut after 30, A on 0 and 1", 0, '{62, 33, FULL}, '{47, 46, 46},
                 '{46, 46, -1}, '{-1, -1, -1});
 
+    // Three or more leaves leaving within a few cycles, each with a pilot
+    // update in flight, and then each of them again in one symbol. Every
+    // leaf plays subchannel 0 whole first, so that its coefficient there is
+    // set and its updates in the short symbols move its state.
+    hazard_case("A cut after pilot 28, B, C and D of 1, each again", 1,
+                '{32, 32, 32, 29, 1, 1, 1, FULL}, '{49, 50, 51, 48, 49, 50, 51, -1},
+                '{-1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1});
+    hazard_return(1, '{1, 2, 3, 4}, '{48, 49, 50, 51});
+    hazard_case("A whole, B, C and D of 2, each again", 1,
+                '{32, 32, 32, 32, 2, 2, 2, FULL}, '{53, 54, 55, 52, 53, 54, 55, -1},
+                '{-1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1});
+    hazard_return(1, '{1, 2, 3, 4}, '{52, 53, 54, 55});
+
+    // Pilots of one sequence closer than 5 cycles, on a leaf whose
+    // coefficient is set, so the group state of pilot n comes from update
+    // n - 2 while that update is still in flight
+    hazard_case("A cut after pilot 28, A of 1, A", 1, '{29, 1, FULL}, '{56, 56, 56},
+                '{-1, -1, -1}, '{-1, -1, -1});
+    hazard_case("A whole, A of 1 three times, A", 1, '{32, 1, 1, 1, FULL}, '{57, 57, 57, 57, 57},
+                '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
+    hazard_case("A whole, A of 2 three times, A", 1, '{32, 2, 2, 2, FULL}, '{58, 58, 58, 58, 58},
+                '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
+
     case_count = hazard_case_first.size();
     frame_random(0, 0, 127, 0, 11, 0, 0, 16);
     for (int k = 0; k < hazard_symbols.size(); k++)
       hazard_slot(first_slot + k, hazard_symbols[k]);
+    foreach (hazard_leaves[k])
+      frame_entry(0, first_slot + hazard_leaves[k].symbol, hazard_leaves[k].subchannel, hazard_leaves[k].leaf, 0, 0);
 
     // After the cases, one leaf on subchannel 0 alone, so its write-back is
     // the last one before the reset and its read the first one after it
