@@ -314,15 +314,18 @@ for the three that follow another.
        each of its pilots (symbols of 1, 5, ..., 29 subcarriers), and two
        leaves alternating in the same way; a leaf on subchannel 1 cut after
        pilot 28 and back on it for one subcarrier in the next symbol, or cut
-       after 30 and back on subchannels 0 and 1. Then one leaf on subchannel 0
+       after 30 and back on subchannels 0 and 1; a whole subchannel of A,
+       then one subcarrier of A and one or two of B, so that B leaves while
+       A's last update is one or two cycles old, and both back in the next
+       full symbol. Then one leaf on subchannel 0
        alone, ``rst_dsp_n`` in its traffic and the same leaf first after the
        reset, whose coefficient must be the swept zero and not the value the
        estimator wrote back before. Once every branch is back in the mask,
        leaves 0 to 15 play again from their swept state.
        ``+hazard_case=N`` runs case N alone
-     - mutants top 15, partition 90; eight cases of the failing run, which
-       pass on commit 558d346
-     - 29,811
+     - mutants top 15, 27, 104 and 109, partition 25, 90 and 109; eight
+       cases of the failing run, which pass on commit 558d346
+     - 30,904
    * - ``misaligned``
      - five subcarriers outside a symbol (guard, ``ALIGN_ERROR``, cleared),
        then branch 1 a cycle late and branch 2 missing one valid. From the
@@ -398,7 +401,7 @@ for the three that follow another.
      - 25,455
 
 The twelve runs, with ``bist_resets``, ``short_symbols``, ``mode_phases``
-and ``hazards`` chained into four of them, take about 352,000 cycles
+and ``hazards`` chained into four of them, take about 353,000 cycles
 together.
 
 Failing run

@@ -2761,6 +2761,18 @@ module ubc_tb;
     hazard_case("A whole, A of 2 three times, A", 1, '{32, 2, 2, 2, FULL}, '{58, 58, 58, 58, 58},
                 '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
 
+    // Two leaves leaving in consecutive cycles, the first one's last update
+    // still in flight when the second one leaves, then both again later. A
+    // plays a whole subchannel first, so that the pilot of its short visit
+    // sees the symbol's phase step with a set coefficient and its update is
+    // large.
+    hazard_case("A whole, A of 1, B of 1, A and B later", 0, '{32, 1, 1, FULL}, '{61, 61, -1, 3},
+                '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
+    hazard_return(0, '{1, 2}, '{61, 0});
+    hazard_case("A whole, A of 1, B of 2, A and B later", 0, '{32, 1, 2, FULL}, '{60, 60, -1, 3},
+                '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
+    hazard_return(0, '{1, 2}, '{60, 0});
+
     case_count = hazard_case_first.size();
     frame_random(0, 0, 127, 0, 11, 0, 0, 16);
     for (int k = 0; k < hazard_symbols.size(); k++)
