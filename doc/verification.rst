@@ -210,6 +210,11 @@ RTL or to the bench under which the check fails. To repeat one, apply the patch 
      - hazards
      - the first read of a leaf after ``rst_dsp_n`` takes the coefficient
        that was written back before the reset
+   * - ``bench_parked_update_lost.patch``
+     - hazards
+     - an update in flight when its state is pushed into the parked slot
+       lands in the outgoing slot. First mismatch in case 9 (leaf 34),
+       and cases 14 and 15 fail alone
 
 Runs
 ----
@@ -518,13 +523,13 @@ cleared by ``FLAG_CLEAR``), and every ring byte and TAP bit is compared.
 Configuration values differ in every field from the defaults.
 
 The figures below come from sign-off runs of the bench
-(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
--j 3``) on the current RTL, which has the forwarding and queued shadows for
-short and restarted subchannels. The rows "before" are the bench of commit
-4b4b9ce, without the ``hazards`` run. The rows "after" add it, run folders
-``top.mut`` and ``branch.mut`` of the build of commit 092dd54. Every run of
-both benches passes with no mutant on, ``short_symbols`` included. The draw
-is sign-off's own, with no other seed.
+(``signoff run signoff/NAME.toml --only design,bench,coverage,mutants -j 3``)
+on the RTL of commit 558d346, which keeps two left states in the phase loop.
+That change moved the draw. The rows "before" are the bench of commit
+558d346. The rows "after" are the bench of commit e48ed9b, whose ``hazards``
+run holds the eight hazard cases that pass on that RTL, run folders
+``top.mut`` and ``branch.mut`` of its build. Every run of both benches passes
+with no mutant on. The draw is sign-off's own, with no other seed.
 
 .. list-table::
    :header-rows: 1
@@ -538,44 +543,47 @@ is sign-off's own, with no other seed.
      - run time of the twelve runs
    * - ``ubc_top``
      - before
-     - 98.6%
-     - 95.2%
+     - 97.6%
+     - 92.7%
      - 23 of 30
-     - 19 of 20
-     - 9.1 s
+     - 17 of 20
+     - 12.0 s
    * - ``ubc_top``
      - after
-     - 98.6%
-     - 95.2%
+     - 98.7%
+     - 95.6%
      - 24 of 30
-     - 19 of 20
-     - 7.9 s
+     - 18 of 20
+     - 12.5 s
    * - ``ubc_branch``
      - before
-     - 98.9%
-     - 95.6%
-     - 23 of 30
-     - 18 of 20
-     - 8.9 s
+     - 97.0%
+     - 91.1%
+     - 22 of 30
+     - 17 of 20
+     - 10.9 s
    * - ``ubc_branch``
      - after
-     - 98.9%
-     - 95.6%
+     - 99.0%
+     - 96.2%
      - 23 of 30
-     - 19 of 20
-     - 9.4 s
+     - 18 of 20
+     - 12.7 s
 
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
-twelve runs, taken with other jobs on the machine. The partition's count of
-30 leaves out one mutant that sign-off proved equivalent.
+twelve runs, taken with other jobs on the machine. The whole bench step,
+with the bench's build, took 279 s at the top and 260 s in the partition in
+the runs "after". The partition's count of 30 leaves out one mutant that
+sign-off proved equivalent, and each control count of 20 leaves out one or
+two.
 
 Both levels still miss the bar of 26 for all modules, at 24 and 23 of 30,
-and meet the control bar. The ``hazards`` run catches top 15 and partition
-90 (control), both in the age check of the coefficient forwarding, with the
-reset after a write-back of the leaf that is read first. The table gives
-every survivor of the current draw, the runs aimed at it, and why it stays.
-The ten cases of ``hazards_open`` are not counted, since sign-off runs only
-a bench that passes.
+and meet the control bar. The moved hazard cases catch top 27 and 104
+(control) and partition 25 and 109 (control), all in the slots of the phase
+loop. The table gives every survivor of the current draw, the caught
+mutants that the hazard cases were written for, the runs aimed at each and
+why it stays. The seven cases of ``hazards_open`` are not counted, since
+sign-off runs only a bench that passes.
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +604,26 @@ a bench that passes.
      - the write age of the coefficient store set to 1 in every cycle
      - ``hazards``
      - caught, in the same way
+   * - top 27
+     - ``~nx_burst`` inverted in the return from the outgoing slot of
+       ``u_branch2``'s phase loop
+     - ``hazards``
+     - caught. A leaf back within a few cycles of leaving is loaded from
+       the state engine's older copy instead of its slot
+   * - top 104 (control)
+     - the phase loop's write-back never taken in ``u_branch2``
+     - ``hazards``
+     - caught. The slots stay busy, so the outgoing state is written back
+       only when the next leaf pushes it into the parked slot
+   * - partition 25
+     - the outgoing slot always seen with an update in flight
+     - ``hazards``
+     - caught, in the same way
+   * - partition 109 (control)
+     - the parked slot's gain never chosen as the base of an update
+     - ``hazards``
+     - caught. An update that lands in the parked slot starts from the
+       outgoing slot's gain
    * - top 6
      - the state sweep address of ``u_branch1`` without reset
      - ``hazards`` (``rst_dsp_n`` after leaves 0 to 15 were written back,
@@ -605,10 +633,12 @@ a bench that passes.
        reset were written during the reset. After a reset that finds the
        address at 0 or within a sweep, and after power-up with the address
        at all zeros or all ones, every word is swept. Only another power-up
-       value leaves words unswept. Sign-off's mutant build of ``top.mut``
-       with ``+signoff_mutant=6`` shows this: with ``+verilator+rand+reset+2``
-       the ``hazards`` run fails at symbol 4 (leaf 2, subchannel 3), and
-       with ``+verilator+rand+reset+0`` or ``+1`` it passes
+       value leaves words unswept. A Verilator build of the bench on the
+       mutated RTL of the run "after" shows this with
+       ``+signoff_mutant=6``: with ``+verilator+rand+reset+2`` the run
+       ``test=underrun,then=hazards`` fails at symbol 49 (leaf 1,
+       subchannel 0, still in ``underrun``), and with
+       ``+verilator+rand+reset+0`` or ``+1`` it passes
    * - top 17
      - ``test_mode`` inverted in the reset synchronizer of ``u_branch2``
      - ``pair``, ``mode_phases``
@@ -643,12 +673,26 @@ a bench that passes.
      - ``ret_power`` never exceeds 8,192. The power term is at most 8,192
        and G never exceeds 16,384, since the gain law cannot raise a gain
        of 16,384 or less above 16,384 and the sweep starts it there
-   * - top 111 (control)
-     - the write-back capture condition of ``u_branch3`` inverted
-     - ``hazards``
-     - the write-back register takes the outgoing leaf two cycles before
-       its state. Only a fetch of that leaf within those cycles sees it,
-       which is the sequence of ``hazards_open``
+   * - top 109 (control)
+     - ``seq_break`` inverted in the parked tags of ``u_branch1``'s phase
+       loop
+     - ``hazards`` cases 14 and 15
+     - in a simulation of the bench in the project's simulator on
+       sign-off's mutated RTL of the run "after" (``+signoff_mutant=109``),
+       case 15 fails, with leaf 0 on subchannel 2 off in 7 words. Only the
+       tag of stage 3 is mutated, so the push must come when the outgoing
+       leaf's last update is three edges old, which the symbol of two
+       subcarriers of B gives. Case 14, with one subcarrier, passes under
+       the mutant in a Verilator build of the same RTL
+   * - top 106 (control), partition 95 (control)
+     - the phase loop's ``active_leaf`` loaded in every cycle, not only at
+       a load
+     - every run
+     - it loads the leaf of the state engine's last shadow stage, which
+       changes only when a descriptor reaches its boundary, so it holds the
+       loaded leaf as before. At a continuing boundary the leaf is the same,
+       and after a guard boundary ``active_leaf`` is read only once a later
+       load has set it again
    * - partition 6
      - the BIST write enable of the odd coefficient SRAM stuck at 1
      - the BIST fault runs
@@ -681,7 +725,7 @@ a bench that passes.
        fetch, so the line's head holds a subchannel's coefficient for one
        cycle only. The estimator takes it in exactly that cycle, six cycles
        after the fetch, through the fixed delay line
-   * - partition 26
+   * - partition 27
      - the leaf compare of the active-state check stuck at 1
      - ``hazards``, ``short_symbols``, ``leaf_patterns``
      - the check differs only when ``from_active`` is set and the active
@@ -689,13 +733,13 @@ a bench that passes.
        broadcast before had the same leaf, and the branch takes every
        broadcast at its boundary in order, so the active leaf is that one
        whenever it is valid
-   * - partition 28
+   * - partition 29
      - BIST goes from its last element straight to done
      - ``bist`` with ``+bist_resets``, the BIST fault runs
      - ``done`` rises two cycles early and the last reads are still
        compared, so ``fail`` follows two cycles later. The status reaches
        the TAP through a synchronizer and is read many cycles later
-   * - partition 98 (control)
+   * - partition 100 (control)
      - the BIST fail register stuck at 0
      - the BIST fault runs
      - no input can set it without a faulty macro
