@@ -528,8 +528,10 @@ on the RTL of commit 558d346, which keeps two left states in the phase loop.
 That change moved the draw. The rows "before" are the bench of commit
 558d346. The rows "after" are the bench of commit e48ed9b, whose ``hazards``
 run holds the eight hazard cases that pass on that RTL, run folders
-``top.mut`` and ``branch.mut`` of its build. Every run of both benches passes
-with no mutant on. The draw is sign-off's own, with no other seed.
+``top.mut`` and ``branch.mut`` of its build. The rows "last" are the bench
+of commit fabebe1, with hazard cases 14 and 15 added, run folders
+``top.mut2`` and ``branch.mut2``. Every run of these benches passes with no
+mutant on. The draw is sign-off's own, with no other seed.
 
 .. list-table::
    :header-rows: 1
@@ -555,6 +557,13 @@ with no mutant on. The draw is sign-off's own, with no other seed.
      - 24 of 30
      - 18 of 20
      - 12.5 s
+   * - ``ubc_top``
+     - last
+     - 98.7%
+     - 95.6%
+     - 24 of 30
+     - 19 of 20
+     - 12.9 s
    * - ``ubc_branch``
      - before
      - 97.0%
@@ -569,18 +578,25 @@ with no mutant on. The draw is sign-off's own, with no other seed.
      - 23 of 30
      - 18 of 20
      - 12.7 s
+   * - ``ubc_branch``
+     - last
+     - 99.0%
+     - 96.2%
+     - 23 of 30
+     - 18 of 20
+     - 12.8 s
 
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
 twelve runs, taken with other jobs on the machine. The whole bench step,
 with the bench's build, took 279 s at the top and 260 s in the partition in
-the runs "after". The partition's count of 30 leaves out one mutant that
+the runs "after", and 268 s and 263 s in the runs "last". The partition's count of 30 leaves out one mutant that
 sign-off proved equivalent, and each control count of 20 leaves out one or
 two.
 
 Both levels still miss the bar of 26 for all modules, at 24 and 23 of 30,
 and meet the control bar. The moved hazard cases catch top 27 and 104
 (control) and partition 25 and 109 (control), all in the slots of the phase
-loop. The table gives every survivor of the current draw, the caught
+loop, and case 15 catches top 109 (control). The table gives every survivor of the current draw, the caught
 mutants that the hazard cases were written for, the runs aimed at each and
 why it stays. The seven cases of ``hazards_open`` are not counted, since
 sign-off runs only a bench that passes.
@@ -677,13 +693,11 @@ sign-off runs only a bench that passes.
      - ``seq_break`` inverted in the parked tags of ``u_branch1``'s phase
        loop
      - ``hazards`` cases 14 and 15
-     - in a simulation of the bench in the project's simulator on
-       sign-off's mutated RTL of the run "after" (``+signoff_mutant=109``),
-       case 15 fails, with leaf 0 on subchannel 2 off in 7 words. Only the
-       tag of stage 3 is mutated, so the push must come when the outgoing
-       leaf's last update is three edges old, which the symbol of two
-       subcarriers of B gives. Case 14, with one subcarrier, passes under
-       the mutant in a Verilator build of the same RTL
+     - caught by case 15 in the runs "last". Only the tag of stage 3 is
+       mutated, so the push must come when the outgoing leaf's last update
+       is three edges old, which the symbol of two subcarriers of B gives.
+       Case 14, with one subcarrier, passes under the mutant in a Verilator
+       build of the same mutated RTL
    * - top 106 (control), partition 95 (control)
      - the phase loop's ``active_leaf`` loaded in every cycle, not only at
        a load
