@@ -210,6 +210,11 @@ RTL or to the bench under which the check fails. To repeat one, apply the patch 
      - hazards
      - the first read of a leaf after ``rst_dsp_n`` takes the coefficient
        that was written back before the reset
+   * - ``bench_parked_update_lost.patch``
+     - hazards
+     - an update in flight when its state is pushed into the parked slot
+       lands in the outgoing slot. First mismatch in case 9 (leaf 34),
+       and cases 14 and 15 fail alone
 
 Runs
 ----
@@ -304,20 +309,28 @@ for the three that follow another.
      - models: last word in the ``sym_start`` cycle
      - 9,107
    * - ``hazards`` (after ``underrun``)
-     - leaf A on subchannel 0 and a subchannel of 4 or 6 subcarriers of
-       another leaf, cut by ``sym_start``, then A on subchannel 0 again, so
-       that the write-back of (A, 0) lands around the read of the same pair;
-       subchannel 0 whole or cut after 30 subcarriers and then the same leaf;
-       one leaf restarted right after each of its pilots (symbols of 1, 5,
-       ..., 29 subcarriers); a leaf on subchannel 1 cut after 30 and back on
-       subchannels 0 and 1 of the next symbol. Then one leaf on subchannel 0
+     - leaf A on subchannel 0 and a subchannel of 1 to 4 or 6 subcarriers
+       of another leaf, cut by ``sym_start``, then A on subchannel 0 again,
+       so that the write-back of (A, 0) lands around the read of the same
+       pair; A on subchannel 2 and 1 or 2 subcarriers of B on subchannel 3,
+       then A on subchannel 0; A, one subcarrier of B, a symbol of one
+       subcarrier of C, then A; subchannel 0 whole or cut after 30
+       subcarriers and then the same leaf; one leaf restarted right after
+       each of its pilots (symbols of 1, 5, ..., 29 subcarriers), and two
+       leaves alternating in the same way; a leaf on subchannel 1 cut after
+       pilot 28 and back on it for one subcarrier in the next symbol, or cut
+       after 30 and back on subchannels 0 and 1; a whole subchannel of A,
+       then one subcarrier of A and one or two of B, so that B leaves while
+       A's last update is one or two cycles old, and both back in the next
+       full symbol. Then one leaf on subchannel 0
        alone, ``rst_dsp_n`` in its traffic and the same leaf first after the
        reset, whose coefficient must be the swept zero and not the value the
        estimator wrote back before. Once every branch is back in the mask,
        leaves 0 to 15 play again from their swept state.
        ``+hazard_case=N`` runs case N alone
-     - mutants top 15, partition 90
-     - 25,170
+     - mutants top 15, 27, 104 and 109, partition 25, 90 and 109; eight
+       cases of the failing run, which pass on commit 558d346
+     - 30,904
    * - ``misaligned``
      - five subcarriers outside a symbol (guard, ``ALIGN_ERROR``, cleared),
        then branch 1 a cycle late and branch 2 missing one valid. From the
@@ -393,20 +406,34 @@ for the three that follow another.
      - 25,455
 
 The twelve runs, with ``bist_resets``, ``short_symbols``, ``mode_phases``
-and ``hazards`` chained into four of them, take about 347,000 cycles
+and ``hazards`` chained into four of them, take about 353,000 cycles
 together.
 
 Failing run
 -----------
 
-Ten more hazard cases fail on the current RTL. They are kept out of the
-sign-off runs, because one failing run stops sign-off before coverage and
-mutants, and they run as ``+test=hazards_open`` (``make sim
-TEST=hazards_open`` in the project's simulator, or the Verilator build of the
-bench), with ``+hazard_case=N`` for case N alone. Each one brings a leaf back
-within one to three cycles of leaving it, which the rule "later reads" of
-"Short subchannels and restarted symbols" in :doc:`specification` covers.
-The first mismatch of each case, run alone in the Verilator build:
+Seven hazard cases are kept out of the sign-off runs, because one failing
+run stops sign-off before coverage and mutants. They run as
+``+test=hazards_open`` (``make sim TEST=hazards_open`` in the project's
+simulator, or the Verilator build of the bench), with ``+hazard_case=N`` for
+case N alone, which plays every other case as full symbols. Each one breaks a
+rule of "Short subchannels and restarted symbols" in :doc:`specification`:
+"later reads" for cases 0 to 3 and "group state" for cases 4 to 6.
+
+Cases 0 and 1 bring a leaf back two and four cycles after its last pilot
+entered the equalizer, before that pilot's update has landed. Cases 2 and 3
+make three or more leaves leave within a few cycles, each with an update in
+flight, and then play each of them again. The phase loop keeps only two
+left states, so the oldest one is dropped without a write-back and its next
+fetch reads the state from before that subchannel. Cases 4 to 6 bring pilot
+n of one sequence less than 5 cycles after pilot n - 2, while update
+n - 2 is still in flight. In cases 2 to 6 every leaf has played subchannel 0
+whole before, because a leaf with a zero coefficient makes no update in
+group 0 and a state error would not show. The explanations come from
+reading the RTL and were not confirmed by probing inside the design.
+
+The first mismatch of each case, run alone in the Verilator build of commit
+558d346 with this bench:
 
 .. list-table::
    :header-rows: 1
@@ -416,45 +443,36 @@ The first mismatch of each case, run alone in the Verilator build:
      - sequence
      - first mismatch
    * - 0
-     - A (leaf 16) whole on subchannel 0, one subcarrier of B on
-       subchannel 1, A on subchannel 0 of the next symbol
-     - symbol 11 subcarrier 0, Q 4129 where 4154 is expected, and the rest
-       of the subchannel (32 words)
-   * - 1, 2
-     - as case 0 with two and three subcarriers of B
-     - subcarrier 0 of the returning subchannel, 32 words each
-   * - 3, 4
-     - A on subchannel 2, one or two subcarriers of B on subchannel 3, A on
-       subchannel 0
-     - subcarrier 4 (group 1) of the returning subchannel, 28 words each
-   * - 5
      - A cut after pilot 28, a symbol of one subcarrier of B, A
-     - symbol 22 subcarrier 0, Q 4190 where 4193 is expected
-   * - 6, 7
-     - A, one subcarrier of B, a symbol of one subcarrier of C, A
-     - subcarrier 0 of the returning subchannel
-   * - 8
-     - symbols of 1, 5, ..., 29 subcarriers with leaves A and B alternating
-     - leaf 15, on subchannel 15 of the symbol before them, is wrong the
-       next time it plays (symbol 38 subcarrier 480, I -2009 where -1999
-       is expected)
-   * - 9
-     - case 0 on the odd coefficient SRAM: A on subchannel 1 cut after
-       pilot 28, then B whole on subchannel 0 and one subcarrier of A on
-       subchannel 1, then B on subchannel 0
-     - symbol 41 subcarrier 0, Q 3788 where 3796 is expected
+     - none alone or whole. The state error does not reach the output words
+       with the symbols that the run plays around it
+   * - 1
+     - A cut after 30, symbols of one subcarrier of B and of C, A
+     - none alone. Run whole, symbol 16 subcarrier 0, Q 5075 where 5093 is
+       expected, 4 words
+   * - 2
+     - B, C and D whole on subchannel 0, A cut after pilot 28, symbols of
+       one subcarrier of B, C and D, then A to D on subchannels 1 to 4
+     - symbol 24 subcarrier 36 (A, group 1), Q 4096 where 4118 is
+       expected, 56 words
+   * - 3
+     - as case 2 with A whole and symbols of two subcarriers
+     - symbol 32 subcarrier 68 (B, group 1), Q 4048 where 4078 is
+       expected, 28 words
+   * - 4
+     - A cut after pilot 28, a symbol of one subcarrier of A, A
+     - symbol 35 subcarrier 0, Q 4127 where 4133 is expected, 8 words
+   * - 5
+     - A whole on subchannel 0, three symbols of one subcarrier of A, A
+     - symbol 39 subcarrier 0, Q 4523 where 4531 is expected, 9 words
+   * - 6
+     - as case 5 with symbols of two subcarriers
+     - symbol 44 subcarrier 0, I 1888 where 1892 is expected, 5 words
 
-Cases 0 to 2 pass with four or six subcarriers of B instead (the ``hazards``
-run). From reading the RTL, the state engine
-loads its outgoing leaf register again at a boundary that comes one or two
-cycles after the one before, while the first leaf's final state is still on
-its way back from the phase loop, and a leaf that returns that soon is
-fetched before its state has reached the write-back register. Case 8 shows
-the first. This was not confirmed by probing inside the design.
-
-Run whole, ``hazards_open`` stops after 340 failed checks, with the same
-first mismatch (case 0) in the Verilator build and in ``make sim
-TEST=hazards_open``. ``make sim TEST=hazards`` passes.
+Run whole, ``hazards_open`` ends with 104 value mismatches, the first in
+case 1, with the same first line in the Verilator build and in ``make sim
+TEST=hazards_open``. ``hazards`` passes in both, chained after ``underrun``,
+alone, and with each of its 14 cases alone in the Verilator build.
 
 Not covered by the bench
 ------------------------
@@ -505,13 +523,15 @@ cleared by ``FLAG_CLEAR``), and every ring byte and TAP bit is compared.
 Configuration values differ in every field from the defaults.
 
 The figures below come from sign-off runs of the bench
-(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants
--j 3``) on the current RTL, which has the forwarding and queued shadows for
-short and restarted subchannels. The rows "before" are the bench of commit
-4b4b9ce, without the ``hazards`` run. The rows "after" add it, run folders
-``top.mut`` and ``branch.mut`` of the build of commit 092dd54. Every run of
-both benches passes with no mutant on, ``short_symbols`` included. The draw
-is sign-off's own, with no other seed.
+(``signoff run signoff/NAME.toml --only design,bench,coverage,mutants -j 3``)
+on the RTL of commit 558d346, which keeps two left states in the phase loop.
+That change moved the draw. The rows "before" are the bench of commit
+558d346. The rows "after" are the bench of commit e48ed9b, whose ``hazards``
+run holds the eight hazard cases that pass on that RTL, run folders
+``top.mut`` and ``branch.mut`` of its build. The rows "last" are the bench
+of commit fabebe1, with hazard cases 14 and 15 added, run folders
+``top.mut2`` and ``branch.mut2``. Every run of these benches passes with no
+mutant on. The draw is sign-off's own, with no other seed.
 
 .. list-table::
    :header-rows: 1
@@ -525,44 +545,61 @@ is sign-off's own, with no other seed.
      - run time of the twelve runs
    * - ``ubc_top``
      - before
-     - 98.6%
-     - 95.2%
+     - 97.6%
+     - 92.7%
      - 23 of 30
-     - 19 of 20
-     - 9.1 s
+     - 17 of 20
+     - 12.0 s
    * - ``ubc_top``
      - after
-     - 98.6%
-     - 95.2%
+     - 98.7%
+     - 95.6%
+     - 24 of 30
+     - 18 of 20
+     - 12.5 s
+   * - ``ubc_top``
+     - last
+     - 98.7%
+     - 95.6%
      - 24 of 30
      - 19 of 20
-     - 7.9 s
+     - 12.9 s
    * - ``ubc_branch``
      - before
-     - 98.9%
-     - 95.6%
-     - 23 of 30
-     - 18 of 20
-     - 8.9 s
+     - 97.0%
+     - 91.1%
+     - 22 of 30
+     - 17 of 20
+     - 10.9 s
    * - ``ubc_branch``
      - after
-     - 98.9%
-     - 95.6%
+     - 99.0%
+     - 96.2%
      - 23 of 30
-     - 19 of 20
-     - 9.4 s
+     - 18 of 20
+     - 12.7 s
+   * - ``ubc_branch``
+     - last
+     - 99.0%
+     - 96.2%
+     - 23 of 30
+     - 18 of 20
+     - 12.8 s
 
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
-twelve runs, taken with other jobs on the machine. The partition's count of
-30 leaves out one mutant that sign-off proved equivalent.
+twelve runs, taken with other jobs on the machine. The whole bench step,
+with the bench's build, took 279 s at the top and 260 s in the partition in
+the runs "after", and 268 s and 263 s in the runs "last". The partition's count of 30 leaves out one mutant that
+sign-off proved equivalent, and each control count of 20 leaves out one or
+two.
 
 Both levels still miss the bar of 26 for all modules, at 24 and 23 of 30,
-and meet the control bar. The ``hazards`` run catches top 15 and partition
-90 (control), both in the age check of the coefficient forwarding, with the
-reset after a write-back of the leaf that is read first. The table gives
-every survivor of the current draw, the runs aimed at it, and why it stays.
-The ten cases of ``hazards_open`` are not counted, since sign-off runs only
-a bench that passes.
+and meet the control bar. The moved hazard cases catch top 27 and 104
+(control) and partition 25 and 109 (control), all in the slots of the phase
+loop, and case 15 catches top 109 (control). The table gives every survivor of the current draw, the caught
+mutants that the hazard cases were written for, the runs aimed at each and
+why it stays. The seven cases of ``hazards_open`` are not counted, since
+sign-off runs only a bench that passes.
 
 .. list-table::
    :header-rows: 1
@@ -583,6 +620,26 @@ a bench that passes.
      - the write age of the coefficient store set to 1 in every cycle
      - ``hazards``
      - caught, in the same way
+   * - top 27
+     - ``~nx_burst`` inverted in the return from the outgoing slot of
+       ``u_branch2``'s phase loop
+     - ``hazards``
+     - caught. A leaf back within a few cycles of leaving is loaded from
+       the state engine's older copy instead of its slot
+   * - top 104 (control)
+     - the phase loop's write-back never taken in ``u_branch2``
+     - ``hazards``
+     - caught. The slots stay busy, so the outgoing state is written back
+       only when the next leaf pushes it into the parked slot
+   * - partition 25
+     - the outgoing slot always seen with an update in flight
+     - ``hazards``
+     - caught, in the same way
+   * - partition 109 (control)
+     - the parked slot's gain never chosen as the base of an update
+     - ``hazards``
+     - caught. An update that lands in the parked slot starts from the
+       outgoing slot's gain
    * - top 6
      - the state sweep address of ``u_branch1`` without reset
      - ``hazards`` (``rst_dsp_n`` after leaves 0 to 15 were written back,
@@ -592,10 +649,12 @@ a bench that passes.
        reset were written during the reset. After a reset that finds the
        address at 0 or within a sweep, and after power-up with the address
        at all zeros or all ones, every word is swept. Only another power-up
-       value leaves words unswept. Sign-off's mutant build of ``top.mut``
-       with ``+signoff_mutant=6`` shows this: with ``+verilator+rand+reset+2``
-       the ``hazards`` run fails at symbol 4 (leaf 2, subchannel 3), and
-       with ``+verilator+rand+reset+0`` or ``+1`` it passes
+       value leaves words unswept. A Verilator build of the bench on the
+       mutated RTL of the run "after" shows this with
+       ``+signoff_mutant=6``: with ``+verilator+rand+reset+2`` the run
+       ``test=underrun,then=hazards`` fails at symbol 49 (leaf 1,
+       subchannel 0, still in ``underrun``), and with
+       ``+verilator+rand+reset+0`` or ``+1`` it passes
    * - top 17
      - ``test_mode`` inverted in the reset synchronizer of ``u_branch2``
      - ``pair``, ``mode_phases``
@@ -630,12 +689,24 @@ a bench that passes.
      - ``ret_power`` never exceeds 8,192. The power term is at most 8,192
        and G never exceeds 16,384, since the gain law cannot raise a gain
        of 16,384 or less above 16,384 and the sweep starts it there
-   * - top 111 (control)
-     - the write-back capture condition of ``u_branch3`` inverted
-     - ``hazards``
-     - the write-back register takes the outgoing leaf two cycles before
-       its state. Only a fetch of that leaf within those cycles sees it,
-       which is the sequence of ``hazards_open``
+   * - top 109 (control)
+     - ``seq_break`` inverted in the parked tags of ``u_branch1``'s phase
+       loop
+     - ``hazards`` cases 14 and 15
+     - caught by case 15 in the runs "last". Only the tag of stage 3 is
+       mutated, so the push must come when the outgoing leaf's last update
+       is three edges old, which the symbol of two subcarriers of B gives.
+       Case 14, with one subcarrier, passes under the mutant in a Verilator
+       build of the same mutated RTL
+   * - top 106 (control), partition 95 (control)
+     - the phase loop's ``active_leaf`` loaded in every cycle, not only at
+       a load
+     - every run
+     - it loads the leaf of the state engine's last shadow stage, which
+       changes only when a descriptor reaches its boundary, so it holds the
+       loaded leaf as before. At a continuing boundary the leaf is the same,
+       and after a guard boundary ``active_leaf`` is read only once a later
+       load has set it again
    * - partition 6
      - the BIST write enable of the odd coefficient SRAM stuck at 1
      - the BIST fault runs
@@ -668,7 +739,7 @@ a bench that passes.
        fetch, so the line's head holds a subchannel's coefficient for one
        cycle only. The estimator takes it in exactly that cycle, six cycles
        after the fetch, through the fixed delay line
-   * - partition 26
+   * - partition 27
      - the leaf compare of the active-state check stuck at 1
      - ``hazards``, ``short_symbols``, ``leaf_patterns``
      - the check differs only when ``from_active`` is set and the active
@@ -676,13 +747,13 @@ a bench that passes.
        broadcast before had the same leaf, and the branch takes every
        broadcast at its boundary in order, so the active leaf is that one
        whenever it is valid
-   * - partition 28
+   * - partition 29
      - BIST goes from its last element straight to done
      - ``bist`` with ``+bist_resets``, the BIST fault runs
      - ``done`` rises two cycles early and the last reads are still
        compared, so ``fail`` follows two cycles later. The status reaches
        the TAP through a synchronizer and is read many cycles later
-   * - partition 98 (control)
+   * - partition 100 (control)
      - the BIST fail register stuck at 0
      - the BIST fault runs
      - no input can set it without a faulty macro

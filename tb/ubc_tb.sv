@@ -2666,6 +2666,27 @@ module ubc_tb;
     frame_pattern(0, slot, pattern, -1, -1);
   endfunction
 
+  // Leaves that a case puts on further subchannels of its last symbol
+  typedef struct {
+    int symbol;
+    int subchannel;
+    int leaf;
+  } hazard_leaf_t;
+
+  hazard_leaf_t hazard_leaves [$];
+
+  function automatic void hazard_return(bit open, int subchannels [$], int leaves [$]);
+    hazard_leaf_t entry;
+    if (open != hazard_open)
+      return;
+    foreach (subchannels[k]) begin
+      entry.symbol = hazard_symbols.size() - 1;
+      entry.subchannel = subchannels[k];
+      entry.leaf = leaves[k];
+      hazard_leaves.push_back(entry);
+    end
+  endfunction
+
   task automatic run_hazards(bit open);
     localparam int FULL = 512;
     localparam int STALE_LEAF = 62;
@@ -2679,25 +2700,26 @@ module ubc_tb;
     hazard_case_first.delete();
     hazard_case_name.delete();
     hazard_open = open;
+    hazard_leaves.delete();
 
     // One leaf back on subchannel 0 right after a subchannel of 1 to 4
     // subcarriers of another, so the coefficient write-back of (A, 0) lands
     // just before, at or after the read of the same pair
-    hazard_case("A, B of 1, A on the same pair", 1, '{33, FULL}, '{16, 16}, '{17, -1}, '{16, -1});
-    hazard_case("A, B of 2, A on the same pair", 1, '{34, FULL}, '{18, 18}, '{19, -1}, '{18, -1});
-    hazard_case("A, B of 3, A on the same pair", 1, '{35, FULL}, '{20, 20}, '{21, -1}, '{20, -1});
+    hazard_case("A, B of 1, A on the same pair", 0, '{33, FULL}, '{16, 16}, '{17, -1}, '{16, -1});
+    hazard_case("A, B of 2, A on the same pair", 0, '{34, FULL}, '{18, 18}, '{19, -1}, '{18, -1});
+    hazard_case("A, B of 3, A on the same pair", 0, '{35, FULL}, '{20, 20}, '{21, -1}, '{20, -1});
     hazard_case("A, B of 4, A on the same pair", 0, '{36, FULL}, '{22, 22}, '{23, -1}, '{22, -1});
     hazard_case("A, B of 6, A on the same pair", 0, '{38, FULL}, '{24, 24}, '{25, -1}, '{24, -1});
     hazard_case("A whole, A on the same pair", 0, '{32, FULL}, '{26, 26}, '{-1, -1}, '{-1, -1});
     hazard_case("A cut after 30, A on the same pair", 0, '{30, FULL}, '{27, 27}, '{-1, -1}, '{-1, -1});
 
     // A leaf that returns on another subchannel one or two cycles after it left
-    hazard_case("A, B of 1, A from subchannel 2", 1, '{97, FULL}, '{-1, 28}, '{29, -1}, '{28, -1});
-    hazard_case("A, B of 2, A from subchannel 2", 1, '{98, FULL}, '{-1, 30}, '{31, -1}, '{30, -1});
+    hazard_case("A, B of 1, A from subchannel 2", 0, '{97, FULL}, '{-1, 28}, '{29, -1}, '{28, -1});
+    hazard_case("A, B of 2, A from subchannel 2", 0, '{98, FULL}, '{-1, 30}, '{31, -1}, '{30, -1});
 
     // Whole symbols of one or a few subcarriers between the two visits
     hazard_case("A cut after pilot 28, B of 1, A", 1, '{29, 1, FULL}, '{32, 33, 32}, '{-1, -1, -1}, '{-1, -1, -1});
-    hazard_case("A, B of 1, C of 1, A", 1, '{33, 1, FULL}, '{34, 36, 34}, '{35, -1, -1}, '{34, -1, -1});
+    hazard_case("A, B of 1, C of 1, A", 0, '{33, 1, FULL}, '{34, 36, 34}, '{35, -1, -1}, '{34, -1, -1});
     hazard_case("A cut after 30, B of 1, C of 1, A", 1, '{30, 1, 1, FULL}, '{37, 38, 39, 37},
                 '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
 
@@ -2705,21 +2727,58 @@ module ubc_tb;
     hazard_case("A restarted after each pilot", 0, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
                 '{40, 40, 40, 40, 40, 40, 40, 40, 40}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
-    hazard_case("A and B restarted after each pilot", 1, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
+    hazard_case("A and B restarted after each pilot", 0, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
                 '{41, 42, 41, 42, 41, 42, 41, 42, 41}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
 
     // The odd coefficient SRAM: (A, 1) cut after its pilot 28 and read again
     // as soon as a restarted symbol can reach subchannel 1
-    hazard_case("A on subchannel 1 cut after pilot 28, B of 1, A", 1, '{61, 33, FULL}, '{44, 45, 45},
+    hazard_case("A on subchannel 1 cut after pilot 28, B of 1, A", 0, '{61, 33, FULL}, '{44, 45, 45},
                 '{43, 43, -1}, '{-1, 45, -1});
     hazard_case("A on subchannel 1 cut after 30, A on 0 and 1", 0, '{62, 33, FULL}, '{47, 46, 46},
                 '{46, 46, -1}, '{-1, -1, -1});
+
+    // Three or more leaves leaving within a few cycles, each with a pilot
+    // update in flight, and then each of them again in one symbol. Every
+    // leaf plays subchannel 0 whole first, so that its coefficient there is
+    // set and its updates in the short symbols move its state.
+    hazard_case("A cut after pilot 28, B, C and D of 1, each again", 1,
+                '{32, 32, 32, 29, 1, 1, 1, FULL}, '{49, 50, 51, 48, 49, 50, 51, -1},
+                '{-1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1});
+    hazard_return(1, '{1, 2, 3, 4}, '{48, 49, 50, 51});
+    hazard_case("A whole, B, C and D of 2, each again", 1,
+                '{32, 32, 32, 32, 2, 2, 2, FULL}, '{53, 54, 55, 52, 53, 54, 55, -1},
+                '{-1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1});
+    hazard_return(1, '{1, 2, 3, 4}, '{52, 53, 54, 55});
+
+    // Pilots of one sequence closer than 5 cycles, on a leaf whose
+    // coefficient is set, so the group state of pilot n comes from update
+    // n - 2 while that update is still in flight
+    hazard_case("A cut after pilot 28, A of 1, A", 1, '{29, 1, FULL}, '{56, 56, 56},
+                '{-1, -1, -1}, '{-1, -1, -1});
+    hazard_case("A whole, A of 1 three times, A", 1, '{32, 1, 1, 1, FULL}, '{57, 57, 57, 57, 57},
+                '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
+    hazard_case("A whole, A of 2 three times, A", 1, '{32, 2, 2, 2, FULL}, '{58, 58, 58, 58, 58},
+                '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
+
+    // Two leaves leaving in consecutive cycles, the first one's last update
+    // still in flight when the second one leaves, then both again later. A
+    // plays a whole subchannel first, so that the pilot of its short visit
+    // sees the symbol's phase step with a set coefficient and its update is
+    // large.
+    hazard_case("A whole, A of 1, B of 1, A and B later", 0, '{32, 1, 1, FULL}, '{61, 61, -1, 3},
+                '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
+    hazard_return(0, '{1, 2}, '{61, 0});
+    hazard_case("A whole, A of 1, B of 2, A and B later", 0, '{32, 1, 2, FULL}, '{60, 60, -1, 3},
+                '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
+    hazard_return(0, '{1, 2}, '{60, 0});
 
     case_count = hazard_case_first.size();
     frame_random(0, 0, 127, 0, 11, 0, 0, 16);
     for (int k = 0; k < hazard_symbols.size(); k++)
       hazard_slot(first_slot + k, hazard_symbols[k]);
+    foreach (hazard_leaves[k])
+      frame_entry(0, first_slot + hazard_leaves[k].symbol, hazard_leaves[k].subchannel, hazard_leaves[k].leaf, 0, 0);
 
     // After the cases, one leaf on subchannel 0 alone, so its write-back is
     // the last one before the reset and its read the first one after it
