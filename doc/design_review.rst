@@ -192,16 +192,18 @@ until the state engine takes them, and a leaf that is loaded while its state
 waits in a slot comes back from there (``runs/rtl-return-hazard.rst``).
 Eight of the ten cases pass since and joined the sign-off runs.
 
-Two limits stay, and the rule "later reads" of the specification is missed
-in them. The update of a pilot lands six cycles after the pilot enters the
-equalizer, and the equalizer can take a late update one cycle after its
-input register at most. A leaf that comes back fewer than five cycles after
-its last pilot therefore starts with a state that lacks that pilot's update
-(cases 5 and 7 of the failing run ``hazards_open``, two and four cycles),
-and for the same reason the n - 2 rule cannot be met when the pilots of one
-sequence come closer than five cycles. Three leaves that each leave within
-about six cycles, while the oldest one's last update is in flight, lose
-that oldest state, since there are two slots. Every one of these needs a
+Two limits stay, and the rules "later reads" and "group state" of the
+specification are missed in them. The update of a pilot lands six cycles
+after the pilot enters the equalizer, and the equalizer can take a late
+update one cycle after its input register at most. A leaf that comes back
+fewer than five cycles after its last pilot therefore starts with a state
+that lacks that pilot's update (cases 0 and 1 of the failing run
+``hazards_open``, two and four cycles, where only case 1 shows in the output
+words), and for the same reason the n - 2 rule cannot be met when the
+pilots of one sequence come closer than five cycles (cases 4 to 6). Three
+leaves that each leave within about six cycles, while the oldest one's last
+update is in flight, lose that oldest state, since there are two slots
+(cases 2 and 3). Every one of these needs a
 ``sym_start`` within a few subcarriers of the one before, which an FFT that
 sends whole symbols never gives. Meeting the rule there would take a stall
 of the sample stream, which the interface does not have.

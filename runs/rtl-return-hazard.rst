@@ -120,6 +120,7 @@ too; that was not probed, and the difference shows in the output words only
 in the whole run. Three leaves that leave within about six cycles, while
 the oldest one's last update is in flight, lose the oldest state, since there
 are two slots. The hazard cases that pass on 558d346 joined the sign-off
-``hazards`` run, and those that show these limits stay in ``hazards_open``
-(``doc/verification.rst``). Both limits are listed in
+``hazards`` run. Cases 5 and 7 stay in ``hazards_open`` as its cases 0 and
+1, beside five new cases of both limits, which fail
+(``doc/verification.rst``, failing run). Both limits are listed in
 ``doc/design_review.rst``.
