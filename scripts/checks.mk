@@ -54,11 +54,18 @@ flat_settings = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_OUT=$(4) \
 
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode).$(corner).session.txt))
 
+# The port budgets count from the mean clock arrival at the top, as the
+# hand-off SDC of each mode and corner gives them to the chip. Resolved again
+# in the flat design, the mean takes in every partition register too: in the
+# build of 28ece0f it moved the reference of the input ports 80 ps earlier at
+# the fast corner than the top's sign-off and hand-off have it.
+FLAT_SDC_DIR ?= $(BUILD)/handoff/ubc_top/sdc
+
 # Sessions run on every call, since their inputs come from other builds
-$(FLAT_DIR)/%.session.txt: FORCE
+$(FLAT_DIR)/%.session.txt: $(FLAT_SDC_DIR)/ubc_top.%.sdc FORCE
 	mkdir -p $(@D)
 	rm -f $(FLAT_DIR)/$*.*
-	$(call timer_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(call flat_settings,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),constraints/ubc_top.$(word 1,$(subst ., ,$*)).sdc,$(FLAT_DIR)))
+	$(call timer_session,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(call flat_settings,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$<,$(FLAT_DIR)))
 
 check-flat: check-flat-timing check-clock-tree
 
