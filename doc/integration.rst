@@ -8,9 +8,9 @@ on its north edge. It holds four instances of the hardened partition
 ``ubc_branch``, and the east pair of them (``u_branch2``, ``u_branch3``) runs
 on ``VDD_SW``, a supply that the board may cut.
 
-Every figure here comes from the clean ``make signoff`` run of commit
-4b4b9ce (``runs/signoff-clean.rst``) unless it names another run. Neither
-level is signed off (see "Open items").
+Every figure here comes from the clean ``make signoff`` runs of commits
+45fecaf and 28ece0f, which have the same layouts (``runs/signoff-clean-2.rst``),
+unless it names another run. Neither level is signed off (see "Open items").
 
 Views
 -----
@@ -103,11 +103,13 @@ net          layer      x (um)                      y (um)
 ===========  =========  ==========================  ================
 
 On the four-branch workload at the slow corner one partition takes
-17.86 mW (sign-off run of ``ubc_branch``) and the block 96.4 mW (sign-off
-run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 35.7 mW, and
-``VDD_AON`` the rest, about 60.7 mW. At 1.25 times the workload and 1.08 V
-that is about 41 mA, 70 mA and 112 mA on ``VDD_SW``, ``VDD_AON`` and
-``VSS``.
+18.23 mW (sign-off run of ``ubc_branch``) and the block 98.3 mW (sign-off
+run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 36.5 mW, and
+``VDD_AON`` the rest, about 61.9 mW. At 1.25 times the workload and 1.08 V
+that is about 42 mA, 72 mA and 114 mA on ``VDD_SW``, ``VDD_AON`` and
+``VSS``. With ``VDD_SW`` off the block should draw about the ``VDD_AON``
+share; this is an estimate from the workload run, since no run simulated
+the top in ``two_branch`` mode for power.
 
 The specification allows 2% per rail at 1.25 times the workload power,
 shared 1% by each level. Per rail, ``make check-ir`` takes the top's drop at
@@ -117,9 +119,9 @@ where that is larger, from the two sign-off runs and scales it by 1.25.
 =========  ============  ===============  ===================  ===============
 rail       top alone     partition alone  both levels, x 1.25  left of 2%
 =========  ============  ===============  ===================  ===============
-VDD_AON    0.299%        0.077%           0.374%               1.63% (17.6 mV)
-VDD_SW     0.110%        0.077%           0.233%               1.77% (19.1 mV)
-VSS        0.194%        0.045%           0.300%               1.70% (18.4 mV)
+VDD_AON    0.316%        0.154%           0.396%               1.60% (17.3 mV)
+VDD_SW     0.112%        0.154%           0.332%               1.67% (18.0 mV)
+VSS        0.198%        0.060%           0.322%               1.68% (18.1 mV)
 run        sign-off of   sign-off of      ``make check-ir``    2% less the
            ``ubc_top``   ``ubc_branch``                        previous column
 =========  ============  ===============  ===================  ===============
@@ -145,17 +147,18 @@ this mean comes out of the port budgets.
 ================  ============  ============  =============  ==============
 corner            insertion     skew          mean clk_dsp   mean clk_ring
 ================  ============  ============  =============  ==============
-slow_1p08V_125C   3.215 ns      0.380 ns      2.919 ns       2.350 ns
-typ_1p20V_25C     not measured  not measured  1.879 ns       1.484 ns
-fast_1p32V_m40C   1.478 ns      0.200 ns      1.306 ns       0.999 ns
+slow_1p08V_125C   3.187 ns      0.412 ns      2.935 ns       2.119 ns
+typ_1p20V_25C     2.111 ns      0.269 ns      1.939 ns       1.391 ns
+fast_1p32V_m40C   1.514 ns      0.207 ns      1.380 ns       0.967 ns
 limit             5.1 ns        0.7 ns
 ================  ============  ============  =============  ==============
 
 Insertion (the latest late arrival) and skew (the spread of the mid
-arrivals) of ``clk_dsp`` are flat over all 14,816 register and SRAM clock
-pins of both levels, the same in every mode (``make check-clock-tree``, which
-reads slow and fast only). The mean arrivals come from the sign-off run of
-``ubc_top``, which puts all port registers within 0.135 ns of the mean. Both
+arrivals) of ``clk_dsp`` are flat over all 15,156 register and SRAM clock
+pins of both levels, the same in every mode (``make check-clock-tree``). The
+specification's limits hold at slow and fast; typical is given for the
+chip's nominal timing. The mean arrivals come from the sign-off run of
+``ubc_top``, which puts all port registers within 0.172 ns of the mean. Both
 clocks are constrained with a setup uncertainty of 0.22 ns and a hold
 uncertainty of 0.05 ns in every mode, with 5% early and late derates on cells
 and nets (``constraints/ubc_top.common.sdc``).
@@ -285,12 +288,12 @@ both resets while it shifts. No chain crosses a level, a clock or a supply.
 ===========  ===========================  =======================  =====
 chains       registers                    clock, supply            flops
 ===========  ===========================  =======================  =====
-4b to 4b+3   partition ``u_branch<b>``    clk_dsp, its supply      733, 734
+4b to 4b+3   partition ``u_branch<b>``    clk_dsp, its supply      754, 755
 16, 17, 18   top                          clk_dsp, VDD_AON         1,022
 19           ring stations and TAP        clk_ring, VDD_AON        577
 ===========  ===========================  =======================  =====
 
-That makes 20 chains and 15,379 flops. The scan simulation of the final
+That makes 20 chains and 15,719 flops. The scan simulation of the final
 netlists (``make netlist-checks``) shifted through every chain of the top and
 of the partition alone, found each chain's length equal to the netlist's,
 and compared every bit without an error. Chains 8 to 15 need ``VDD_SW`` on.
@@ -336,23 +339,26 @@ Open items
 ----------
 
 - Neither level is signed off. Both sign-off runs are OPEN on the mutant
-  bar alone (23 of 30 at each level in the clean run, against 26), and the
-  top's ``levels`` check follows the partition's verdict
+  bar alone (24 of 30 at the top and 23 of 30 in the partition, against
+  26), and the top's ``levels`` check follows the partition's verdict
   (``signoff/pending``).
-- A leaf that comes back within one to three subcarriers of leaving gives
-  wrong output (``doc/design_review.rst``, run ``hazards_open``). It needs a
-  ``sym_start`` within three subcarriers of the previous one, which an FFT
+- For subchannels cut short by ``sym_start``, a leaf that comes back fewer
+  than five cycles after its last pilot starts without that pilot's update,
+  the n - 2 rule is missed when pilots of one sequence come closer than five
+  cycles, and a third leaf leaving within about six cycles drops the oldest
+  left state (``doc/design_review.rst``, run ``hazards_open``). Each needs a
+  ``sym_start`` within a few subcarriers of the previous one, which an FFT
   that always sends whole symbols never gives.
-- The hand-off SDC of the ``four_branch`` mode times the clamp path to
-  ``scan_out[8]`` 7.4 ps later than sign-off at the slow corner
-  (``runs/signoff-clean.rst``). The clamps of the pair drive the long wires
-  to the scan output buffers with slews up to 1.87 ns.
-- Clock insertion and skew at typical are not measured, and power was
-  analysed on the four-branch workload only, none with ``VDD_SW`` off.
+- The flat timing check of the clean runs resolved the port budgets again
+  in the flat design and missed ``scan_shift`` hold at fast by 12 ps on
+  ``out_ready``. With the hand-off SDC, whose budgets count from the top's
+  mean arrival as in the table above, the same build passes with +0.068 ns
+  (``runs/signoff-clean-2.rst``). The chip should clock the source of
+  ``out_ready`` no earlier than that mean.
+- Power was analysed on the four-branch workload only, none with
+  ``VDD_SW`` off.
 - The UPF names the RTL hierarchy. ``make handoff`` resolves each of its
   elements in the flat netlist (``scripts/check_upf.py``), where
-  ``pair_iso`` is the output of ``u_pair_ctrl/_041_``.
-- The partition's LEF obstruction reaches 6.22 um above its 926.10 um
-  outline. Inside the top this lies in the 11.34 um north margin.
+  ``pair_iso`` is the output of ``u_pair_ctrl/rebuffer5878``.
 - No test patterns have been generated, and capture (``test_mode`` high,
   ``scan_en`` low) is not timed as a mode of its own.

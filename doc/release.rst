@@ -1,11 +1,36 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of Tonalite-UBC is the design of commit 4b4b9ce: both levels
+Release 1.1 of Tonalite-UBC is the design of commit 28ece0f: both levels
 from the RTL to GDS, the hand-off views that ``make handoff`` builds from
 them, and the documents in ``doc/``. Every figure here comes from one
 ``make signoff`` run on a clean clone of that commit with an empty build
-folder (``runs/signoff-clean.rst``), which took 2 h 36 min.
+folder (``runs/signoff-clean-2.rst``) unless it names another run. That run
+has the same layouts as the complete clean run of commit 45fecaf, which
+differs from it only in the testbench; the top's DRC and the IR split come
+from the run of 45fecaf, because the top's DRC of 28ece0f was still running
+when the figures were taken.
+
+Changes since 1.0
+-----------------
+
+Release 1.0 was commit 4b4b9ce (``runs/signoff-clean.rst``).
+
+- The phase loop of the partition keeps up to two states that were left,
+  each with its leaf, until the state engine takes them, and a leaf that
+  comes back while its state waits is loaded from there. Eight of the ten
+  hazard cases that failed on 1.0 pass and run in the sign-off bench
+  (``runs/rtl-return-hazard.rst``).
+- The equalizer's sine interpolation moved from stage 1 to stage 2, which
+  gave back the setup slack that the slots had taken. Results and their
+  cycles are unchanged.
+- Each clamped scan output of the pair is driven through a buffer beside its
+  clamp, so that the hand-off SDC of ``four_branch`` times within 1 ps of
+  sign-off (it was 7.4 ps off).
+- The partition's LEF obstruction ends at its outline.
+- Flat timing also runs at the typical corner, which gives the chip the
+  clock insertion and skew at typical, and it takes the port budgets from the
+  hand-off SDC (``runs/signoff-clean-2.rst``, flat timing).
 
 Verdicts
 --------
@@ -15,8 +40,8 @@ Neither level is signed off. Sign-off gives SIGNOFF OPEN at both levels:
 with 27 checks passed and the mutant bar and ``levels`` open (``levels``
 follows the partition's verdict). DRC, LVS, antennas, routing, timing in
 every mode and corner, IR, power, gate simulation, equivalence, coverage and
-the die-outline goals passed at both levels. Setup slack is +0.307 ns in the
-partition and +0.723 ns at the top, hold +0.074 ns and +0.049 ns.
+the die-outline goals passed at both levels. Setup slack is +0.329 ns in the
+partition and +0.739 ns at the top, hold +0.083 ns and +0.068 ns.
 
 The exit criteria of the same run: the four-state simulation of the final
 netlist with the pair's outputs unknown passed (nothing unknown past the 116
@@ -67,29 +92,30 @@ How the views were checked
 ``make handoff`` ran in the same ``make signoff``. Every LEF and Liberty
 view loaded in the layout tool, each in a session of its own. Each written
 SDC was read on its level's final netlist and the sign-off SPEF at the slow
-and fast corners: nine of the ten cases gave the worst setup and hold slack
-of the sign-off run within 5 ps with no unconstrained endpoint, and the
-top's ``four_branch`` mode at the slow corner gave setup 7.4 ps above
-sign-off (``runs/signoff-clean.rst``), so that comparison failed. The typical
-SDC and Liberty views were written but not timed, because sign-off gives no
-typical figure to compare with. The UPF was read by the layout tool and
-checked against the netlist by ``scripts/check_upf.py``: every domain
-element, supply, isolation signal and clamped port resolved, and each of the
-116 outputs of branches 2 and 3 has its clamp. Each of these checks failed on
-its bad input in ``tests/cases/``.
+and fast corners, and all ten cases gave the worst setup and hold slack of
+the sign-off run within 1.6 ps with no unconstrained endpoint. The typical
+SDC and Liberty views were written but not timed against sign-off here; the
+flat timing check reads the typical SDC of the top. The UPF was read by the
+layout tool and checked against the netlist by ``scripts/check_upf.py``:
+every domain element, supply, isolation signal and clamped port resolved,
+and each of the 116 outputs of branches 2 and 3 has its clamp. Each of these
+checks failed on its bad input in ``tests/cases/``.
 
 Open items
 ----------
 
-- The mutant bar of 26 of 30, missed at 23 of 30 at each level in the
-  release run (24 of 30 at the top with the later ``hazards`` run). Three
-  attempts with better tests were made; ``doc/verification.rst`` lists every
-  survivor, the run that tried it and why it stays.
-- The leaf-returning hazard of short subchannels, a design fault shown by the
-  run ``hazards_open`` (``doc/design_review.rst``). It needs a ``sym_start``
-  within three subcarriers of the previous one.
+- The mutant bar of 26 of 30, missed at 24 of 30 at the top and 23 of 30 in
+  the partition. Four attempts with better tests were made;
+  ``doc/verification.rst`` lists every survivor, the run that tried it and
+  why it stays.
+- Two limits of the leaf state pipeline for subchannels cut short by
+  ``sym_start``, shown by seven cases of the run ``hazards_open``
+  (``doc/design_review.rst``). They need a ``sym_start`` within a few
+  subcarriers of the previous one.
 - The partition's starting utilization, 57.4% against 52%.
-- The top's ``four_branch`` hand-off SDC, 7.4 ps from sign-off at the slow
-  corner.
-- Not analysed: clock insertion and skew at the typical corner, power with
-  ``VDD_SW`` off, dynamic supply noise and test patterns.
+- No single ``make signoff`` has yet passed every project check. Both clean
+  runs failed the flat timing check as it stood (-0.012 ns ``scan_shift``
+  hold on ``out_ready``, against +0.068 ns in the top's sign-off), and the
+  check of b52948d, which reads the hand-off SDC, has run only on their
+  build, where it passes.
+- Not analysed: dynamic supply noise and test patterns.

@@ -3,33 +3,33 @@ ubc_branch,bench_cycles,6387
 ubc_branch,bench_measure_end_ns,37535
 ubc_branch,bench_measure_start_ns,22646
 ubc_branch,bench_throughput_pct,100
-ubc_branch,cell_area_um2,369738
+ubc_branch,cell_area_um2,373253
 ubc_branch,core_area_um2,843881
 ubc_branch,die_area_um2,859717
-ubc_branch,excepted_endpoints,848
+ubc_branch,excepted_endpoints,914
 ubc_branch,exceptions,8
-ubc_branch,hold_slack_ns,0.07382
+ubc_branch,hold_slack_ns,0.082578
 ubc_branch,max_delays_ns,65.77
 ubc_branch,period_ns,7.27
-ubc_branch,power_mw,17.8588
-ubc_branch,setup_slack_ns,0.307071
-ubc_branch,synth_cells,18409
-ubc_branch,timed_endpoints,13167
-ubc_branch,wire_length_um,1.14706e+06
+ubc_branch,power_mw,18.2271
+ubc_branch,setup_slack_ns,0.328795
+ubc_branch,synth_cells,18266
+ubc_branch,timed_endpoints,13557
+ubc_branch,wire_length_um,1.16407e+06
 ubc_top,bench_cycles,6387
 ubc_top,bench_measure_end_ns,37535
 ubc_top,bench_measure_start_ns,22646
 ubc_top,bench_throughput_pct,100
-ubc_top,cell_area_um2,431190
+ubc_top,cell_area_um2,426409
 ubc_top,core_area_um2,1.2366e+06
 ubc_top,die_area_um2,4.87144e+06
 ubc_top,excepted_endpoints,2916
 ubc_top,exceptions,13
-ubc_top,hold_slack_ns,0.049395
+ubc_top,hold_slack_ns,0.068148
 ubc_top,max_delays_ns,47.27
 ubc_top,period_ns,7.27
-ubc_top,power_mw,96.444
-ubc_top,setup_slack_ns,0.723397
+ubc_top,power_mw,98.3157
+ubc_top,setup_slack_ns,0.738988
 ubc_top,synth_cells,14113
 ubc_top,timed_endpoints,25858
-ubc_top,wire_length_um,1.93307e+06
+ubc_top,wire_length_um,1.84764e+06
