@@ -212,5 +212,12 @@ written again from that build):
    check_flat_timing: PASS
    check_clock_tree: PASS
 
-No ``make signoff`` has run with this check yet; its bad input
-(``tests/cases/flat_timing_bad.sdc``) keeps its own session and still fails.
+On the complete build of 45fecaf, the last phase of ``make signoff``
+(``make -k -j 4 -O check-flat-timing check-clock-tree check-ir checks-bad
+handoff``) was then run again from a clean clone of commit 3af161c, with the
+hand-off views and checks in folders of their own. Every check passed (exit
+0) with the same flat figures, the IR split and the hand-off checks as
+above, and the manifest gave 37 files and a clean tree. No complete ``make
+signoff`` has run with this check yet. Its bad input
+(``tests/cases/flat_timing_bad.sdc``) keeps its own session and still failed
+as it must.
