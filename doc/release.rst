@@ -3,7 +3,9 @@ Release 1.1
 
 Release 1.1 of Tonalite-UBC is the design of commit 28ece0f: both levels
 from the RTL to GDS, the hand-off views that ``make handoff`` builds from
-them, and the documents in ``doc/``. Every figure here comes from one
+them, and the documents in ``doc/``. The tag ``v1.1`` is on a later commit,
+which adds the records and the flat timing check of b52948d and changes no
+file of the design, its constraints, flow or testbench. Every figure here comes from one
 ``make signoff`` run on a clean clone of that commit with an empty build
 folder (``runs/signoff-clean-2.rst``) unless it names another run. That run
 has the same layouts as the complete clean run of commit 45fecaf, which
