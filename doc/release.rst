@@ -8,10 +8,8 @@ which adds the records and the flat timing check of b52948d and changes no
 file of the design, its constraints, flow or testbench. Every figure here comes from one
 ``make signoff`` run on a clean clone of that commit with an empty build
 folder (``runs/signoff-clean-2.rst``) unless it names another run. That run
-has the same layouts as the complete clean run of commit 45fecaf, which
-differs from it only in the testbench; the top's DRC and the IR split come
-from the run of 45fecaf, because the top's DRC of 28ece0f was still running
-when the figures were taken.
+has the same layouts as the clean run of commit 45fecaf, which differs from
+it only in the testbench.
 
 Changes since 1.0
 -----------------
@@ -119,5 +117,5 @@ Open items
   runs failed the flat timing check as it stood (-0.012 ns ``scan_shift``
   hold on ``out_ready``, against +0.068 ns in the top's sign-off), and the
   check of b52948d, which reads the hand-off SDC, has run only on their
-  build, where it passes.
+  builds, where it passes.
 - Not analysed: dynamic supply noise and test patterns.

@@ -281,7 +281,7 @@ its record in this folder. Figures are at the slow corner
      - signoff-clean.rst
    * - signoff-clean-2, make signoff on clean clones of 45fecaf and 28ece0f
      - 45fecaf, 28ece0f
-     - GDS and full sign-off of both levels, checks, hand-off views (the top's DRC of 28ece0f still running)
+     - GDS and full sign-off of both levels, checks, hand-off views
      - +0.329 / +0.739
      - 0
      - +0.083 / +0.068 (fast)

@@ -8,20 +8,18 @@ built both levels from the RTL to GDS, ran the sign-off command on each with
 - Commit 45fecaf (``/var/cache/ubc-run4``), 04:40 to 08:04 UTC, 3 h 24 min.
   The run completed. The target failed on one check, the flat timing
   (below); every other check passed and failed on its bad input.
-- Commit 28ece0f (``/var/cache/ubc-run5``), started at 05:57 UTC. It differs
-  from 45fecaf only in the testbench (the hazard cases of
+- Commit 28ece0f (``/var/cache/ubc-run5``), 05:57 to 09:05 UTC, 3 h 08 min.
+  It differs from 45fecaf only in the testbench (the hazard cases of
   ``runs/rtl-return-hazard.rst``), the documents and ``signoff/pending``. Its
   layouts are the same as those of the run of 45fecaf: the routed DEF of each
-  level from ``DIEAREA`` on and the final netlists are identical files. Its
-  partition sign-off and its top sign-off up to DRC ended with the figures
-  below, and the checks that read only the layouts passed. The top's DRC
-  decks were still running when this record was written, so the top's DRC
-  figure and the top's verdict line come from the run of 45fecaf.
+  level from ``DIEAREA`` on and the final netlists are identical files. The
+  run completed with the same result: the target failed on the flat timing
+  check alone, and every other check passed and failed on its bad input.
 
 The clones have no ``../shared/lock``, so the ``lock`` check had nothing to
 compare; in the working tree ``signoff lock`` gives ``LOCK PASS``. The top's
-DRC took 10,418 s in the run of 45fecaf, against 7,757 s on 4b4b9ce, with
-the other run's decks on the same machine.
+DRC took 10,418 s and 9,059 s, against 7,757 s on 4b4b9ce, with the other
+run's decks on the same machine.
 
 Partition, commit 28ece0f
 -------------------------
@@ -64,51 +62,51 @@ Partition, commit 28ece0f
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN ubc_branch (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, lev
 
-Top, commit 45fecaf
+Top, commit 28ece0f
 -------------------
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  design       14 of 14 items passed, 3 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 6 s
-   PASS  structure    6 of 6 items passed, 24 s
-   PASS  placement    3 of 3 items passed, 107 s
-   PASS  equiv        6 of 6 items passed, 123 s
-   PASS  antenna      1 of 1 items passed, 138 s
-   PASS  grid         9 of 9 items passed, 309 s
-   PASS  bench        16 of 16 items passed, 520 s
-   PASS  parasitics   3 of 3 items passed, 534 s
-   PASS  electrical   28 of 28 items passed, 541 s
-   PASS  slack        69 of 69 items passed, 546 s
-   PASS  corners      15 of 15 items passed, 610 s
-   PASS  power        4 of 4 items passed, 632 s
-   PASS  crossings    13 of 13 items passed, 634 s
-   PASS  coverage     3 of 3 items passed, 662 s
-   PASS  routing      6 of 6 items passed, 711 s
-   PASS  constrained  26 of 26 items passed, 714 s
-   PASS  exceptions   3 of 3 items passed, 714 s
-   PASS  clocks       24 of 24 items passed, 714 s
-   PASS  sdc          30 of 30 items passed, 715 s
-   PASS  macros       11 of 11 items passed, 720 s
-   PASS  gatesim      24 of 24 items passed, 782 s
-   PASS  ir           3 of 3 items passed, 787 s
-   PASS  rtl          7 of 7 items passed, 867 s
-   PASS  lvs          11 of 11 items passed, 1101 s
-   OPEN  mutants      1 of 2 items passed, 1344 s
-   PASS  drc          3 of 3 items passed, 10418 s
+   PASS  structure    6 of 6 items passed, 28 s
+   PASS  placement    3 of 3 items passed, 158 s
+   PASS  crossings    13 of 13 items passed, 166 s
+   PASS  antenna      1 of 1 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  bench        16 of 16 items passed, 319 s
+   PASS  grid         9 of 9 items passed, 319 s
+   PASS  parasitics   3 of 3 items passed, 426 s
+   PASS  electrical   28 of 28 items passed, 465 s
+   PASS  slack        69 of 69 items passed, 472 s
+   PASS  corners      15 of 15 items passed, 490 s
+   PASS  clocks       24 of 24 items passed, 531 s
+   PASS  constrained  26 of 26 items passed, 531 s
+   PASS  exceptions   3 of 3 items passed, 532 s
+   PASS  sdc          30 of 30 items passed, 538 s
+   PASS  coverage     3 of 3 items passed, 546 s
+   PASS  routing      6 of 6 items passed, 548 s
+   PASS  macros       11 of 11 items passed, 548 s
+   PASS  power        4 of 4 items passed, 577 s
+   PASS  gatesim      24 of 24 items passed, 639 s
+   PASS  rtl          7 of 7 items passed, 668 s
+   PASS  ir           3 of 3 items passed, 700 s
+   PASS  lvs          11 of 11 items passed, 857 s
+   OPEN  mutants      1 of 2 items passed, 1121 s
+   PASS  drc          3 of 3 items passed, 9059 s
    OPEN  levels       0 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN ubc_top (not signed off): 27 passed; open: mutants, levels; not applicable: lock, frozen, rebuilt
 
-In the run of 28ece0f the top passed the same checks up to ``lvs`` and
-``mutants`` gave 24 of 30 (control 19 of 20, ``doc/verification.rst``); in
-that of 45fecaf, whose bench lacks the later hazard cases, 23 of 30. The
-top's ``levels`` check is open because the partition's verdict is OPEN.
+In this run the top's ``mutants`` gave 24 of 30 (control 19 of 20,
+``doc/verification.rst``), and in the run of 45fecaf, whose bench lacks the
+later hazard cases, 23 of 30, with every other check and figure the same.
+The top's ``levels`` check is open because the partition's verdict is OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -139,20 +137,18 @@ top's ``levels`` check is open because the partition's verdict is OPEN.
      - 0.316% (3.42 mV)
    * - lines and branches covered, bench of 28ece0f
      - 99.0%, 96.2%
-     - 98.7%, 95.6% (CI run of 86fe132, same bench)
+     - 98.7%, 95.6%
    * - mutants caught, all and control, bench of 28ece0f
      - 23 of 30, 18 of 20
      - 24 of 30, 19 of 20
    * - DRC (run time)
      - clean (1,982 s)
-     - clean (10,418 s, run of 45fecaf)
+     - clean (9,059 s)
 
 Project checks
 --------------
 
-The checks that read only the layouts ran in both runs with the same
-results; those that read the sign-off runs are from the run of 45fecaf,
-except where marked.
+Both runs gave the same results in every check.
 
 .. code-block:: text
 
@@ -173,7 +169,7 @@ except where marked.
    hand-off:          37 files; 8 LEF and Liberty views load; UPF 0 faults;
                       SDC timing 10 of 10 cases within 1.6 ps of sign-off
 
-The same hand-off timing figures came from the build of 28ece0f. The bad
+The bad
 inputs of the flat timing, clock tree, floorplans, IR split, antenna, scan,
 clamp, undriven output, BIST fault list, supply checks and hand-off checks
 each failed as they must.
