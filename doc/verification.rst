@@ -240,7 +240,9 @@ for the three that follow another.
        throughput_pct`` over four symbols once all four branches are in the
        mask (goal 100), and the window as ``measure_start_ns`` and
        ``measure_end_ns``. Two frames loaded back to back at one word per
-       cycle. Register defaults, status, ``DROP_COUNT`` and ``FRAME_COUNT``
+       cycle. Register defaults, status, ``DROP_COUNT`` and ``FRAME_COUNT``.
+       With ``+workload_pair=0`` the pair stays off from power-up and two
+       branches play, for the power of ``two_branch`` (not a sign-off run)
      - R4, R5, R8
      - 6,387
    * - ``resets``

@@ -1533,11 +1533,15 @@ module ubc_tb;
 
   task automatic run_workload();
     int measured;
+    // +workload_pair=0 plays it with the pair off, for the power of two_branch
+    int with_pair = 1;
+    void'($value$plusargs("workload_pair=%d", with_pair));
     frame_random(0, 0, 127, 0, 15, 0, 0, 16);
     frame_random(1, 0, 127, 0, 15, 0, 0, 16);
     auto_symbols = 1;
-    bring_up(1);
-    expect_configuration("defaults after power-up with the pair on");
+    bring_up(with_pair != 0);
+    if (with_pair != 0)
+      expect_configuration("defaults after power-up with the pair on");
     wait_dsp(int'(SETTLE));
     queue_frame(0);
     queue_frame(1);
@@ -1557,7 +1561,7 @@ module ubc_tb;
     if (measured != 4 * SYMBOL_LENGTH)
       fail($sformatf("sustained workload sent %0d words in %0d cycles", measured, 4 * SYMBOL_LENGTH));
 
-    expect_running(15, "workload");
+    expect_running(with_pair != 0 ? 15 : 3, "workload");
     expect_register(TOP, 'h11, 0, 'hFFFF, "DROP_COUNT in the workload");
     expect_register(TOP, 'h12, 2, 'hFFFF, "FRAME_COUNT in the workload");
     wait_symbols(1);
