@@ -230,7 +230,7 @@ pictures: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 SIGNOFF_JOBS ?= 8
 LAYOUT_CHECKS = check-top-floorplan check-antenna check-antenna-bad netlist-checks netlist-bist-faults \
   bist-faults bist-faults-bad top-check-cases
-RUN_CHECKS = check-flat-timing check-clock-tree check-ir checks-bad handoff
+RUN_CHECKS = check-flat-timing check-clock-tree check-ir checks-bad handoff power-pair-off
 
 signoff: $(BRANCH_VIEWS)/ubc_branch_slow.lib
 	mkdir -p $(BUILD)/logs

@@ -107,9 +107,19 @@ On the four-branch workload at the slow corner one partition takes
 run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 36.5 mW, and
 ``VDD_AON`` the rest, about 61.9 mW. At 1.25 times the workload and 1.08 V
 that is about 42 mA, 72 mA and 114 mA on ``VDD_SW``, ``VDD_AON`` and
-``VSS``. With ``VDD_SW`` off the block should draw about the ``VDD_AON``
-share; this is an estimate from the workload run, since no run simulated
-the top in ``two_branch`` mode for power.
+``VSS``.
+
+With ``VDD_SW`` off, ``make power-pair-off`` runs sign-off's power check on
+the top in ``two_branch`` mode (``signoff/ubc_top-pair_off.toml``), on the
+same workload played with the pair held off from power-up
+(``+test=workload +workload_pair=0``). Sign-off counts every partition at its
+own run's power, so ``scripts/power_pair_off.py`` takes the two that are off
+out of the sum. On the build of commit 28ece0f (the layouts of 45fecaf) the top's cells took
+25.12 mW, its SRAMs 0.82 mW and the two partitions that stay on 36.45 mW, so
+``VDD_AON`` carries 62.4 mW with the pair off, against 61.9 mW with it on.
+The top's cells draw slightly more because the run's window holds less of
+the bring-up. The partitions are counted at their four-branch power, which
+holds for branches 0 and 1 since their work is the same in both modes.
 
 The specification allows 2% per rail at 1.25 times the workload power,
 shared 1% by each level. Per rail, ``make check-ir`` takes the top's drop at

@@ -9,7 +9,7 @@ FLAT_BAD_DIR = $(CHECKS_DIR)/flat_bad
 FLAT_MODES = four_branch two_branch scan_shift
 FLAT_CORNERS = slow typ fast
 
-.PHONY: checks check-flat check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna check-antenna-bad checks-bad
+.PHONY: power-pair-off checks check-flat check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna check-antenna-bad checks-bad
 
 checks: check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna checks-bad
 
@@ -92,6 +92,19 @@ IR_TOP_RUN ?= $(SIGNOFF_TOP)
 
 check-ir:
 	python3 scripts/check_ir_split.py --branch-run $(IR_BRANCH_RUN) --top-run $(IR_TOP_RUN)
+
+# Power with the pair off: sign-off's power check on the two_branch workload
+# with the pair held off, and the VDD_AON share of it
+SIGNOFF_PAIR_OFF ?= $(BUILD)/signoff/ubc_top-pair_off
+
+power-pair-off:
+	mkdir -p $(CHECKS_DIR)
+	signoff run -j 4 signoff/ubc_top-pair_off.toml --only power --out $(SIGNOFF_PAIR_OFF) > $(CHECKS_DIR)/power_pair_off.log 2>&1 || \
+	  { tail -n 5 $(CHECKS_DIR)/power_pair_off.log; exit 1; }
+	python3 scripts/power_pair_off.py --top-run $(SIGNOFF_PAIR_OFF) --branch-run $(SIGNOFF_BRANCH)
+	! python3 scripts/power_pair_off.py --top-run tests/cases/power_bad --branch-run $(SIGNOFF_BRANCH) > $(CHECKS_DIR)/power_pair_off_bad.log
+	grep -q "FAIL the parts give" $(CHECKS_DIR)/power_pair_off_bad.log
+	@echo "power_pair_off fails on tests/cases/power_bad as it must"
 
 # Antennas of the merged top layout, partitions inside, with a diode counted
 # only from the metal that joins it. It takes about half an hour.
