@@ -9,7 +9,9 @@ file of the design, its constraints, flow or testbench. Every figure here comes 
 ``make signoff`` run on a clean clone of that commit with an empty build
 folder (``runs/signoff-clean-2.rst``) unless it names another run. That run
 has the same layouts as the clean run of commit 45fecaf, which differs from
-it only in the testbench.
+it only in the testbench. A later ``make signoff`` on a clean clone of the
+tagged commit, fe274bc, built the same layouts, gave the same sign-off
+figures and passed every project check (``runs/signoff-clean-3.rst``).
 
 Changes since 1.0
 -----------------
@@ -113,9 +115,4 @@ Open items
   (``doc/design_review.rst``). They need a ``sym_start`` within a few
   subcarriers of the previous one.
 - The partition's starting utilization, 57.4% against 52%.
-- No single ``make signoff`` has yet passed every project check. Both clean
-  runs failed the flat timing check as it stood (-0.012 ns ``scan_shift``
-  hold on ``out_ready``, against +0.068 ns in the top's sign-off), and the
-  check of b52948d, which reads the hand-off SDC, has run only on their
-  builds, where it passes.
 - Not analysed: dynamic supply noise and test patterns.

@@ -289,3 +289,13 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 859,717 / 4,871,444 die
      - signoff-clean-2.rst
+   * - signoff-clean-3, make signoff on a clean clone, every project check passing
+     - fe274bc
+     - GDS and full sign-off of both levels, checks, hand-off views
+     - +0.329 / +0.739
+     - 0
+     - +0.083 / +0.068 (fast)
+     - 0
+     - 0
+     - 859,717 / 4,871,444 die
+     - signoff-clean-3.rst
