@@ -16,7 +16,7 @@ built both levels from the RTL to GDS, ran the sign-off command on each with
   run completed with the same result: the target failed on the flat timing
   check alone, and every other check passed and failed on its bad input.
 
-The clones have no ``../shared/lock``, so the ``lock`` check had nothing to
+The clones have no copy of the locked limits beside them, so the ``lock`` check had nothing to
 compare; in the working tree ``signoff lock`` gives ``LOCK PASS``. The top's
 DRC took 10,418 s and 9,059 s, against 7,757 s on 4b4b9ce, with the other
 run's decks on the same machine.
@@ -28,7 +28,7 @@ Partition, commit 28ece0f
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, nothing compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 15 s
    PASS  structure    6 of 6 items passed, 50 s
@@ -69,7 +69,7 @@ Top, commit 28ece0f
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, nothing compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 6 s
    PASS  structure    6 of 6 items passed, 28 s

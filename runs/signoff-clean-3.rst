@@ -13,7 +13,7 @@ phase are in ``signoff-clean-2.rst``.
 The RTL, flow and constraints are those of 45fecaf and 28ece0f, and the
 routed DEF of both levels is the same file as in those runs. Both levels are
 SIGNOFF OPEN on the mutant bar alone, and the top's ``levels`` check follows
-the partition's verdict. The clone has no ``../shared/lock``, so ``lock``
+the partition's verdict. The clone has no copy of the locked limits beside it, so ``lock``
 had nothing to compare; in the working tree ``signoff lock`` gives ``LOCK
 PASS``. The top's DRC took 8,475 s.
 
@@ -23,7 +23,7 @@ Partition
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, nothing compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 7 s
@@ -65,7 +65,7 @@ Top
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, nothing compared
    PASS  design       14 of 14 items passed, 4 s
    PASS  size         2 of 2 items passed, 6 s
    PASS  structure    6 of 6 items passed, 34 s

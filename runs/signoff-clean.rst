@@ -8,7 +8,7 @@ command on each with ``--record`` (``-j 8``), the project's checks and the
 hand-off views. The target failed, on one check: the hand-off SDC of the
 top's ``four_branch`` mode at the slow corner timed 7.4 ps away from sign-off
 (below). Every other check passed and failed on its bad input. The clone has
-no ``../shared/lock``, so the ``lock`` check had nothing to compare; in the
+no copy of the locked limits beside it, so the ``lock`` check had nothing to compare; in the
 working tree ``signoff lock`` gives ``LOCK PASS`` on this commit.
 
 Partition
@@ -17,7 +17,7 @@ Partition
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, nothing compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 3 s
    PASS  size         2 of 2 items passed, 8 s
@@ -59,7 +59,7 @@ Top
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits beside the clone, nothing compared
    PASS  size         2 of 2 items passed, 5 s
    PASS  design       14 of 14 items passed, 10 s
    PASS  structure    6 of 6 items passed, 19 s
