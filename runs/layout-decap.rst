@@ -33,7 +33,7 @@ buffers around the decap.
 
 The capacitance per cell comes from an ngspice AC run at 10 MHz on the
 kit's cell netlists, typical models, 1.2 V across the cell, 27 C
-(``/var/cache/ubc-build/decap-h/cap``):
+(in the build folder of this record, under ``decap-h/cap``):
 
 .. code-block:: text
 
@@ -51,7 +51,7 @@ That is 17.9 fF for ``sg13g2_decap_4`` and 35.5 fF for ``sg13g2_decap_8``
 Runs
 ----
 
-Build folder ``/var/cache/ubc-build/decap-h``, ``FLOW_THREADS`` 8 for the
+A build folder of its own (``decap-h``), ``FLOW_THREADS`` 8 for the
 partition and 4 for the top, on commit e04fdb3 with the changes of this
 record. Both levels were built again in ``final`` from commit db5d043 with
 the committed form of the scripts, and gave the same ``6_final.def`` and

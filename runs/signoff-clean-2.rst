@@ -5,10 +5,10 @@ Two ``make signoff`` runs, each on a fresh clone with an empty build folder,
 built both levels from the RTL to GDS, ran the sign-off command on each with
 ``--record`` (``-j 8``), the project's checks and the hand-off views.
 
-- Commit 45fecaf (``/var/cache/ubc-run4``), 04:40 to 08:04 UTC, 3 h 24 min.
+- Commit 45fecaf, an empty build folder, 04:40 to 08:04 UTC, 3 h 24 min.
   The run completed. The target failed on one check, the flat timing
   (below); every other check passed and failed on its bad input.
-- Commit 28ece0f (``/var/cache/ubc-run5``), 05:57 to 09:05 UTC, 3 h 08 min.
+- Commit 28ece0f, an empty build folder, 05:57 to 09:05 UTC, 3 h 08 min.
   It differs from 45fecaf only in the testbench (the hazard cases of
   ``runs/rtl-return-hazard.rst``), the documents and ``signoff/pending``. Its
   layouts are the same as those of the run of 45fecaf: the routed DEF of each

@@ -2,7 +2,7 @@ Clean sign-off run of commit fe274bc
 ====================================
 
 ``make signoff`` ran on a fresh clone of commit fe274bc, the commit of
-release 1.1, with an empty build folder (``/var/cache/ubc-run6``), from
+release 1.1, with an empty build folder, from
 09:40 to 12:27 UTC, 2 h 47 min. It built both levels from the RTL to GDS,
 ran the sign-off command on each with ``--record`` (``-j 8``), the project's
 checks and the hand-off views, and exited 0. It is the first complete run in

@@ -2,7 +2,7 @@ Clean sign-off run of commit 4b4b9ce
 ====================================
 
 ``make signoff`` on a fresh clone of commit 4b4b9ce with an empty build
-folder (``/var/cache/ubc-final``), started at 00:51 and finished at 03:27
+folder, started at 00:51 and finished at 03:27
 UTC, 2 h 36 min. It built both levels from the RTL to GDS, ran the sign-off
 command on each with ``--record`` (``-j 8``), the project's checks and the
 hand-off views. The target failed, on one check: the hand-off SDC of the

@@ -63,7 +63,7 @@ tree to save hold cells, and the first buffer was taken back (gap 0.016 ns).
 Results
 -------
 
-Run folder ``/var/cache/ubc-build/top-h`` (flow logs under
+A build folder of its own (flow logs under
 ``ubc_top/flow/logs``, flat check under ``ubc_top/flat``).
 
 .. list-table::

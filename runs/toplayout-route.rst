@@ -1,8 +1,8 @@
 Top routing, finish and sign-off
 ================================
 
-The Makefile's target for the top's ``6_final.def``, run with the build
-folder ``/var/cache/ubc-build/top-h`` and ``FLOW_THREADS=6``, takes
+The Makefile's target for the top's ``6_final.def``, run in a build
+folder of its own (``top-h``) with ``FLOW_THREADS=6``, takes
 ``ubc_top`` through the committed placement, the clock trunk and trees
 (``toplayout-clock-tree.rst``), timing and hold repair, the antenna diodes at
 the partition edge, global and detailed routing, fill cells, the GDS merge
