@@ -135,9 +135,9 @@ check: $(BRANCH_RESULTS)/3_place.def
 	@echo "check_floorplan fails on tests/cases/floorplan_bad.def as it must"
 	@tail -n 3 $(BUILD)/check_bad_case.log
 	! python3 scripts/check_floorplan.py --def $(BRANCH_RESULTS)/3_place.def \
-	  --config flow/ubc_branch/config.mk --record tests/cases/floorplan_unfrozen.json > $(BUILD)/check_unfrozen_case.log 2>&1
-	grep -q "the frozen core's is" $(BUILD)/check_unfrozen_case.log
-	@echo "check_floorplan fails on a core that left the frozen outline, tests/cases/floorplan_unfrozen.json, as it must"
+	  --config flow/ubc_branch/config.mk --record tests/cases/floorplan_57pct.json > $(BUILD)/check_57pct_case.log 2>&1
+	grep -q "starting utilization 57.3.%, not 52%" $(BUILD)/check_57pct_case.log
+	@echo "check_floorplan fails on the 57.4% core of release 1.1, tests/cases/floorplan_57pct.json, as it must"
 
 # What CI runs on every landing, in order
 ci:

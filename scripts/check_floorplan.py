@@ -221,7 +221,7 @@ def check_settings(settings, findings):
     if float(settings.get("BRANCH_START_UTILIZATION", "0")) != START_UTILIZATION:
         findings.add("utilization", "BRANCH_START_UTILIZATION is %s, the specification's starting "
                      "utilization is %g%%" % (settings.get("BRANCH_START_UTILIZATION"), START_UTILIZATION))
-    for name in ("CORE_UTILIZATION", "CORE_AREA", "DIE_AREA"):
+    for name in ("CORE_UTILIZATION", "CORE_AREA", "DIE_AREA", "BRANCH_FROZEN_CORE"):
         if settings.get(name):
             findings.add("utilization", "%s is set, so the core is not derived from the synthesized area" % name)
 
@@ -252,24 +252,10 @@ def check_settings(settings, findings):
 def check_utilization(design, macros, record, settings, findings):
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    frozen = [float(value) for value in settings.get("BRANCH_FROZEN_CORE", "").split()]
-    if settings.get("BRANCH_FROZEN_CORE") is not None and len(frozen) != 2:
-        findings.add("utilization", "BRANCH_FROZEN_CORE '%s' is not a width and a height"
-                     % settings.get("BRANCH_FROZEN_CORE"))
     if record is not None:
         start = 100.0 * (record["synth_cell_area_um2"] + record["synth_macro_area_um2"]) / (
             record["core_width_um"] * record["core_height_um"])
-        # After the RTL freeze the core keeps the frozen size, and the
-        # starting utilization is reported against the specification's
-        if len(frozen) == 2:
-            for size, value in zip(("core_width_um", "core_height_um"), frozen):
-                if abs(record[size] - value) > 0.01:
-                    findings.add("utilization", "%s is %.2f, the frozen core's is %.2f"
-                                 % (size, record[size], value))
-            if abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
-                print("MISS starting utilization %.2f%% in the frozen core, the specification's is %g%%"
-                      % (start, START_UTILIZATION))
-        elif abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+        if abs(start - START_UTILIZATION) > UTILIZATION_TOLERANCE:
             findings.add("utilization", "starting utilization %.2f%%, not %g%%" % (start, START_UTILIZATION))
         for size, measured in (("core_width_um", core[2] - core[0]), ("core_height_um", core[3] - core[1])):
             if abs(record[size] - measured) > 0.01:

@@ -28,13 +28,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# The core size was derived from the synthesized area at 52% starting
-# utilization in floorplan.tcl until the RTL freeze (3a3f1e9). The limits
-# hold that outline since, so the core keeps its size, and a later change of
-# the RTL moves the starting utilization instead. No CORE_UTILIZATION or
-# CORE_AREA is given here.
+# floorplan.tcl derives the core from the synthesized area at the
+# specification's 52% starting utilization, in whole sites and rows, so the
+# outline follows the netlist. No CORE_UTILIZATION, CORE_AREA or fixed core
+# is given here.
 export BRANCH_START_UTILIZATION = 52
-export BRANCH_FROZEN_CORE = 918.72 918.54
 export PRE_FLOORPLAN_TCL = $(BRANCH_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(BRANCH_FLOW_DIR)/scan_replace.tcl
 export MAKE_TRACKS = $(BRANCH_FLOW_DIR)/make_tracks.tcl

@@ -30,11 +30,6 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 
-# The outline is held from the RTL freeze on
-if { [info exists ::env(BRANCH_FROZEN_CORE)] } {
-  lassign $::env(BRANCH_FROZEN_CORE) core_width core_height
-}
-
 # The margin keeps the rails, the SRAM straps and the south pins off the
 # partition's edge, so that only the TopMetal1 straps become supply pins
 set margin_x [expr {10 * $site_width}]
