@@ -228,7 +228,7 @@ pictures: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 # that read a sign-off run's netlist, extraction or IR come after it. Every
 # step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-LAYOUT_CHECKS = check-top-floorplan check-antenna check-antenna-bad netlist-checks netlist-bist-faults \
+LAYOUT_CHECKS = check-top-floorplan check-grid-taps check-grid-taps-bad check-antenna check-antenna-bad netlist-checks netlist-bist-faults \
   bist-faults bist-faults-bad top-check-cases
 RUN_CHECKS = check-flat-timing check-clock-tree check-ir checks-bad handoff power-pair-off
 

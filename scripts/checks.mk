@@ -9,7 +9,7 @@ FLAT_BAD_DIR = $(CHECKS_DIR)/flat_bad
 FLAT_MODES = four_branch two_branch scan_shift
 FLAT_CORNERS = slow typ fast
 
-.PHONY: power-pair-off checks check-flat check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna check-antenna-bad checks-bad
+.PHONY: check-grid-taps check-grid-taps-bad power-pair-off checks check-flat check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna check-antenna-bad checks-bad
 
 checks: check-flat-timing check-clock-tree check-top-floorplan check-ir check-antenna checks-bad
 
@@ -85,6 +85,20 @@ check-top-floorplan:
 	python3 scripts/check_floorplan.py --def $(BRANCH_RESULTS)/3_place.def \
 	  --config flow/ubc_branch/config.mk \
 	  --record $(BRANCH_FLOW)/reports/ihp-sg13g2/ubc_branch/base/floorplan_size.json
+
+# The taps that the top's sign-off configurations give the IR analysis,
+# against those of the routed grid
+GRID_TAPS ?= $(TOP_FLOW)/reports/ihp-sg13g2/ubc_top/base/grid_taps.csv
+TOP_SIGNOFF_CONFIGS = signoff/ubc_top.toml signoff/ubc_top-pair_off.toml
+
+check-grid-taps:
+	python3 scripts/check_grid_taps.py --taps $(GRID_TAPS) $(TOP_SIGNOFF_CONFIGS)
+
+check-grid-taps-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/check_grid_taps.py --taps $(GRID_TAPS) tests/cases/grid_taps_stale.toml > $(CHECKS_DIR)/grid_taps_bad.log
+	grep -q "is not a tap of the grid" $(CHECKS_DIR)/grid_taps_bad.log
+	@echo "check_grid_taps fails on the taps of release 1.1, tests/cases/grid_taps_stale.toml, as it must"
 
 # IR drop of both levels per rail, from the two levels' sign-off runs
 IR_BRANCH_RUN ?= $(SIGNOFF_BRANCH)

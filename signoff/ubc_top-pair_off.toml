@@ -7,6 +7,6 @@ include = ["signoff/ubc_top.limits.toml", "signoff/ubc_top.common.toml"]
 [power]
 mode = "two_branch"
 workload = "test=workload +workload_pair=0"
-sources.VDD_AON = [["TopMetal2", 478.02, 166.42], ["TopMetal2", 478.02, 806.42], ["TopMetal2", 1434.06, 166.42], ["TopMetal2", 1434.06, 806.42]]
-sources.VDD_SW = [["TopMetal2", 2390.10, 566.42], ["TopMetal2", 2390.10, 1046.42], ["TopMetal2", 3346.14, 566.42], ["TopMetal2", 3346.14, 1046.42]]
-sources.VSS = [["TopMetal2", 637.36, 186.42], ["TopMetal2", 637.36, 786.42], ["TopMetal2", 1912.08, 186.42], ["TopMetal2", 1912.08, 786.42], ["TopMetal2", 3186.80, 186.42], ["TopMetal2", 3186.80, 786.42]]
+sources.VDD_AON = [["TopMetal2", 501.30, 161.54], ["TopMetal2", 501.30, 841.54], ["TopMetal2", 1503.90, 161.54], ["TopMetal2", 1503.90, 841.54]]
+sources.VDD_SW = [["TopMetal2", 2506.50, 601.54], ["TopMetal2", 2506.50, 1081.54], ["TopMetal2", 3509.10, 601.54], ["TopMetal2", 3509.10, 1081.54]]
+sources.VSS = [["TopMetal2", 668.40, 181.54], ["TopMetal2", 668.40, 821.54], ["TopMetal2", 2005.20, 181.54], ["TopMetal2", 2005.20, 821.54], ["TopMetal2", 3342.00, 181.54], ["TopMetal2", 3342.00, 821.54]]
