@@ -53,10 +53,13 @@ export TAPCELL_TCL = $(BRANCH_FLOW_DIR)/keepout.tcl
 export PDN_TCL = $(BRANCH_FLOW_DIR)/pdn.tcl
 
 # Placement
-# With the short-subchannel fixes in the frozen core (57% starting
-# utilization) the reset tree's buffers detoured and setup failed by 2.45 ns
-# at the end of the flow. A lower density target and timing-driven global
-# placement bring it back to +0.52 ns (runs/layout-frozen-core.rst).
+# A lower density target and timing-driven global placement were chosen for
+# the 57% core of release 1.1 (runs/layout-frozen-core.rst). At 52% they were
+# tried again, each alone and together, against neither (runs/layout-52pct.rst):
+# together they end with more setup slack (+0.87 against +0.81 ns at the end
+# of the flow), 280 fewer repair and 33 fewer clock buffers and 7% less power
+# in the flow's estimate, for 9% more wire; either alone ended global
+# routing with less setup slack than neither. Both are kept.
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
