@@ -210,16 +210,19 @@ top-check-cases:
 	@echo "supply_checks fails on tests/cases/top_supply_bad.def as it must"
 	@grep -c "^Supply check:" $(BUILD)/ubc_top/supply_bad_case.log
 
-# Pictures of both routed levels for doc/images
+# Pictures of both levels, placed and routed, for doc/images
+BRANCH_PICTURE_LEFS = $(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(BRANCH_MACROS),$(PLATFORM_REF)/lef/$(macro).lef)
+TOP_PICTURE_LEFS = $(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_REF)/lef/$(TOP_MACROS).lef $(abspath $(BRANCH_VIEWS))/ubc_branch.lef
+
 pictures: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
-	PICTURE_DEF=$(abspath $(BRANCH_RESULTS))/6_final.def PICTURE_OUT=doc/images/ubc_branch_routed.png \
-	  PICTURE_LEFS="$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
-	    $(foreach macro,$(BRANCH_MACROS),$(PLATFORM_REF)/lef/$(macro).lef)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_branch/picture.tcl
-	PICTURE_DEF=$(abspath $(TOP_RESULTS))/6_final.def PICTURE_OUT=doc/images/top_routed.png \
-	  PICTURE_LEFS="$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
-	    $(PLATFORM_REF)/lef/$(TOP_MACROS).lef $(abspath $(BRANCH_VIEWS))/ubc_branch.lef" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_top/picture.tcl
+	for stage in 3_place:placed 6_final:routed; do \
+	  PICTURE_DEF=$(abspath $(BRANCH_RESULTS))/$${stage%%:*}.def PICTURE_OUT=doc/images/ubc_branch_$${stage##*:}.png \
+	    PICTURE_LEFS="$(BRANCH_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_branch/picture.tcl; \
+	  PICTURE_DEF=$(abspath $(TOP_RESULTS))/$${stage%%:*}.def PICTURE_OUT=doc/images/top_$${stage##*:}.png \
+	    PICTURE_LEFS="$(TOP_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_top/picture.tcl; \
+	done
 	$(KLAYOUT_PYTHON) scripts/picture_overview.py --gds $(TOP_RESULTS)/6_final.gds --out doc/images/top_overview.png
 
 # Sign-off of both levels, the project's own checks on the same layouts and
