@@ -11,8 +11,9 @@ sees of it (size, pins, supply pins) comes from one abstract.
    :width: 400
 
 The picture is ``ubc_branch`` after detailed placement: the state SRAM along
-the north edge, the two coefficient SRAMs below it, the TopMetal1 straps of
-the grid and the pin zone in the middle of the south edge.
+the north edge, the two coefficient SRAMs below it and the pin zone in the
+middle of the south edge. ``make pictures`` draws it from the placed DEF of
+the build of release 1.2.
 
 Partition
 ---------
@@ -20,9 +21,9 @@ Partition
 Size
 ~~~~
 
-The core was sized from the synthesized netlist at the specification's
+The core is sized from the synthesized netlist at the specification's
 starting utilization of 52%, counting standard cells and SRAMs alike, by
-``flow/ubc_branch/floorplan.tcl``. At the RTL freeze (3a3f1e9) that gave:
+``flow/ubc_branch/floorplan.tcl``. In the build of release 1.2 that gives:
 
 .. list-table::
    :header-rows: 1
@@ -30,32 +31,31 @@ starting utilization of 52%, counting standard cells and SRAMs alike, by
    * - item
      - value
    * - standard cells after synthesis
-     - 246,357 um2 (16,445 cells)
+     - 291,877.1 um2 (18,266 cells)
    * - two ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (596.48 x 118.78 um)
      - 141,700 um2
    * - one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36 um)
      - 50,489 um2
    * - core area at 52%
-     - 438,546 / 0.52 = 843,358 um2, a square of 918.4 um
+     - 484,066 / 0.52 = 930,896 um2, a square of 964.8 um
    * - core, rounded up to whole sites and rows
-     - 918.72 x 918.54 um (1,914 sites of 0.48 um, 243 rows of 3.78 um)
+     - 965.28 x 967.68 um (2,011 sites of 0.48 um, 256 rows of 3.78 um)
    * - starting utilization
-     - 52.0%
+     - 484,066 / 934,082 = 51.8%
    * - die
-     - 928.32 x 926.10 um
+     - 974.88 x 975.24 um (950,742 um2)
 
 The die adds a margin of 4.8 um (ten sites) east and west and one row north
 and south, which keeps the rails, the SRAM straps and the cells off the
 partition edge, so that only the TopMetal1 straps become supply pins.
 
-The limits hold this outline since the freeze, so ``BRANCH_FROZEN_CORE``
-now gives the core and the flow no longer sizes it. The fixes for short and
-restarted subchannels grew the standard cells to 292,381 um2 (18,412
-cells), which puts the starting utilization in the frozen core at 57.4%,
-above the specification's 52% (``runs/layout-frozen-core.rst``). Scan flops,
-repair and port buffers raise the placed utilization to about 65%. The
-partition carries decap cells near its SRAMs and clock buffers, placed before
-detailed routing (``runs/layout-decap.rst``).
+Rounding up to whole sites and rows brings the starting utilization to just
+under 52%. Release 1.1 held the core at the 918.72 x 918.54 um of the RTL
+freeze, which the grown netlist filled to 57.4%
+(``runs/layout-frozen-core.rst``). Scan flops, repair and port buffers raise
+the placed utilization to about 59% (546,913 um2 of cells and SRAMs after
+detailed placement). The partition carries decap cells near its SRAMs and
+clock buffers, placed before detailed routing (``runs/layout-decap.rst``).
 
 SRAM rows and logic bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,29 +75,29 @@ of the die, in um:
      - y
    * - state SRAM ``u_state_engine/u_state_sram``
      - against the north and east edges
-     - 139.04 to 923.52
-     - 857.96 to 922.32
+     - 185.60 to 970.08
+     - 907.10 to 971.46
    * - even coefficient SRAM ``u_coef_store/u_even_sram``
      - against the west edge
      - 4.80 to 601.28
-     - 585.90 to 704.68
+     - 635.04 to 753.82
    * - odd coefficient SRAM ``u_coef_store/u_odd_sram``
      - against the east edge
-     - 327.04 to 923.52
-     - 313.74 to 432.52
+     - 373.60 to 970.08
+     - 362.88 to 481.66
 
 The heights add up as follows. The macros take 64.36 + 2 x 118.78 = 301.92 um
-of the 918.54 um core. Each gap below a pin edge is the logic band of 130 um
+of the 967.68 um core. Each gap below a pin edge is the logic band of 130 um
 plus a halo of 10 um on either side, 150 um, and snapping the next macro down
-to a row makes it 153.3 um. That leaves 310.0 um below the odd SRAM, of
-which 300.0 um is logic. The design review asks for a band of at least
+to a row makes it 153.3 um. That leaves 359.1 um below the odd SRAM, of
+which 349.1 um is logic. The design review asks for a band of at least
 100 um (R7). At
 100 um the band between the two coefficient SRAMs overflowed at global route,
 because it carries the whole north to south traffic past their ends as well
 as the even SRAM's pins, and 130 um cleared it (``runs/layout-band-depth.rst``).
 
-Beside the macros the bands join through 134 um of core west of the state
-SRAM and 322 um east of the even and west of the odd coefficient SRAM.
+Beside the macros the bands join through 181 um of core west of the state
+SRAM and 369 um east of the even and west of the odd coefficient SRAM.
 The placer puts the state engine's fetch logic and the phase loop in the band
 under the state SRAM and the coefficient logic between and below the
 coefficient SRAMs. The equalizer, the largest unit with 12,500 cells, fills
@@ -135,7 +135,7 @@ Pins
 ~~~~
 
 All 122 signal pins lie in one zone of 240 um in the middle of the south edge
-(x from 344.16 to 584.16 um). They are placed by the pin placer within
+(x from 367.44 to 607.44 um). They are placed by the pin placer within
 stretches that ``pins.tcl`` gives each interface, west to east:
 
 .. list-table::
@@ -192,17 +192,18 @@ The partition has one supply net, ``VDD``, with its ground ``VSS``.
        partition's supply pins
    * - Metal5, over each SRAM
      - straps of 4.0 um every 20 um, ``VDD`` and ``VSS`` 10 um apart, from
-       8 um above the macro's south edge
+       8 um above the macro's south edge, ``VSS`` first
    * - vias
      - Metal1 to TopMetal1 at every crossing, SRAM Metal4 pins to Metal5, and
        Metal5 to TopMetal1
 
 The SRAMs bring ``VDD!`` (the lower 38.8 um), ``VDDARRAY!`` (from 45.5 um up)
-and ``VSS!`` up as Metal4 columns. The offset of 8 um puts ``VDD`` straps at
-8, 28 and 48 um over the 64x64, so one crosses each of its ``VDD!`` and
-``VDDARRAY!`` columns, and at 8 to 108 um over the 256x48s. Both ``VDD!``
-and ``VDDARRAY!`` are joined to ``VDD``. The top feeds the partition by
-crossing its TopMetal1 straps with TopMetal2.
+and ``VSS!`` up as Metal4 columns. The offset of 8 um puts ``VSS`` straps at
+8, 28 and 48 um and ``VDD`` straps at 18, 38 and 58 um over the 64x64, so a
+``VDD`` strap crosses each of its ``VDD!`` and ``VDDARRAY!`` columns, and
+``VDD`` straps at 18 to 118 um over the 256x48s. Both ``VDD!`` and
+``VDDARRAY!`` are joined to ``VDD``. The top feeds the partition by crossing
+its TopMetal1 straps with TopMetal2.
 
 As an estimate, with 20% activity on every net the placed partition draws
 27 mW at slow, and the static drop with the straps as sources is 0.12% on
@@ -229,8 +230,8 @@ sorts the scan flops by x and cuts them into the four chains of
 the core. A chain climbs the west half of its strip and comes back down the
 east half, in bands of 20 um, so both of its ends lie near the pin zone. The
 last flop's output replaces the tie that held ``scan_out`` low. A chain never
-ends on the first stage of a synchronizer. With 2,301 flops the chains hold
-575 and 576 flops, against the limit of 1,600. The partition has one clock
+ends on the first stage of a synchronizer. With 3,019 flops the chains hold
+754 and 755 flops, against the limit of 1,600. The partition has one clock
 and one supply, so no chain crosses a domain. ``scan_en`` gets its buffer
 tree from design-rule repair, with a fanout of at most 8. The chains are set
 by ``SCAN_CHAINS = clk_dsp:0-3``, with the ports on the south side.
@@ -254,9 +255,9 @@ targets above:
    * - rule
      - holds
    * - utilization
-     - a core that matches the flow's record and, with ``BRANCH_FROZEN_CORE``
-       set, the frozen size. Without it the starting utilization must be 52%
-       within 0.5 points; with it a different one is printed as a miss
+     - no ``CORE_UTILIZATION``, ``CORE_AREA``, ``DIE_AREA`` or
+       ``BRANCH_FROZEN_CORE`` in the settings, a core that matches the
+       flow's record, and a starting utilization of 52% within 0.5 points
    * - keep-outs
      - no cell and no row in a macro's halo, halo at least 5 um
    * - bands
@@ -282,6 +283,8 @@ targets above:
 ``tests/cases/floorplan_bad.def`` (an SRAM with its pins facing north and a
 pin on the east edge) must fail:
 ``python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --record none``.
+The last placement checked against the record in
+``tests/cases/floorplan_57pct.json``, a core 57.4% full, must fail too.
 
 Abstract
 ~~~~~~~~
@@ -299,7 +302,7 @@ Top
 
 The top's floorplan is built by ``flow/ubc_top`` from the partition's
 abstract, so its sizes follow the partition. With the partition above
-(928.32 x 926.10 um):
+(974.88 x 975.24 um), the build of release 1.2 gives:
 
 .. list-table::
    :header-rows: 1
@@ -311,28 +314,28 @@ abstract, so its sizes follow the partition. With the partition above
    * - margins, 10 um in whole sites and rows
      - 10.08 um east and west, 11.34 um north and south
    * - core width
-     - 4 x 928.32 + 3 x 30.24 = 3,804.00 um
+     - 4 x 974.88 + 3 x 30.24 = 3,990.24 um
    * - die width
-     - 3,824.16 um
+     - 3,990.24 + 2 x 10.08 = 4,010.40 um
    * - south strip, from the 3:1 ratio in whole rows
-     - 3,824.16 / 3 - 2 x 11.34 - 926.10 = 325.9 um, so 86 rows or 325.08 um
+     - 4,010.40 / 3 - 2 x 11.34 - 975.24 = 338.9 um, so 90 rows or 340.20 um
    * - die height
-     - 926.10 + 325.08 + 2 x 11.34 = 1,273.86 um (3.002:1)
+     - 975.24 + 340.20 + 2 x 11.34 = 1,338.12 um (2.997:1)
 
 The partitions stand against the north edge of the core, ``u_branch0`` at
 the west end, so that their pin zones face the strip. The strip holds the two
 grant SRAMs (784.48 x 118.78 um each) flush with its south edge, mirrored so
 that their pins face north, on either side of a gap of 160 um for the grant
 pins, and above them a band of at least 100 um of logic for the sequencer and
-the combiner (118.78 + 100 = 218.8 of the 325.1 um). Synthesis gives the top
-14,166 cells and 276,490 um2 of them besides the SRAMs, about a quarter of
-the strip that the SRAMs leave.
+the combiner (118.78 + 100 = 218.8 of the 340.2 um). Synthesis gives the top
+14,113 cells and 277,349 um2 of them besides the SRAMs, about a quarter
+(23.7%) of the 1,171,119 um2 of strip that the SRAMs leave.
 
-Only the channel between branches 1 and 2 holds top cells, and only at its
-north end, where the output skid registers stand at the north pins, and
-below them it carries only the output bus. The other channels are closed, and the one
-between branches 2 and 3 lies in the ``VDD_SW`` region, which covers the
-partition row from the west edge of branch 2 to the east edge of the core.
+No top cell stands in a channel. The channel between branches 1 and 2
+carries the output bus to the north pins, and the output skid registers
+stand at its mouth in the strip. The one between branches 2 and 3 lies in
+the ``VDD_SW`` region, which covers the partition row from the west edge of
+branch 2 to the east edge of the core.
 Samples enter on the west edge within the strip's height and ``clk_dsp`` at
 the south-west corner. The ring, test access, test and reset pins take the
 west part of the south edge, the grant pins the gap between the grant SRAMs,

@@ -11,12 +11,13 @@ south edge, and the output leaves on the north edge between branches 1 and
 .. image:: images/top_placed.png
    :width: 700
 
-The picture is ``ubc_top`` after detailed placement with the partition's
-placement-stage abstract: the four partitions, the two grant SRAMs at the
-south edge and the top's cells in the strip. The flow scripts are in
+The picture is ``ubc_top`` after detailed placement: the four partitions, the
+two grant SRAMs at the south edge and the pins. ``make pictures`` draws it
+from the placed DEF of the build of release 1.2. The flow scripts are in
 ``flow/ubc_top``. They find the partitions, the SRAMs and the pins by query,
-so every size below follows the abstract that the flow reads, and the
-figures here are those of the current abstract (928.32 x 926.10 um).
+so every size below follows the abstract that the flow reads. The figures
+here are those of the build of release 1.2, with a partition abstract of
+974.88 x 975.24 um.
 
 Die and strip
 -------------
@@ -41,17 +42,17 @@ wires, and every micron more would lower the strip by 4/3 um.
    * - item
      - value
    * - partition (from its abstract)
-     - 928.32 x 926.10 um
+     - 974.88 x 975.24 um
    * - channel
      - 30.24 um (63 sites)
    * - margin, east and west / north and south
      - 10.08 um (21 sites) / 11.34 um (3 rows)
    * - core
-     - 3,804.00 x 1,251.18 um
+     - 3,990.24 x 1,315.44 um
    * - die
-     - 3,824.16 x 1,273.86 um, 3.002 : 1
+     - 4,010.40 x 1,338.12 um, 2.997 : 1
    * - south strip
-     - 325.08 um (86 rows)
+     - 340.20 um (90 rows)
 
 The strip has to hold a grant SRAM (118.78 um), its 4 um halo and a logic
 band of at least 100 um above the SRAM's pins for the read registers, the
@@ -70,27 +71,27 @@ Macros
      - y (um)
    * - ``u_branch0``
      - R0, pins south
-     - 10.08 to 938.40
-     - 336.42 to 1,262.52
+     - 10.08 to 984.96
+     - 351.54 to 1,326.78
    * - ``u_branch1``
      - R0
-     - 968.64 to 1,896.96
-     - 336.42 to 1,262.52
+     - 1,015.20 to 1,990.08
+     - 351.54 to 1,326.78
    * - ``u_branch2``
      - R0
-     - 1,927.20 to 2,855.52
-     - 336.42 to 1,262.52
+     - 2,020.32 to 2,995.20
+     - 351.54 to 1,326.78
    * - ``u_branch3``
      - R0
-     - 2,885.76 to 3,814.08
-     - 336.42 to 1,262.52
+     - 3,025.44 to 4,000.32
+     - 351.54 to 1,326.78
    * - grant SRAM ``u_grant_loader/u_grant0.u_macro``
      - MX, pins north
-     - 1,047.36 to 1,831.84
+     - 1,140.48 to 1,924.96
      - 11.34 to 130.12
    * - grant SRAM ``u_grant_loader/u_grant1.u_macro``
      - MX
-     - 1,992.48 to 2,776.96
+     - 2,085.60 to 2,870.08
      - 11.34 to 130.12
 
 The partitions stand in name order with equal channels. The grant SRAMs sit
@@ -129,20 +130,21 @@ Pins
      - within 50 um of the southwest corner, start of the clock trunk
    * - ``fft*`` (104)
      - west
-     - 60 to 326.42
-     - in the strip's height, 10 um below the partition row
+     - 60 to 340
+     - in the strip's height, up to 340 um and at least 10 um below the
+       partition row
    * - ``grant_*`` (67)
      - south
-     - 1,841.84 to 1,982.48
+     - 1,934.96 to 2,075.60
      - the gap between the grant SRAMs, 10 um from each
    * - ``out_*`` (41)
      - north
-     - 1,897.96 to 1,926.20
+     - 1,991.08 to 2,019.32
      - over the output channel, 1 um from each partition
    * - ``scan_in``, ``scan_out`` bits 4b to 4b+3 (8 a partition)
      - south
      - 40 um below partition b, nearest its centre and clear of the SRAMs:
-       454.24, 997.36, 2,786.96 and 3,329.92 to 40 um further
+       477.52, 1,090.48, 2,880.08 and 3,492.88 to 40 um further
      - the partition's chains
    * - ring, TAP, ``clk_ring``, resets, ``test_mode``, ``scan_en``,
        ``scan_in``/``scan_out`` 16 to 19 (35)
@@ -188,9 +190,9 @@ them.
        its partition, the broadcast registers at the centre of the four pin
        zones
    * - port registers
-     - 233
+     - 232
      - next to their pins (the output registers at the output channel's
-       mouth, 930 um below theirs)
+       mouth, 990 to 1,050 um below theirs)
 
 Power grid
 ----------
@@ -212,8 +214,8 @@ partition row only, so the output channel and the whole strip stay on
      - rails along the strip's rows, 0.44 um
      - VDD_AON, VSS
    * - TopMetal1
-     - pairs of 4 um straps 4 um apart at a pitch of 59.91 um (the partition
-       pitch of 958.56 um over 16), one pair centred in each channel
+     - pairs of 4 um straps 4 um apart at a pitch of 59.12 um (the partition
+       pitch of 1,005.12 um over 17), one pair centred in each channel
      - VSS, VDD_AON, outside the switched region
    * - TopMetal2
      - 10 um straps, 10 um apart, a VDD and VSS pair every 40 um over the
@@ -229,7 +231,7 @@ The partitions' supply pins are their TopMetal1 straps, which the TopMetal2
 straps cross and join by vias. The TopMetal1 straps over the strip end at the
 partition row, so the strip's grid and the row's grid meet only in the
 channels' TopMetal1 pairs. The grid builder keeps the switched region's
-straps apart from the rest, so ``pdn_finish.tcl`` bridges each of the 23 VSS
+straps apart from the rest, so ``pdn_finish.tcl`` bridges each of the 24 VSS
 straps across the 2 um gap at the region's edge. The ``VDD_AON`` straps end
 2 um west of branch 2 and the ``VDD_SW`` straps start at its edge.
 
@@ -242,6 +244,7 @@ lie over the middle of the strip and of the partition row (quarter and three
 quarters of the row for ``VDD_SW``), so that both grids have their own feed.
 ``pdn_finish.tcl`` moves every point onto the centre line of the nearest strap
 of its net and writes the list to ``grid_taps.csv`` in the flow's reports.
+In the build of release 1.2 the list holds:
 
 .. list-table::
    :header-rows: 1
@@ -250,14 +253,14 @@ of its net and writes the list to ``grid_taps.csv`` in the flow's reports.
      - x (um)
      - y (um)
    * - VDD_AON
-     - 478.02, 1,434.06
-     - 166.42, 806.42
+     - 501.30, 1,503.90
+     - 161.54, 841.54
    * - VDD_SW
-     - 2,390.10, 3,346.14
-     - 566.42, 1,046.42
+     - 2,506.50, 3,509.10
+     - 601.54, 1,081.54
    * - VSS
-     - 637.36, 1,912.08, 3,186.80
-     - 186.42, 786.42
+     - 668.40, 2,005.20, 3,342.00
+     - 181.54, 821.54
 
 As an estimate on the placed top, with 20% activity on every top net (29 mW
 at the slow corner) and 40 mW taken for each partition, the worst static
@@ -292,7 +295,7 @@ upper half, and none ends on a synchronizer's first stage.
 Placement
 ---------
 
-Global placement runs at a target density of 0.45 (the strip is 31% full),
+Global placement runs at a target density of 0.45 (the strip is 28% full),
 routability-driven and not timing-driven. After slew repair one round of
 setup repair runs on the placement's wire estimate, because slew repair
 alone left the long wires of the strip as chains of small buffers
