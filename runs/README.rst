@@ -299,3 +299,13 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 859,717 / 4,871,444 die
      - signoff-clean-3.rst
+   * - layout-52pct, both levels in the outline of 52% starting utilization, and the partition's placement settings tried again
+     - 8952051
+     - both levels routed (layout flow's reports); four settings of the partition through global route
+     - +0.872 (partition), +1.044 (top)
+     - 0
+     - +0.073 / +0.145 (fast)
+     - 55 / 116 edges after repair
+     - 0 (router)
+     - 974.88 x 975.24 die, 51.8% start
+     - layout-52pct.rst
