@@ -3,19 +3,19 @@ ubc_branch,bench_cycles,6387
 ubc_branch,bench_measure_end_ns,37535
 ubc_branch,bench_measure_start_ns,22646
 ubc_branch,bench_throughput_pct,100
-ubc_branch,cell_area_um2,373253
-ubc_branch,core_area_um2,843881
-ubc_branch,die_area_um2,859717
-ubc_branch,excepted_endpoints,914
+ubc_branch,cell_area_um2,369279
+ubc_branch,core_area_um2,934082
+ubc_branch,die_area_um2,950742
+ubc_branch,excepted_endpoints,922
 ubc_branch,exceptions,8
-ubc_branch,hold_slack_ns,0.082578
+ubc_branch,hold_slack_ns,0.048447
 ubc_branch,max_delays_ns,65.77
 ubc_branch,period_ns,7.27
-ubc_branch,power_mw,18.2271
-ubc_branch,setup_slack_ns,0.328795
+ubc_branch,power_mw,18.1303
+ubc_branch,setup_slack_ns,0.652917
 ubc_branch,synth_cells,18266
-ubc_branch,timed_endpoints,13557
-ubc_branch,wire_length_um,1.16407e+06
+ubc_branch,timed_endpoints,13561
+ubc_branch,wire_length_um,1.14904e+06
 ubc_top,bench_cycles,6387
 ubc_top,bench_measure_end_ns,37535
 ubc_top,bench_measure_start_ns,22646
