@@ -8,9 +8,9 @@ on its north edge. It holds four instances of the hardened partition
 ``ubc_branch``, and the east pair of them (``u_branch2``, ``u_branch3``) runs
 on ``VDD_SW``, a supply that the board may cut.
 
-Every figure here comes from the clean ``make signoff`` runs of commits
-45fecaf and 28ece0f, which have the same layouts (``runs/signoff-clean-2.rst``),
-unless it names another run. Neither level is signed off (see "Open items").
+Every figure here comes from the clean ``make signoff`` run of commit
+8952051, release 1.2 (``runs/signoff-clean-4.rst``), unless it names another
+run. Neither level is signed off (see "Open items").
 
 Views
 -----
@@ -44,11 +44,14 @@ slow and slightly pessimistic for hold at fast (``runs/toplayout-views.rst``).
 Outline, pins and blockages
 ---------------------------
 
-The die is 3,824.16 x 1,273.86 um (3.002:1), and the core runs from
-(10.08, 11.34) to (3,814.08, 1,262.52) um. The four partitions, 928.32 x
-926.10 um each, stand in a row against the north core edge with 30.24 um
-channels, and the top's logic and its two grant SRAMs fill the 325 um strip
-below them.
+The die is 4,010.40 x 1,338.12 um (2.997:1), and the core runs from
+(10.08, 11.34) to (4,000.32, 1,326.78) um. The four partitions, 974.88 x
+975.24 um each, stand in a row against the north core edge with 30.24 um
+channels, and the top's logic and its two grant SRAMs fill the 340 um strip
+below them. The partitions' lower left corners are at x = 10.08, 1,015.20,
+2,020.32 and 3,025.44 um, y = 351.54 um. Each channel carries a placement
+blockage, and the switched region of ``VDD_SW`` covers the east pair from
+x = 2,020.32 um.
 
 The pins below are read from the routed DEF of ``ubc_top``. Positions are pin
 centres in um from the lower left corner of the die. Pins on the north and
@@ -59,15 +62,15 @@ uses Metal3 (M3).
 group     pins                             count  edge   position (um)                     layers
 ========  ===============================  =====  =====  ================================  ======
 clock     ``clk_dsp``                      1      west   y = 39.5                          M3
-samples   ``fft<b>_*``                     104    west   y = 60.5 to 325.9                 M3
-control   ``clk_ring``, ``rst_*``,         35     south  x = 265.9 to 799.7                M2, M4
+samples   ``fft<b>_*``                     104    west   y = 60.5 to 339.4                 M3
+control   ``clk_ring``, ``rst_*``,         35     south  x = 371.5 to 799.7                M2, M4
           ``test_mode``, ``scan_en``,
           ``ring_*``, ``tap_*``,
           ``scan_*[19:16]``
-scan      ``scan_*[4b+3:4b]`` under        32     south  x = 455.0, 1,033.9, 2,787.8       M2, M4
-          branch b                                       and 3,330.2, each within 3 um
-grants    ``grant_*``                      67     south  x = 1,842.2 to 1,982.4            M2, M4
-output    ``out_*``                        41     north  x = 1,898.9 to 1,918.1            M2, M4
+scan      ``scan_*[4b+3:4b]`` under        32     south  x = 478.1, 1,127.0, 2,881.0       M2, M4
+          branch b                                       and 3,493.4, each within 3 um
+grants    ``grant_*``                      67     south  x = 1,935.4 to 2,075.5            M2, M4
+output    ``out_*``                        41     north  x = 1,992.0 to 2,011.2            M2, M4
 ========  ===============================  =====  =====  ================================  ======
 
 The block leaves no room above it. Its signals use Metal1 to Metal5 over
@@ -84,8 +87,8 @@ Supplies
 ``VDD_SW`` feeds branches 2 and 3, and ``VSS`` is common. The UPF gives both
 supplies as 1.2 V, and the IR figures are taken at 1.08 V, the slow corner.
 The supply pins are the TopMetal2 straps, a VDD and VSS pair every 40 um
-over the die. In the partition row ``VDD_AON`` ends at x = 1,924.2 um and
-``VDD_SW`` starts at 1,927.2 um. ``VSS``, and ``VDD_AON`` over the strip, run
+over the die. In the partition row ``VDD_AON`` ends at x = 2,018.32 um and
+``VDD_SW`` starts at 2,020.32 um. ``VSS``, and ``VDD_AON`` over the strip, run
 the full width.
 
 The chip grid feeds the straps at the taps below, which are the only
@@ -97,26 +100,28 @@ these points, because the IR figures hold for this feed alone.
 ===========  =========  ==========================  ================
 net          layer      x (um)                      y (um)
 ===========  =========  ==========================  ================
-``VDD_AON``  TopMetal2  478.02, 1,434.06            166.42, 806.42
-``VDD_SW``   TopMetal2  2,390.10, 3,346.14          566.42, 1,046.42
-``VSS``      TopMetal2  637.36, 1,912.08, 3,186.80  186.42, 786.42
+``VDD_AON``  TopMetal2  501.30, 1,503.90            161.54, 841.54
+``VDD_SW``   TopMetal2  2,506.50, 3,509.10          601.54, 1,081.54
+``VSS``      TopMetal2  668.40, 2,005.20, 3,342.00  181.54, 821.54
 ===========  =========  ==========================  ================
 
 On the four-branch workload at the slow corner one partition takes
-18.23 mW (sign-off run of ``ubc_branch``) and the block 98.3 mW (sign-off
-run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 36.5 mW, and
-``VDD_AON`` the rest, about 61.9 mW. At 1.25 times the workload and 1.08 V
-that is about 42 mA, 72 mA and 114 mA on ``VDD_SW``, ``VDD_AON`` and
-``VSS``.
+18.13 mW (sign-off run of ``ubc_branch``), and ``VDD_SW`` carries two
+partitions, about 36.3 mW. The top's power check passed in the clean run of
+8952051, and its total is written at the end of that run, which had not ended
+when this was written. In release 1.1 the block took 98.3 mW, of which
+``VDD_AON`` carried about 61.9 mW. At 1.25 times the workload and 1.08 V,
+36.3 mW on ``VDD_SW`` is about 42 mA.
 
 With ``VDD_SW`` off, ``make power-pair-off`` runs sign-off's power check on
 the top in ``two_branch`` mode (``signoff/ubc_top-pair_off.toml``), on the
 same workload played with the pair held off from power-up
 (``+test=workload +workload_pair=0``). Sign-off counts every partition at its
 own run's power, so ``scripts/power_pair_off.py`` takes the two that are off
-out of the sum. On the build of commit 28ece0f (the layouts of 45fecaf) the top's cells took
-25.12 mW, its SRAMs 0.82 mW and the two partitions that stay on 36.45 mW, so
-``VDD_AON`` carries 62.4 mW with the pair off, against 61.9 mW with it on.
+out of the sum. It has not run on the layouts of 1.2. On the build of commit
+28ece0f (release 1.1) the top's cells took 25.12 mW, its SRAMs 0.82 mW and
+the two partitions that stay on 36.45 mW, so ``VDD_AON`` carried 62.4 mW with
+the pair off, against 61.9 mW with it on.
 The top's cells draw slightly more because the run's window holds less of
 the bring-up. The partitions are counted at their four-branch power, which
 holds for branches 0 and 1 since their work is the same in both modes.
@@ -129,9 +134,9 @@ where that is larger, from the two sign-off runs and scales it by 1.25.
 =========  ============  ===============  ===================  ===============
 rail       top alone     partition alone  both levels, x 1.25  left of 2%
 =========  ============  ===============  ===================  ===============
-VDD_AON    0.316%        0.154%           0.396%               1.60% (17.3 mV)
-VDD_SW     0.112%        0.154%           0.332%               1.67% (18.0 mV)
-VSS        0.198%        0.060%           0.322%               1.68% (18.1 mV)
+VDD_AON    0.305%        0.052%           not run              not run
+VDD_SW     0.112%        0.052%           not run              not run
+VSS        0.200%        0.058%           not run              not run
 run        sign-off of   sign-off of      ``make check-ir``    2% less the
            ``ubc_top``   ``ubc_branch``                        previous column
 =========  ============  ===============  ===================  ===============
@@ -157,18 +162,22 @@ this mean comes out of the port budgets.
 ================  ============  ============  =============  ==============
 corner            insertion     skew          mean clk_dsp   mean clk_ring
 ================  ============  ============  =============  ==============
-slow_1p08V_125C   3.187 ns      0.412 ns      2.935 ns       2.119 ns
-typ_1p20V_25C     2.111 ns      0.269 ns      1.939 ns       1.391 ns
-fast_1p32V_m40C   1.514 ns      0.207 ns      1.380 ns       0.967 ns
+slow_1p08V_125C   3.526 ns      0.462 ns      not recorded   not recorded
+typ_1p20V_25C     2.255 ns      0.294 ns      not recorded   not recorded
+fast_1p32V_m40C   1.589 ns      0.233 ns      not recorded   not recorded
 limit             5.1 ns        0.7 ns
 ================  ============  ============  =============  ==============
 
 Insertion (the latest late arrival) and skew (the spread of the mid
 arrivals) of ``clk_dsp`` are flat over all 15,156 register and SRAM clock
-pins of both levels, the same in every mode (``make check-clock-tree``). The
+pins of both levels, the same in every mode (``make check-clock-tree`` in the
+working build of ``runs/layout-52pct.rst``, on the layouts of 8952051). The
 specification's limits hold at slow and fast; typical is given for the
 chip's nominal timing. The mean arrivals come from the sign-off run of
-``ubc_top``, which puts all port registers within 0.172 ns of the mean. Both
+``ubc_top``, which writes them in its ``report.json`` at the end of the run.
+The clean run of 8952051 had not ended when this was written, so they are
+not given here. In release 1.1 they were 2.935, 1.939 and 1.380 ns for
+``clk_dsp`` and all port registers lay within 0.172 ns of the mean. Both
 clocks are constrained with a setup uncertainty of 0.22 ns and a hold
 uncertainty of 0.05 ns in every mode, with 5% early and late derates on cells
 and nets (``constraints/ubc_top.common.sdc``).
@@ -359,16 +368,15 @@ Open items
   left state (``doc/design_review.rst``, run ``hazards_open``). Each needs a
   ``sym_start`` within a few subcarriers of the previous one, which an FFT
   that always sends whole symbols never gives.
-- The flat timing check of the clean runs resolved the port budgets again
-  in the flat design and missed ``scan_shift`` hold at fast by 12 ps on
-  ``out_ready``. With the hand-off SDC, whose budgets count from the top's
-  mean arrival as in the table above, the same build passes with +0.068 ns
+- Flat timing takes the port budgets from the hand-off SDC, whose budgets
+  count from the top's mean arrival as in the table above, and passes with
+  hold +0.049 ns at fast (working build). Resolved again in the flat design, whose mean takes
+  in every partition register, the budgets of release 1.1 missed
+  ``scan_shift`` hold at fast by 12 ps on ``out_ready``
   (``runs/signoff-clean-2.rst``). The chip should clock the source of
-  ``out_ready`` no earlier than that mean.
-- Power was analysed on the four-branch workload only, none with
-  ``VDD_SW`` off.
+  ``out_ready`` no earlier than the top's mean.
 - The UPF names the RTL hierarchy. ``make handoff`` resolves each of its
   elements in the flat netlist (``scripts/check_upf.py``), where
-  ``pair_iso`` is the output of ``u_pair_ctrl/rebuffer5878``.
+  ``pair_iso`` is the output of ``u_pair_ctrl/rebuffer5933``.
 - No test patterns have been generated, and capture (``test_mode`` high,
   ``scan_en`` low) is not timed as a mode of its own.

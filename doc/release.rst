@@ -1,5 +1,73 @@
+Releases
+========
+
+Release 1.2
+-----------
+
+Release 1.2 of Tonalite-UBC is the design of commit 8952051: both levels laid
+out again in the outline that the specification's 52% starting utilization
+gives for the RTL of release 1.1, the hand-off views that ``make handoff``
+builds from them, and the documents in ``doc/``. The RTL, the testbench, the
+constraints and the port budgets are those of release 1.1. Every figure here
+comes from one ``make signoff`` run on a clean clone of that commit with an
+empty build folder (``runs/signoff-clean-4.rst``) unless it names another
+run. Release 1.1 stays buildable from its commit (tag ``v1.1``).
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- The partition's core is sized from the synthesized netlist at 52% again,
+  in place of the frozen core of the RTL freeze: 965.28 x 967.68 um (51.8%
+  after rounding to whole sites and rows, 57.4% before), die 974.88 x
+  975.24 um. The top follows from the abstract: 4,010.40 x 1,338.12 um
+  (2.997:1) with a 340.20 um strip (``runs/layout-52pct.rst``).
+- Every position in both floorplans followed by query and formula. The
+  grid taps that the top's IR analysis is given moved with the grid, and
+  ``make check-grid-taps`` now holds the sign-off configurations to the
+  routed grid.
+- The partition's lower density target and timing-driven global placement
+  were tried again at 52% and are kept, since together they give the most
+  setup slack, fewer buffers and less power.
+- ``make pictures`` also draws the placed picture of each level.
+
+Verdicts
+~~~~~~~~
+
+Neither level is signed off. The partition's sign-off gives SIGNOFF OPEN with
+27 checks passed and the mutant bar open. DRC, LVS, antennas, routing, timing
+in every mode and corner, IR, power, gate simulation, equivalence, coverage
+and the die-outline goal passed. The top's sign-off had passed every check
+but the mutant bar (open) and DRC, which was still running when this note was
+written, so the top has no verdict yet. Setup slack is +0.653 ns in the
+partition and +0.930 ns at the top, hold +0.048 ns and +0.096 ns. Flat across
+both levels, in the working build of ``runs/layout-52pct.rst`` on the same
+layouts, setup is +0.653 ns and hold +0.049 ns, and ``clk_dsp`` reaches every
+register and SRAM within 3.526 ns with 0.462 ns of skew at slow.
+
+The exit criteria, in the same clean run: the four-state simulation of the
+final netlist with the pair's outputs unknown passed (nothing unknown past
+the 116 clamps, two-branch output equal to the model, four-branch output
+equal again after release and reset), and memory BIST passed in
+final-netlist simulation and reported each of the 24 faults put into the SRAM
+models. The sign-off of both levels in every mode is not met: the mutant bar
+is missed, and the top's DRC had not ended. The hand-off views were rebuilt
+and loaded in the working build, where the ten SDC cases timed within 0.9 ps
+of sign-off. They had not been rebuilt in the clean run.
+
+Open items
+~~~~~~~~~~
+
+- The mutant bar of 26 of 30, missed at 24 of 30 at the top and 23 of 30 in
+  the partition, unchanged from 1.1 (``doc/verification.rst``).
+- The seven cases of ``hazards_open``, unchanged from 1.1
+  (``doc/design_review.rst``).
+- The top's DRC and verdict, the IR split per rail and the power with
+  ``VDD_SW`` off on the layouts of 1.2, which wait for the clean run to
+  finish (``runs/signoff-clean-4.rst``).
+- Not analysed: dynamic supply noise and test patterns.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of Tonalite-UBC is the design of commit 28ece0f: both levels
 from the RTL to GDS, the hand-off views that ``make handoff`` builds from
@@ -14,7 +82,7 @@ tagged commit, fe274bc, built the same layouts, gave the same sign-off
 figures and passed every project check (``runs/signoff-clean-3.rst``).
 
 Changes since 1.0
------------------
+~~~~~~~~~~~~~~~~~
 
 Release 1.0 was commit 4b4b9ce (``runs/signoff-clean.rst``).
 
@@ -35,7 +103,7 @@ Release 1.0 was commit 4b4b9ce (``runs/signoff-clean.rst``).
   hand-off SDC (``runs/signoff-clean-2.rst``, flat timing).
 
 Verdicts
---------
+~~~~~~~~
 
 Neither level is signed off. Sign-off gives SIGNOFF OPEN at both levels:
 ``ubc_branch`` with 27 checks passed and the mutant bar open, ``ubc_top``
@@ -52,7 +120,7 @@ again after release and reset), and memory BIST passed in final-netlist
 simulation and reported each of the 24 faults put into the SRAM models.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +157,7 @@ Contents
 commit it was built from.
 
 How the views were checked
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` ran in the same ``make signoff``. Every LEF and Liberty
 view loaded in the layout tool, each in a session of its own. Each written
@@ -104,7 +172,7 @@ and each of the 116 outputs of branches 2 and 3 has its clamp. Each of these
 checks failed on its bad input in ``tests/cases/``.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The mutant bar of 26 of 30, missed at 24 of 30 at the top and 23 of 30 in
   the partition. Four attempts with better tests were made;
