@@ -309,3 +309,13 @@ its record in this folder. Figures are at the slow corner
      - 0 (router)
      - 974.88 x 975.24 die, 51.8% start
      - layout-52pct.rst
+   * - signoff-clean-4, make signoff on a clean clone of release 1.2
+     - 8952051
+     - GDS and full sign-off of both levels, checks, hand-off views
+     - +0.653 / +0.930
+     - 0
+     - +0.048 / +0.096 (fast)
+     - 0
+     - 0
+     - 950,742 / 5,366,396 die
+     - signoff-clean-4.rst

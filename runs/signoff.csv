@@ -20,16 +20,16 @@ ubc_top,bench_cycles,6387
 ubc_top,bench_measure_end_ns,37535
 ubc_top,bench_measure_start_ns,22646
 ubc_top,bench_throughput_pct,100
-ubc_top,cell_area_um2,426409
-ubc_top,core_area_um2,1.2366e+06
-ubc_top,die_area_um2,4.87144e+06
+ubc_top,cell_area_um2,430744
+ubc_top,core_area_um2,1.35748e+06
+ubc_top,die_area_um2,5.3664e+06
 ubc_top,excepted_endpoints,2916
 ubc_top,exceptions,13
-ubc_top,hold_slack_ns,0.068148
+ubc_top,hold_slack_ns,0.095672
 ubc_top,max_delays_ns,47.27
 ubc_top,period_ns,7.27
-ubc_top,power_mw,98.3157
-ubc_top,setup_slack_ns,0.738988
+ubc_top,power_mw,97.5524
+ubc_top,setup_slack_ns,0.930212
 ubc_top,synth_cells,14113
 ubc_top,timed_endpoints,25858
-ubc_top,wire_length_um,1.84764e+06
+ubc_top,wire_length_um,1.92027e+06
