@@ -106,22 +106,20 @@ net          layer      x (um)                      y (um)
 ===========  =========  ==========================  ================
 
 On the four-branch workload at the slow corner one partition takes
-18.13 mW (sign-off run of ``ubc_branch``), and ``VDD_SW`` carries two
-partitions, about 36.3 mW. The top's power check passed in the clean run of
-8952051, and its total is written at the end of that run, which had not ended
-when this was written. In release 1.1 the block took 98.3 mW, of which
-``VDD_AON`` carried about 61.9 mW. At 1.25 times the workload and 1.08 V,
-36.3 mW on ``VDD_SW`` is about 42 mA.
+18.13 mW (sign-off run of ``ubc_branch``) and the block 97.55 mW (sign-off
+run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 36.3 mW, and
+``VDD_AON`` the rest, about 61.3 mW. At 1.25 times the workload and 1.08 V
+that is about 42 mA, 71 mA and 113 mA on ``VDD_SW``, ``VDD_AON`` and
+``VSS``.
 
 With ``VDD_SW`` off, ``make power-pair-off`` runs sign-off's power check on
 the top in ``two_branch`` mode (``signoff/ubc_top-pair_off.toml``), on the
 same workload played with the pair held off from power-up
 (``+test=workload +workload_pair=0``). Sign-off counts every partition at its
 own run's power, so ``scripts/power_pair_off.py`` takes the two that are off
-out of the sum. It has not run on the layouts of 1.2. On the build of commit
-28ece0f (release 1.1) the top's cells took 25.12 mW, its SRAMs 0.82 mW and
-the two partitions that stay on 36.45 mW, so ``VDD_AON`` carried 62.4 mW with
-the pair off, against 61.9 mW with it on.
+out of the sum. The top's cells took 24.61 mW, its SRAMs 0.82 mW and the two
+partitions that stay on 36.26 mW, so ``VDD_AON`` carries 61.7 mW with the
+pair off, against 61.3 mW with it on.
 The top's cells draw slightly more because the run's window holds less of
 the bring-up. The partitions are counted at their four-branch power, which
 holds for branches 0 and 1 since their work is the same in both modes.
@@ -134,9 +132,9 @@ where that is larger, from the two sign-off runs and scales it by 1.25.
 =========  ============  ===============  ===================  ===============
 rail       top alone     partition alone  both levels, x 1.25  left of 2%
 =========  ============  ===============  ===================  ===============
-VDD_AON    0.305%        0.052%           not run              not run
-VDD_SW     0.112%        0.052%           not run              not run
-VSS        0.200%        0.058%           not run              not run
+VDD_AON    0.305%        0.052%           0.381%               1.62% (17.5 mV)
+VDD_SW     0.112%        0.052%           0.205%               1.80% (19.4 mV)
+VSS        0.200%        0.058%           0.322%               1.68% (18.1 mV)
 run        sign-off of   sign-off of      ``make check-ir``    2% less the
            ``ubc_top``   ``ubc_branch``                        previous column
 =========  ============  ===============  ===================  ===============
@@ -162,22 +160,18 @@ this mean comes out of the port budgets.
 ================  ============  ============  =============  ==============
 corner            insertion     skew          mean clk_dsp   mean clk_ring
 ================  ============  ============  =============  ==============
-slow_1p08V_125C   3.526 ns      0.462 ns      not recorded   not recorded
-typ_1p20V_25C     2.255 ns      0.294 ns      not recorded   not recorded
-fast_1p32V_m40C   1.589 ns      0.233 ns      not recorded   not recorded
+slow_1p08V_125C   3.526 ns      0.462 ns      3.151 ns       2.134 ns
+typ_1p20V_25C     2.255 ns      0.294 ns      2.021 ns       1.362 ns
+fast_1p32V_m40C   1.589 ns      0.233 ns      1.403 ns       0.925 ns
 limit             5.1 ns        0.7 ns
 ================  ============  ============  =============  ==============
 
 Insertion (the latest late arrival) and skew (the spread of the mid
 arrivals) of ``clk_dsp`` are flat over all 15,156 register and SRAM clock
-pins of both levels, the same in every mode (``make check-clock-tree`` in the
-working build of ``runs/layout-52pct.rst``, on the layouts of 8952051). The
+pins of both levels, the same in every mode (``make check-clock-tree``). The
 specification's limits hold at slow and fast; typical is given for the
 chip's nominal timing. The mean arrivals come from the sign-off run of
-``ubc_top``, which writes them in its ``report.json`` at the end of the run.
-The clean run of 8952051 had not ended when this was written, so they are
-not given here. In release 1.1 they were 2.935, 1.939 and 1.380 ns for
-``clk_dsp`` and all port registers lay within 0.172 ns of the mean. Both
+``ubc_top``, which puts all port registers within 0.114 ns of the mean. Both
 clocks are constrained with a setup uncertainty of 0.22 ns and a hold
 uncertainty of 0.05 ns in every mode, with 5% early and late derates on cells
 and nets (``constraints/ubc_top.common.sdc``).
@@ -370,7 +364,7 @@ Open items
   that always sends whole symbols never gives.
 - Flat timing takes the port budgets from the hand-off SDC, whose budgets
   count from the top's mean arrival as in the table above, and passes with
-  hold +0.049 ns at fast (working build). Resolved again in the flat design, whose mean takes
+  hold +0.049 ns at fast. Resolved again in the flat design, whose mean takes
   in every partition register, the budgets of release 1.1 missed
   ``scan_shift`` hold at fast by 12 ps on ``out_ready``
   (``runs/signoff-clean-2.rst``). The chip should clock the source of

@@ -33,26 +33,27 @@ Changes since 1.1
 Verdicts
 ~~~~~~~~
 
-Neither level is signed off. The partition's sign-off gives SIGNOFF OPEN with
-27 checks passed and the mutant bar open. DRC, LVS, antennas, routing, timing
-in every mode and corner, IR, power, gate simulation, equivalence, coverage
-and the die-outline goal passed. The top's sign-off had passed every check
-but the mutant bar (open) and DRC, which was still running when this note was
-written, so the top has no verdict yet. Setup slack is +0.653 ns in the
+Neither level is signed off. Sign-off gives SIGNOFF OPEN at both levels:
+``ubc_branch`` with 27 checks passed and the mutant bar open, ``ubc_top``
+with 27 checks passed and the mutant bar and ``levels`` open (``levels``
+follows the partition's verdict). DRC, LVS, antennas, routing, timing in
+every mode and corner, IR, power, gate simulation, equivalence, coverage and
+the die-outline goals passed at both levels. Setup slack is +0.653 ns in the
 partition and +0.930 ns at the top, hold +0.048 ns and +0.096 ns. Flat across
-both levels, in the working build of ``runs/layout-52pct.rst`` on the same
-layouts, setup is +0.653 ns and hold +0.049 ns, and ``clk_dsp`` reaches every
-register and SRAM within 3.526 ns with 0.462 ns of skew at slow.
+both levels setup is +0.653 ns and hold +0.049 ns, and ``clk_dsp`` reaches
+every register and SRAM within 3.526 ns with 0.462 ns of skew at slow. The
+IR drop of both levels at 1.25 times the workload is 0.381% on ``VDD_AON``,
+0.205% on ``VDD_SW`` and 0.322% on ``VSS``. The block takes 97.55 mW on the
+workload and 61.7 mW on ``VDD_AON`` with the pair off.
 
-The exit criteria, in the same clean run: the four-state simulation of the
-final netlist with the pair's outputs unknown passed (nothing unknown past
-the 116 clamps, two-branch output equal to the model, four-branch output
-equal again after release and reset), and memory BIST passed in
-final-netlist simulation and reported each of the 24 faults put into the SRAM
-models. The sign-off of both levels in every mode is not met: the mutant bar
-is missed, and the top's DRC had not ended. The hand-off views were rebuilt
-and loaded in the working build, where the ten SDC cases timed within 0.9 ps
-of sign-off. They had not been rebuilt in the clean run.
+The exit criteria of the same run: the four-state simulation of the final
+netlist with the pair's outputs unknown passed (nothing unknown past the 116
+clamps, two-branch output equal to the model, four-branch output equal
+again after release and reset), and memory BIST passed in final-netlist
+simulation and reported each of the 24 faults put into the SRAM models.
+Sign-off of both levels in every mode is not met, because the mutant bar is
+missed. ``make handoff`` rebuilt every view from this run, each LEF and
+Liberty view loaded, and the ten SDC cases timed within 0.9 ps of sign-off.
 
 Open items
 ~~~~~~~~~~
@@ -61,9 +62,6 @@ Open items
   the partition, unchanged from 1.1 (``doc/verification.rst``).
 - The seven cases of ``hazards_open``, unchanged from 1.1
   (``doc/design_review.rst``).
-- The top's DRC and verdict, the IR split per rail and the power with
-  ``VDD_SW`` off on the layouts of 1.2, which wait for the clean run to
-  finish (``runs/signoff-clean-4.rst``).
 - Not analysed: dynamic supply noise and test patterns.
 
 Release 1.1
