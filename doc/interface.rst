@@ -223,8 +223,11 @@ previous subcarrier, and cuts the subchannel in progress short. The
 subcarriers of a cut subchannel are sent and its pilots update the leaf's
 state as in a full subchannel, and its coefficient is written back only if
 its pilot 28 arrived. The same holds for a symbol that ends by an idle gap.
-"Short subchannels and restarted symbols" in :doc:`specification` gives the
-full rule.
+At most four subchannels may start, counting subchannel 0 of every symbol
+and every subchannel that follows a full one, in any 12 consecutive
+``clk_dsp`` cycles. Beyond that a leaf's phase, rate and gain can be lost,
+though the rate is kept and nothing locks up. "Short subchannels and
+restarted symbols" in :doc:`specification` gives the full rule.
 
 Grant stream
 ------------

@@ -224,24 +224,46 @@ With ``FREEZE`` set no update is made. The updates of a leaf form one
 sequence, continued across consecutive subchannels of the same leaf, and
 each update is applied to the state left by the one before it (``phi``,
 ``rate`` and ``G`` above are that state), while its ``v`` was derotated with
-the group's own ``phi``. Group g
-of a subchannel uses ``phi`` and ``G`` as they stand after every update of
-the sequence except the last two before the group's own pilot: after update
-``n - 2`` when the group's pilot is the sequence's n-th (counting from 0),
-and the start state for the first two pilots after the state was loaded. The
-state that is loaded is the leaf's stored state, or the initial state (phase
-0, rate 0, gain 16384) when the subchannel's grant entry has burst start.
-When the next subchannel does not continue the sequence (it has another
-leaf, is guard, or has burst start), the state after every update is
-written back to the leaf. Guard subchannels, and subcarriers outside a
-symbol, make no update and write nothing back.
+the group's own ``phi``. The state that is loaded is the leaf's stored state,
+or the initial state (phase 0, rate 0, gain 16384) when the subchannel's
+grant entry has burst start. When the next subchannel does not continue the
+sequence (it has another leaf, is guard, or has burst start), the state after
+every update is written back to the leaf. Guard subchannels, and subcarriers
+outside a symbol, make no update and write nothing back.
 
-Within a subchannel the rule lets the RTL take up to 6 cycles from a pilot
-entering the equalizer to its update landing (the loop latency), since the
-next pilot but one comes 8 cycles later at the earliest. The rule also holds
-where a restarted symbol brings the pilots closer together, so the results
-depend only on the order of the subcarriers, never on their spacing in
-cycles.
+An update lands 6 cycles after its pilot enters the equalizer, and the
+equalizer takes a group's ``phi`` and ``G`` one cycle after the group's pilot
+at the latest. A group therefore uses the state after every update of its
+leaf whose pilot entered at least 5 cycles before the group's own pilot,
+leaving out the update of the pilot just before it in the same sequence.
+With pilot n of the sequence (counting from 0 at the first pilot after the
+state was loaded) entering the equalizer in cycle ``t(n)``, group g, whose
+pilot is pilot n, uses:
+
+.. code-block:: text
+
+   the state after update m, the latest one with
+     m <= n - 2   and   t(m) <= t(n) - 5
+   otherwise the loaded state, holding every earlier update of the leaf
+     whose pilot entered in cycle t(n) - 5 or before
+     (after a burst start: the initial state)
+
+The loaded state is taken anew for each group, so it can grow from one
+group to the next. For example, a leaf that comes back 2 cycles after its
+last pilot (in cycle a) starts its group 0 in cycle a + 2 without that
+pilot's update, and its group 1, in cycle a + 6 or later, with it.
+
+Cycles are ``clk_dsp`` cycles, gaps in ``valid`` included, and pilots are as
+far apart at the equalizer as at the port. Pilots of a subchannel are at least
+4 cycles apart, so pilot n - 2 is 8 or more cycles before pilot n and the
+rule is simply "after update n - 2, and the loaded state for the first two
+pilots after a load". That holds for every group of whole symbols, with or
+without gaps. Only a restarted symbol can bring pilots of one sequence closer
+(down to one cycle), and a group then uses an older state of its sequence. No
+update is lost or reordered by this. The loop latency of 6 cycles is the
+shortest that the derotation, the phase error and the update reach at
+137.5 MHz, so a later group cannot see a younger update without stalling
+the sample stream, which the interface does not do.
 
 Combiner
 ~~~~~~~~
@@ -329,16 +351,23 @@ branch always loads its first leaf from its own swept SRAM, even when the
 same leaf owns every subchannel.
 
 With ``from_active`` there is no swap and the active registers simply go
-on. Otherwise, at the boundary the outgoing state moves to the write-back
-side, where its last pilot update can still land (pilot 28 is 4 cycles
-before the boundary and the loop latency is at most 6, so boundary plus 2),
-and it is written to the state SRAM no earlier than boundary plus 3. Pilot
-updates land in pilot order, and the late update of the outgoing leaf goes to
-the write-back side whenever the boundary swapped, even when the next
-subchannel has the same leaf with burst start. Reads and
-writes of a single-port SRAM never fall in one cycle; a write waits for a
-cycle without a read. A fetch of a leaf whose write-back has not reached the
-SRAM is served from the write-back register.
+on. Otherwise, at the boundary the outgoing state moves into one of four
+slots of the phase loop, with its leaf, and the pilot updates still in flight
+for it land there (pilot 28 is 4 cycles before the boundary and the loop
+latency is 6, so boundary plus 2, or boundary plus 5 in a subchannel cut
+right after a pilot). Pilot updates land in pilot order, and the late update
+of the outgoing leaf goes to its slot whenever the boundary swapped, even
+when the next subchannel has the same leaf with burst start. Once none of its
+updates is in flight, the oldest slot is handed to the state engine's
+write-back register when that register is free, and the register writes it
+to the state SRAM. Reads and writes of a single-port SRAM never fall in one
+cycle; a write waits for a cycle without a read. A fetch takes its leaf's
+state from the write-back register when the register holds that leaf at the
+SRAM read, since the SRAM can still hold an older copy, and it takes any
+state of its leaf that the register captures between the read and the
+boundary, since the register can take another leaf before the boundary. At
+the boundary a leaf that still waits in a slot is loaded from the slot (the
+newest one, if the leaf waits in two).
 
 The coefficient of (leaf, subchannel) is read once per subchannel at edge 4
 and written back after pilot 28. In a stream of full symbols the same pair
@@ -370,15 +399,28 @@ treated exactly like the same subcarriers of a full subchannel:
        restarted symbol; otherwise the state after the last update is
        written back
    * - group state
-     - the n - 2 rule of "Phase and gain loop", even when the next pilot
-       comes one cycle after the last one of the cut subchannel
+     - the rule of "Phase and gain loop", with the cycles in which the pilots
+       entered, also when the next pilot comes one cycle after the last one
+       of the cut subchannel
    * - coefficient
      - ``H_7`` is written back if pilot 28 arrived; otherwise C is left as it
        was
    * - later reads
-     - the next read of the same (leaf, subchannel) and the next fetch of the
-       same leaf see every update and write-back of the cut subchannel,
-       however soon they follow
+     - the next read of the same (leaf, subchannel) sees the write-back of the
+       cut subchannel, and the next fetch of the same leaf loads the state
+       after every update of the cut subchannel, however soon they follow.
+       The groups of that subchannel take the loaded state by the rule of
+       "Phase and gain loop"
+
+At most four subchannels may start (after a ``sym_start`` or at position 0
+of a subchannel) in any 12 consecutive cycles. Every subchannel that does not
+continue its sequence hands its leaf's state to the state SRAM, a single-port
+macro that is also read at every subchannel start, so a leaf change in every
+cycle would need two accesses a cycle. The phase loop keeps the states that
+were left in four slots until the write-back register takes them (see
+"Leaf state pipeline"), which covers every stream within the bound with no
+stall. Beyond it the oldest waiting state can be lost, and the rate is still
+kept and nothing locks up. Whole symbols start one subchannel in 32 cycles.
 
 A subchannel that never started (the restart came in place of its
 subcarrier 0) has no grant read and no effect.
@@ -387,8 +429,9 @@ For example, take leaf 5 on subchannel 1 of a symbol and on subchannel 0 of
 the next, and a ``sym_start`` in place of subcarrier 61. Subcarriers 32 to 60
 of subchannel 1 are sent, pilot 28 (subcarrier 60) has arrived, so (5, 1)
 takes ``H_7``. Leaf 5's sequence goes on into the new symbol. Its pilot 0
-comes one cycle after pilot 28 and is the next update of the sequence, and
-group 1 of the new subchannel uses the state after pilot 28's update. Had the
+comes one cycle after pilot 28 and is the next update of the sequence. Group
+0 of the new subchannel uses the state after pilot 24's update (5 cycles
+earlier without gaps), and group 1 the state after pilot 28's. Had the
 restart come in place of subcarrier 60, (5, 1) would keep its old C and
 pilot 24 would be the last update of subchannel 1.
 
