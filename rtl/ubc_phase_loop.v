@@ -1,13 +1,12 @@
 // Phase and gain loop of the leaf at the equalizer.
 // At each subchannel boundary the state engine's descriptor continues the
-// active state, loads a new one or marks the subchannel as guard, and a state
-// that is left goes back to the state engine. Each pilot's phase error, which
-// the equalizer takes from the derotated pilot, updates phase, rate and gain
-// 6 cycles after the pilot entered the equalizer. A group gets the state as
-// it stood before the last two updates, so we keep the state before the
-// latest update as well. A state that is left waits in one of two slots
-// until its last update has landed and the state engine has taken it, and a
-// leaf that comes back meanwhile is loaded from its slot.
+// active state, loads a new one or marks the subchannel as guard. Each
+// pilot's phase error updates phase, rate and gain 6 cycles after the pilot
+// entered the equalizer, and a group gets the state as it stood before the
+// last two updates, so we keep the state before the latest update as well.
+// A state that is left waits in one of four slots until its last update has
+// landed and the state engine has taken it, and a leaf that comes back
+// meanwhile is loaded from its slot.
 module ubc_phase_loop (
     input         clk,
     input         rst_n,
@@ -63,60 +62,85 @@ wire next_live = eq_first ? (take_load | take_continue) : active_live;
 wire leave = seq_break & active_live;
 
 // Slots of the states that were left
-// The newer one is the outgoing slot, the older one the parked slot. A leaf
-// found in a slot at a load comes back from there, and the newer slot is
-// searched first. A state that leaves while the outgoing slot is busy pushes
-// that one into the parked slot, and whatever the parked slot still had is lost;
-// that takes three leaves leaving within about six cycles.
-reg        outgoing_busy;
-reg [5:0]  outgoing_leaf;
-reg        parked_busy;
-reg [5:0]  parked_leaf;
-reg [5:0]  active_leaf;
+// Slot 0 is the newest. A state that leaves enters slot 0 and pushes the
+// slots in front of the first free one (or of the one that a returning leaf
+// frees) one place on. With every slot busy the oldest state is lost, which
+// the input bound of at most four subchannel starts in 12 cycles rules out.
+localparam SLOTS = 4;
 
-wire return_outgoing = eq_first & take_load & ~nx_burst & outgoing_busy & (outgoing_leaf == nx_leaf);
-wire return_parked = eq_first & take_load & ~nx_burst & parked_busy & (parked_leaf == nx_leaf) & ~return_outgoing;
-wire push = leave & outgoing_busy & ~return_outgoing;
+reg [SLOTS-1:0] slot_busy;
+reg [5:0]       slot_leaf [0:SLOTS-1];
+reg [5:0]       active_leaf;
+
+wire       load_returnable = eq_first & take_load & ~nx_burst;
+reg  [SLOTS-1:0] slot_hit;
+reg        slot_return;
+reg  [1:0] return_index;
+reg        slot_free;
+reg  [1:0] free_index;
+integer    index;
+
+always @(*) begin
+    slot_return = 1'b0;
+    return_index = 2'd0;
+    slot_free = 1'b0;
+    free_index = 2'd0;
+    for (index = SLOTS - 1; index >= 0; index = index - 1) begin
+        slot_hit[index] = load_returnable & slot_busy[index] & (slot_leaf[index] == nx_leaf);
+        if (slot_hit[index]) begin
+            slot_return = 1'b1;
+            return_index = index[1:0];
+        end
+        if (!slot_busy[index]) begin
+            slot_free = 1'b1;
+            free_index = index[1:0];
+        end
+    end
+end
+
+// Slots below shift_end move one place on at a leave, up to the first free
+// slot or the one that a returning leaf frees, whichever comes first
+wire [1:0] shift_end = (slot_free && (!slot_return || free_index < return_index)) ? free_index :
+                       slot_return ? return_index : 2'd3;
 
 // Pilot pipeline
 // Index k holds the pilot that entered the equalizer k edges ago, with the
-// state that its update lands in: the active one, the outgoing slot
-// (update_out) or the parked slot (update_out and update_parked). At a break
-// each tag follows its state.
+// state that its update lands in: the active one, or the slot given by
+// update_index when update_slot is set. At a break each tag follows its
+// state, and the tags of a lost state die with it.
 reg [5:0] update_live;
-reg [5:0] update_out;
-reg [5:0] update_parked;
+reg [5:0] update_slot;
+reg [1:0] update_index [0:5];
 reg [1:0] update_symbol [0:3];
 integer   stage;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         update_live <= 6'd0;
-        update_out <= 6'd0;
-        update_parked <= 6'd0;
+        update_slot <= 6'd0;
+        for (stage = 0; stage <= 5; stage = stage + 1) begin
+            update_index[stage] <= 2'd0;
+        end
     end else begin
         update_live[0] <= in_pilot & next_live;
-        update_out[0] <= 1'b0;
-        update_parked[0] <= 1'b0;
+        update_slot[0] <= 1'b0;
+        update_index[0] <= 2'd0;
         for (stage = 1; stage <= 5; stage = stage + 1) begin
+            update_live[stage] <= update_live[stage-1];
+            update_slot[stage] <= update_slot[stage-1];
+            update_index[stage] <= update_index[stage-1];
             if (seq_break) begin
-                if (!update_out[stage-1]) begin
-                    update_live[stage] <= update_live[stage-1];
-                    update_out[stage] <= 1'b1;
-                    update_parked[stage] <= 1'b0;
-                end else if (!update_parked[stage-1]) begin
-                    update_live[stage] <= update_live[stage-1];
-                    update_out[stage] <= !return_outgoing;
-                    update_parked[stage] <= push;
-                end else begin
-                    update_live[stage] <= update_live[stage-1] & (return_parked | !push);
-                    update_out[stage] <= !return_parked;
-                    update_parked[stage] <= !return_parked;
+                if (!update_slot[stage-1]) begin
+                    update_slot[stage] <= 1'b1;
+                    update_index[stage] <= 2'd0;
+                end else if (slot_return && update_index[stage-1] == return_index) begin
+                    update_slot[stage] <= 1'b0;
+                    update_index[stage] <= 2'd0;
+                end else if (leave && update_index[stage-1] < shift_end) begin
+                    update_index[stage] <= update_index[stage-1] + 2'd1;
+                end else if (leave && !slot_return && !slot_free && update_index[stage-1] == 2'd3) begin
+                    update_live[stage] <= 1'b0;
                 end
-            end else begin
-                update_live[stage] <= update_live[stage-1];
-                update_out[stage] <= update_out[stage-1];
-                update_parked[stage] <= update_parked[stage-1];
             end
         end
     end
@@ -168,21 +192,17 @@ reg [15:0] active_phase;
 reg [15:0] active_gain;
 reg [15:0] previous_phase;
 reg [15:0] previous_gain;
-reg [15:0] outgoing_phase;
-reg signed [15:0] outgoing_rate;
-reg [15:0] outgoing_gain;
-reg [15:0] parked_phase;
-reg signed [15:0] parked_rate;
-reg [15:0] parked_gain;
+wire [15:0] slot_phase [0:SLOTS-1];
+wire signed [15:0] slot_rate [0:SLOTS-1];
+wire [15:0] slot_gain [0:SLOTS-1];
 
-wire land = update_live[5];
-wire land_active = land & ~update_out[5];
-wire land_outgoing = land & update_out[5] & ~update_parked[5];
-wire land_parked = land & update_parked[5];
+wire       land = update_live[5];
+wire       land_active = land & ~update_slot[5];
+wire [1:0] land_index = update_index[5];
 
-wire [15:0]        base_phase = land_parked ? parked_phase : (land_outgoing ? outgoing_phase : active_phase);
-wire signed [15:0] base_rate = land_parked ? parked_rate : (land_outgoing ? outgoing_rate : active_rate);
-wire [15:0]        base_gain = land_parked ? parked_gain : (land_outgoing ? outgoing_gain : active_gain);
+wire [15:0]        base_phase = update_slot[5] ? slot_phase[land_index] : active_phase;
+wire signed [15:0] base_rate = update_slot[5] ? slot_rate[land_index] : active_rate;
+wire [15:0]        base_gain = update_slot[5] ? slot_gain[land_index] : active_gain;
 
 wire signed [16:0] rate_step = {{4{step_rate[12]}}, step_rate};
 wire signed [16:0] rate_sum = base_rate + rate_step;
@@ -202,17 +222,28 @@ wire signed [15:0] updated_rate = freeze ? base_rate : rate_next;
 wire [15:0]        updated_gain = freeze ? base_gain : gain_next;
 
 // Each slot's state with the update that lands in this cycle
-wire [15:0]        outgoing_now_phase = land_outgoing ? updated_phase : outgoing_phase;
-wire signed [15:0] outgoing_now_rate = land_outgoing ? updated_rate : outgoing_rate;
-wire [15:0]        outgoing_now_gain = land_outgoing ? updated_gain : outgoing_gain;
-wire [15:0]        parked_now_phase = land_parked ? updated_phase : parked_phase;
-wire signed [15:0] parked_now_rate = land_parked ? updated_rate : parked_rate;
-wire [15:0]        parked_now_gain = land_parked ? updated_gain : parked_gain;
+reg [SLOTS-1:0]   land_slot;
+reg [15:0]        slot_now_phase [0:SLOTS-1];
+reg signed [15:0] slot_now_rate [0:SLOTS-1];
+reg [15:0]        slot_now_gain [0:SLOTS-1];
+
+always @(*) begin
+    for (index = 0; index < SLOTS; index = index + 1) begin
+        land_slot[index] = land & update_slot[5] & (land_index == index[1:0]);
+        slot_now_phase[index] = land_slot[index] ? updated_phase : slot_phase[index];
+        slot_now_rate[index] = land_slot[index] ? updated_rate : slot_rate[index];
+        slot_now_gain[index] = land_slot[index] ? updated_gain : slot_gain[index];
+    end
+end
+
+wire [15:0]        active_now_phase = land_active ? updated_phase : active_phase;
+wire signed [15:0] active_now_rate = land_active ? updated_rate : active_rate;
+wire [15:0]        active_now_gain = land_active ? updated_gain : active_gain;
 
 // State that a break loads
-wire [15:0]        loaded_phase = return_outgoing ? outgoing_now_phase : (return_parked ? parked_now_phase : nx_phase);
-wire signed [15:0] loaded_rate = return_outgoing ? outgoing_now_rate : (return_parked ? parked_now_rate : nx_rate);
-wire [15:0]        loaded_gain = return_outgoing ? outgoing_now_gain : (return_parked ? parked_now_gain : nx_gain);
+wire [15:0]        loaded_phase = slot_return ? slot_now_phase[return_index] : nx_phase;
+wire signed [15:0] loaded_rate = slot_return ? slot_now_rate[return_index] : nx_rate;
+wire [15:0]        loaded_gain = slot_return ? slot_now_gain[return_index] : nx_gain;
 
 // Active state and the state before its latest update
 wire active_load = land_active | seq_break;
@@ -249,101 +280,142 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Outgoing slot
-wire outgoing_load = leave | land_outgoing;
-wire outgoing_clk;
+// Slot registers
+// At a leave slot 0 takes the active state and each slot up to shift_end
+// takes the one before it. Otherwise a slot only takes its landing update.
+reg [SLOTS-1:0] shift_in;
 
-ubc_clock_gate u_outgoing_gate (
-    .clk(clk),
-    .enable(outgoing_load),
-    .test_enable(scan_en),
-    .gclk(outgoing_clk)
-);
-
-always @(posedge outgoing_clk) begin
-    if (leave) begin
-        outgoing_phase <= land_active ? updated_phase : active_phase;
-        outgoing_rate <= land_active ? updated_rate : active_rate;
-        outgoing_gain <= land_active ? updated_gain : active_gain;
-    end else begin
-        outgoing_phase <= updated_phase;
-        outgoing_rate <= updated_rate;
-        outgoing_gain <= updated_gain;
+always @(*) begin
+    for (index = 0; index < SLOTS; index = index + 1) begin
+        shift_in[index] = leave & (index[1:0] <= shift_end);
     end
 end
 
-// Held slot
-wire parked_load = push | land_parked;
-wire parked_clk;
+genvar slot;
 
-ubc_clock_gate u_parked_gate (
-    .clk(clk),
-    .enable(parked_load),
-    .test_enable(scan_en),
-    .gclk(parked_clk)
-);
+generate
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin : slots
+        reg [15:0]        phase;
+        reg signed [15:0] rate;
+        reg [15:0]        gain;
+        wire [15:0]        shift_phase;
+        wire signed [15:0] shift_rate;
+        wire [15:0]        shift_gain;
+        wire              slot_clk;
 
-always @(posedge parked_clk) begin
-    if (push) begin
-        parked_phase <= outgoing_now_phase;
-        parked_rate <= outgoing_now_rate;
-        parked_gain <= outgoing_now_gain;
-    end else begin
-        parked_phase <= updated_phase;
-        parked_rate <= updated_rate;
-        parked_gain <= updated_gain;
+        if (slot == 0) begin : newest
+            assign shift_phase = active_now_phase;
+            assign shift_rate = active_now_rate;
+            assign shift_gain = active_now_gain;
+        end else begin : older
+            assign shift_phase = slot_now_phase[slot-1];
+            assign shift_rate = slot_now_rate[slot-1];
+            assign shift_gain = slot_now_gain[slot-1];
+        end
+
+        ubc_clock_gate u_slot_gate (
+            .clk(clk),
+            .enable(shift_in[slot] | land_slot[slot]),
+            .test_enable(scan_en),
+            .gclk(slot_clk)
+        );
+
+        always @(posedge slot_clk) begin
+            if (shift_in[slot]) begin
+                phase <= shift_phase;
+                rate <= shift_rate;
+                gain <= shift_gain;
+            end else begin
+                phase <= updated_phase;
+                rate <= updated_rate;
+                gain <= updated_gain;
+            end
+        end
+
+        assign slot_phase[slot] = phase;
+        assign slot_rate[slot] = rate;
+        assign slot_gain[slot] = gain;
     end
-end
+endgenerate
 
 // Write-back handshake
-// A slot is offered once none of its updates is in flight, the parked slot
-// first, and never in a break's cycle, when the slots move.
-wire outgoing_in_flight = |(update_live[5:1] & update_out[5:1] & ~update_parked[5:1]);
-wire parked_in_flight = |(update_live[5:1] & update_parked[5:1]);
-wire offer_parked = parked_busy & ~parked_in_flight & ~seq_break;
-wire offer_outgoing = outgoing_busy & ~outgoing_in_flight & ~seq_break & ~offer_parked;
-wire taken = (offer_parked | offer_outgoing) & wb_ready;
+// The oldest busy slot is offered once none of its updates is in flight,
+// and never in a break's cycle, when the slots move. Offering only the
+// oldest keeps two states of one leaf in order.
+reg       oldest_busy;
+reg [1:0] oldest_index;
+
+always @(*) begin
+    oldest_busy = 1'b0;
+    oldest_index = 2'd0;
+    for (index = 0; index < SLOTS; index = index + 1) begin
+        if (slot_busy[index]) begin
+            oldest_busy = 1'b1;
+            oldest_index = index[1:0];
+        end
+    end
+end
+
+reg oldest_in_flight;
+
+always @(*) begin
+    oldest_in_flight = 1'b0;
+    for (index = 1; index <= 5; index = index + 1) begin
+        if (update_live[index] & update_slot[index] & (update_index[index] == oldest_index)) begin
+            oldest_in_flight = 1'b1;
+        end
+    end
+end
+
+wire offer = oldest_busy & ~oldest_in_flight & ~seq_break;
+wire taken = offer & wb_ready;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         active_live <= 1'b0;
-        outgoing_busy <= 1'b0;
-        outgoing_leaf <= 6'd0;
-        parked_busy <= 1'b0;
-        parked_leaf <= 6'd0;
+        slot_busy <= {SLOTS{1'b0}};
+        for (index = 0; index < SLOTS; index = index + 1) begin
+            slot_leaf[index] <= 6'd0;
+        end
     end else begin
         active_live <= next_live;
         if (seq_break) begin
-            outgoing_busy <= leave | (outgoing_busy & ~return_outgoing);
-            parked_busy <= push | (parked_busy & ~return_parked);
+            if (slot_return) begin
+                slot_busy[return_index] <= 1'b0;
+            end
             if (leave) begin
-                outgoing_leaf <= active_leaf;
+                slot_busy[0] <= 1'b1;
+                slot_leaf[0] <= active_leaf;
+                for (index = 1; index < SLOTS; index = index + 1) begin
+                    if (index <= shift_end) begin
+                        slot_busy[index] <= slot_busy[index-1];
+                        slot_leaf[index] <= slot_leaf[index-1];
+                    end
+                end
+                if (slot_return) begin
+                    slot_busy[return_index] <= (return_index != 2'd0) ? 1'b1 : 1'b1;
+                end
             end
-            if (push) begin
-                parked_leaf <= outgoing_leaf;
-            end
-        end else begin
-            outgoing_busy <= outgoing_busy & ~(offer_outgoing & taken);
-            parked_busy <= parked_busy & ~(offer_parked & taken);
+        end else if (taken) begin
+            slot_busy[oldest_index] <= 1'b0;
         end
     end
 end
 
 // Phase and gain of the group, with its pilot
 // While the previous pilot's update is in flight, the active state is the
-// one before the last two updates. A sym_start can bring a pilot one cycle
-// after the one before it, so the update of pilot n - 2 may still be in
-// flight too. It then lands in this cycle (taken at once) or in the next,
-// when the equalizer's stage 1 takes it straight from the loop and the held
-// registers are loaded again. A leaf that comes back from a slot while its
-// last update is one cycle from landing is served the same way.
-wire [5:0] same_in_flight = update_live & ~update_out;
+// one before the last two updates. A sym_start can bring pilots closer, and
+// a group then takes every update of n - 2 or older that has landed by the
+// cycle after its pilot: one landing in the pilot's cycle at once, one
+// landing a cycle later at the equalizer's stage 1, straight from the loop
+// while the held registers are loaded again. Younger ones reach the next
+// groups. A leaf that comes back from a slot is served the same way.
+wire [5:0] same_in_flight = update_live & ~update_slot;
 wire       previous_in_flight = |same_in_flight;
 wire       older_landing = same_in_flight[5] & (same_in_flight[4:0] != 5'd0);
-wire       older_next = same_in_flight[4] & (same_in_flight[3:0] != 4'd0) & ~older_landing;
+wire       older_next = same_in_flight[4] & (same_in_flight[3:0] != 4'd0);
 wire       held_load = in_pilot & next_live;
-wire       return_next = update_live[4] & update_out[4] &
-                         ((return_outgoing & ~update_parked[4]) | (return_parked & update_parked[4]));
+wire       return_next = update_live[4] & update_slot[4] & slot_return & (update_index[4] == return_index);
 wire [15:0] lagged_phase = older_landing ? updated_phase : (previous_in_flight ? active_phase : previous_phase);
 wire [15:0] lagged_gain = older_landing ? updated_gain : (previous_in_flight ? active_gain : previous_gain);
 
@@ -381,10 +453,10 @@ assign group_phase = held_late ? updated_phase : held_phase;
 assign group_gain = held_late ? updated_gain : held_gain;
 assign group_live = active_live;
 assign pilot_symbol = update_symbol[3];
-assign wb_valid = offer_parked | offer_outgoing;
-assign wb_leaf = offer_parked ? parked_leaf : outgoing_leaf;
-assign wb_phase = offer_parked ? parked_phase : outgoing_phase;
-assign wb_rate = offer_parked ? parked_rate : outgoing_rate;
-assign wb_gain = offer_parked ? parked_gain : outgoing_gain;
+assign wb_valid = offer;
+assign wb_leaf = slot_leaf[oldest_index];
+assign wb_phase = slot_phase[oldest_index];
+assign wb_rate = slot_rate[oldest_index];
+assign wb_gain = slot_gain[oldest_index];
 
 endmodule
