@@ -196,7 +196,11 @@ assign bist_dout = sram_dout;
 // Fetch pipeline (edges 4 and 5)
 // A write-back captured or still waiting when the SRAM is read makes the read
 // data older than the write-back register, so the fetch is then served from
-// the register even without the sequencer's flag.
+// the register even without the sequencer's flag. The register can take
+// another leaf before the boundary, so each fetch keeps its own copy of its
+// leaf's state from the read on, and takes any later capture of that leaf.
+wire       forward_read = writeback_valid && (writeback_leaf == bc_reg_leaf);
+wire       capture_read = capture && (wb_leaf == bc_reg_leaf);
 reg       fetch1_event;
 reg       fetch1_guard;
 reg       fetch1_burst;
@@ -211,6 +215,30 @@ reg       fetch2_from_active;
 reg       fetch2_from_writeback;
 reg       fetch2_unwritten;
 reg [5:0] fetch2_leaf;
+reg        fetch1_forward;
+reg        fetch2_forward;
+reg [47:0] fetch1_state;
+reg [47:0] fetch2_state;
+
+wire [47:0] writeback_state = {writeback_gain, writeback_rate, writeback_phase};
+wire [47:0] capture_state = {wb_gain, wb_rate, wb_phase};
+wire        capture_fetch1 = capture && (wb_leaf == fetch1_leaf);
+wire        capture_fetch2 = capture && (wb_leaf == fetch2_leaf);
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        fetch1_forward <= 1'b0;
+        fetch2_forward <= 1'b0;
+    end else begin
+        fetch1_forward <= forward_read || capture_read;
+        fetch2_forward <= fetch1_forward || capture_fetch1;
+    end
+end
+
+always @(posedge clk) begin
+    fetch1_state <= capture_read ? capture_state : writeback_state;
+    fetch2_state <= capture_fetch1 ? capture_state : fetch1_state;
+end
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,6 +277,10 @@ end
 // Own checks of the hazard flags
 wire writeback_hit = writeback_valid && (writeback_leaf == fetch2_leaf);
 wire use_writeback = writeback_hit && (fetch2_from_writeback || fetch2_unwritten);
+wire [47:0] sram_state = sram_dout[47:0];
+wire [47:0] fetched_state = capture_fetch2 ? capture_state :
+                            use_writeback ? writeback_state :
+                            fetch2_forward ? fetch2_state : sram_state;
 
 // Shadow line (edges 6 to 13)
 // Subchannels can be one subcarrier long, so up to eight descriptors are
@@ -298,17 +330,15 @@ generate
                     phase <= 16'h0000;
                     rate <= 16'h0000;
                     gain <= UNITY_GAIN;
-                end else if (use_writeback) begin
-                    phase <= writeback_phase;
-                    rate <= writeback_rate;
-                    gain <= writeback_gain;
                 end else begin
-                    phase <= sram_dout[15:0];
-                    rate <= sram_dout[31:16];
-                    gain <= sram_dout[47:32];
+                    phase <= fetched_state[15:0];
+                    rate <= fetched_state[31:16];
+                    gain <= fetched_state[47:32];
                 end
             end
         end else begin : next
+            wire capture_stage = capture && !shadow_line[stage-1].burst && (wb_leaf == shadow_line[stage-1].leaf);
+
             ubc_clock_gate u_shadow_gate (
                 .clk(clk),
                 .enable(shadow_due[stage-1]),
@@ -321,9 +351,15 @@ generate
                 burst <= shadow_line[stage-1].burst;
                 from_active <= shadow_line[stage-1].from_active;
                 leaf <= shadow_line[stage-1].leaf;
-                phase <= shadow_line[stage-1].phase;
-                rate <= shadow_line[stage-1].rate;
-                gain <= shadow_line[stage-1].gain;
+                if (capture_stage) begin
+                    phase <= wb_phase;
+                    rate <= wb_rate;
+                    gain <= wb_gain;
+                end else begin
+                    phase <= shadow_line[stage-1].phase;
+                    rate <= shadow_line[stage-1].rate;
+                    gain <= shadow_line[stage-1].gain;
+                end
             end
         end
     end
