@@ -181,6 +181,23 @@ package ubc_ref_pkg;
     endfunction
   endclass
 
+  // State of a leaf after one pilot update, with the cycle its pilot entered
+  typedef struct {
+    longint cycle;
+    int phase;
+    int rate;
+    int gain;
+  } leaf_state_t;
+
+  // An update lands 6 cycles after its pilot, so a group sees only the
+  // updates of pilots at least 5 cycles older than its own
+  localparam int GROUP_STATE_AGE = 5;
+
+  // Sixteen states of one leaf span at least 15 cycles, so the one dropped
+  // is never the one that a later group needs
+  localparam int HISTORY_DEPTH = 16;
+  localparam longint LONG_AGO = -(longint'(1) << 40);
+
   // One branch: stored coefficients and leaf states, the active sequence, the
   // pilot estimator, the equalizer and the phase and gain loop
   class ubc_branch_model;
@@ -191,15 +208,17 @@ package ubc_ref_pkg;
     int stored_rate [LEAVES];
     int stored_gain [LEAVES];
 
+    // Recent states of each leaf, oldest first. The first entry stands for
+    // everything before the others and counts as old enough for any group.
+    leaf_state_t history [LEAVES][$];
+
     // Sequence of updates in progress
     bit active_valid;
     int active_leaf;
+    int active_updates;
     int phase;
     int rate;
     int gain;
-    int lag_phase;
-    int lag_rate;
-    int lag_gain;
 
     // Subchannel in progress
     bit busy;
@@ -232,10 +251,50 @@ package ubc_ref_pkg;
         stored_phase[k] = 0;
         stored_rate[k] = 0;
         stored_gain[k] = GAIN_UNITY;
+        restart_history(k, 0, 0, GAIN_UNITY);
       end
       active_valid = 0;
       busy = 0;
       traffic_seen = 0;
+    endfunction
+
+    function void restart_history(int leaf_id, int start_phase, int start_rate, int start_gain);
+      leaf_state_t entry;
+      entry.cycle = LONG_AGO;
+      entry.phase = start_phase;
+      entry.rate = start_rate;
+      entry.gain = start_gain;
+      history[leaf_id].delete();
+      history[leaf_id].push_back(entry);
+    endfunction
+
+    function void record_update(longint pilot_cycle);
+      leaf_state_t entry;
+      entry.cycle = pilot_cycle;
+      entry.phase = phase;
+      entry.rate = rate;
+      entry.gain = gain;
+      history[active_leaf].push_back(entry);
+      if (history[active_leaf].size() > HISTORY_DEPTH) begin
+        void'(history[active_leaf].pop_front());
+        history[active_leaf][0].cycle = LONG_AGO;
+      end
+    endfunction
+
+    // Group state: the newest state of the leaf whose pilot entered at least
+    // GROUP_STATE_AGE cycles before this group's pilot, never the update of
+    // the pilot just before it in the same sequence
+    function void group_state(longint pilot_cycle, output int group_phase_out, output int group_gain_out);
+      int newest;
+      newest = history[active_leaf].size() - 1;
+      if (active_updates > 0)
+        newest--;
+      for (int k = newest; k >= 0; k--)
+        if (k == 0 || history[active_leaf][k].cycle <= pilot_cycle - GROUP_STATE_AGE) begin
+          group_phase_out = history[active_leaf][k].phase;
+          group_gain_out = history[active_leaf][k].gain;
+          return;
+        end
     endfunction
 
     function void end_sequence();
@@ -264,18 +323,17 @@ package ubc_ref_pkg;
         end_sequence();
         active_valid = 1;
         active_leaf = new_leaf;
+        active_updates = 0;
         if (burst) begin
           phase = 0;
           rate = 0;
           gain = GAIN_UNITY;
+          restart_history(new_leaf, phase, rate, gain);
         end else begin
           phase = stored_phase[new_leaf];
           rate = stored_rate[new_leaf];
           gain = stored_gain[new_leaf];
         end
-        lag_phase = phase;
-        lag_rate = rate;
-        lag_gain = gain;
       end
 
       busy = 1;
@@ -288,7 +346,7 @@ package ubc_ref_pkg;
       next_h_q = c_q;
     endfunction
 
-    function void pilot_update(int pilot, int x_i, int x_q, longint v_i, longint v_q);
+    function void pilot_update(int pilot, int x_i, int x_q, longint v_i, longint v_q, longint pilot_cycle);
       int p_i;
       int p_q;
       longint sum_i;
@@ -330,16 +388,16 @@ package ubc_ref_pkg;
       new_phase = new_phase & 65535;
       new_gain = longint'(gain) + ((longint'(GAIN_UNITY) - longint'(gain)) >>> loop_settings.kgr) - (e_magnitude >> loop_settings.kge);
       new_gain = clamp(new_gain, 0, 65535);
-      lag_phase = phase;
-      lag_rate = rate;
-      lag_gain = gain;
       phase = int'(new_phase);
       rate = int'(new_rate);
       gain = int'(new_gain);
+      active_updates++;
+      record_update(pilot_cycle);
     endfunction
 
-    // One valid subcarrier of the subchannel in progress
-    function void step(int position, int x_i, int x_q, output int w_i, output int w_q, output int power);
+    // One valid subcarrier of the subchannel in progress, entering in the cycle given
+    function void step(int position, int x_i, int x_q, longint port_cycle,
+                       output int w_i, output int w_q, output int power);
       longint m_i;
       longint m_q;
       longint v_i;
@@ -347,12 +405,11 @@ package ubc_ref_pkg;
       int c;
       int s;
 
-      // Each group takes the estimate of the pilot before it and the loop state two updates back
+      // Each group takes the estimate of the pilot before it
       if (position % 4 == 0) begin
         h_i = next_h_i;
         h_q = next_h_q;
-        group_phase = lag_phase;
-        group_gain = lag_gain;
+        group_state(port_cycle, group_phase, group_gain);
       end
 
       m_i = (longint'(h_i) * x_i + longint'(h_q) * x_q) >>> 10;
@@ -365,7 +422,7 @@ package ubc_ref_pkg;
       power = int'((((longint'(h_i) * h_i + longint'(h_q) * h_q) >> 10) * group_gain) >> 14);
 
       if (position % 4 == 0)
-        pilot_update(position / 4, x_i, x_q, v_i, v_q);
+        pilot_update(position / 4, x_i, x_q, v_i, v_q, port_cycle);
 
       // H_7 is written back at pilot 28, so a subchannel cut after it still
       // writes and one cut before it leaves C as it was
@@ -883,7 +940,7 @@ package ubc_ref_pkg;
         id = live_list[k];
         if (!instance_model[id].busy)
           continue;
-        instance_model[id].step(offset, x_i[instance_branch[id]], x_q[instance_branch[id]],
+        instance_model[id].step(offset, x_i[instance_branch[id]], x_q[instance_branch[id]], cycle,
                                 value_i, value_q, value_power);
         n = word.count;
         word.instance_id[n] = id;

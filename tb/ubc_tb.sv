@@ -320,6 +320,23 @@ module ubc_tb;
   int x_i [BRANCHES];
   int x_q [BRANCHES];
 
+  // Input bound: subchannel starts at the port of stream 0, subchannel 0 of
+  // every symbol and each one after a full subchannel
+  localparam int START_WINDOW = 12;
+  localparam int STARTS_ALLOWED = 4;
+  longint subchannel_starts [$];
+
+  function automatic void check_start_bound();
+    if (!model.step_valid || model.offset != 0)
+      return;
+    while (subchannel_starts.size() > 0 && subchannel_starts[0] <= cycle - START_WINDOW)
+      void'(subchannel_starts.pop_front());
+    subchannel_starts.push_back(cycle);
+    if (subchannel_starts.size() > STARTS_ALLOWED)
+      fail($sformatf("stimulus out of bounds: %0d subchannels start in the %0d cycles from %0d to %0d, at most %0d may",
+                     subchannel_starts.size(), START_WINDOW, cycle - START_WINDOW + 1, cycle, STARTS_ALLOWED));
+  endfunction
+
   function automatic void drive_stream();
     bit valid;
     bit sym;
@@ -355,6 +372,7 @@ module ubc_tb;
     // Model: position, playback and the grant entry of this subcarrier
     model.cycle = cycle;
     model.advance(valid, sym);
+    check_start_bound();
 
     // Samples of the aligned streams
     subchannel = model.position / SUBCHANNEL_LENGTH;
@@ -2624,26 +2642,25 @@ module ubc_tb;
   // Each case is a run of symbols, the last one full. A symbol's entry gives
   // its length, the leaf of subchannel 0, the leaf of the subchannel its
   // last subcarrier falls in and the leaf of the subchannel before that one
-  // (-1 keeps the background, leaf s on subchannel s). Leaves 16 to 62 are
-  // the cases' own, so no case sees the state that another one left.
+  // (-1 keeps the background, leaf s on subchannel s), and the idle cycles
+  // in front of it. Leaves 16 to 62 are the cases' own. The cases of the
+  // group-state spacings and of the input bound reuse leaves of earlier
+  // cases, which ended many symbols before.
   typedef struct {
     int length;
     int first_leaf;
     int cut_leaf;
     int before_leaf;
+    int idle;
   } hazard_symbol_t;
 
   hazard_symbol_t hazard_symbols [$];
   int hazard_case_first [$];
   string hazard_case_name [$];
 
-  bit hazard_open = 0;
-
-  function automatic void hazard_case(string name, bit open, int lengths [$], int first_leaves [$],
+  function automatic void hazard_case(string name, int lengths [$], int first_leaves [$],
                                       int cut_leaves [$], int before_leaves [$]);
     hazard_symbol_t symbol;
-    if (open != hazard_open)
-      return;
     hazard_case_first.push_back(hazard_symbols.size());
     hazard_case_name.push_back(name);
     foreach (lengths[k]) begin
@@ -2651,12 +2668,29 @@ module ubc_tb;
       symbol.first_leaf = first_leaves[k];
       symbol.cut_leaf = cut_leaves[k];
       symbol.before_leaf = before_leaves[k];
+      symbol.idle = 0;
       hazard_symbols.push_back(symbol);
     end
   endfunction
 
-  function automatic void hazard_slot(int slot, hazard_symbol_t symbol);
+  // Idle cycles in front of each symbol of the case given last
+  function automatic void hazard_idle(int idles [$]);
+    int first;
+    first = hazard_case_first[hazard_case_first.size() - 1];
+    foreach (idles[k])
+      hazard_symbols[first + k].idle = idles[k];
+  endfunction
+
+  // The cases fill frame 0 from the first case slot on and go on in frame 2
+  function automatic void hazard_place(int index, output int frame, output int slot);
+    frame = index < SLOTS ? 0 : 2;
+    slot = index % SLOTS;
+  endfunction
+
+  function automatic void hazard_slot(int index, hazard_symbol_t symbol);
     int cut;
+    int frame;
+    int slot;
     int pattern [16];
     for (int s = 0; s < SUBCHANNELS; s++)
       pattern[s] = s;
@@ -2667,31 +2701,46 @@ module ubc_tb;
       pattern[cut] = symbol.cut_leaf;
     if (symbol.first_leaf >= 0)
       pattern[0] = symbol.first_leaf;
-    frame_pattern(0, slot, pattern, -1, -1);
+    hazard_place(index, frame, slot);
+    frame_pattern(frame, slot, pattern, -1, -1);
   endfunction
 
-  // Leaves that a case puts on further subchannels of its last symbol
+  // Leaves that a case puts on further subchannels of its last symbol, and
+  // entries with burst start or guard
   typedef struct {
     int symbol;
     int subchannel;
     int leaf;
+    bit burst;
+    bit guard;
   } hazard_leaf_t;
 
   hazard_leaf_t hazard_leaves [$];
 
-  function automatic void hazard_return(bit open, int subchannels [$], int leaves [$]);
+  function automatic void hazard_return(int subchannels [$], int leaves [$]);
     hazard_leaf_t entry;
-    if (open != hazard_open)
-      return;
     foreach (subchannels[k]) begin
       entry.symbol = hazard_symbols.size() - 1;
       entry.subchannel = subchannels[k];
       entry.leaf = leaves[k];
+      entry.burst = 0;
+      entry.guard = 0;
       hazard_leaves.push_back(entry);
     end
   endfunction
 
-  task automatic run_hazards(bit open);
+  // Subchannel 0 of symbol k of the case given last, with burst start or as guard
+  function automatic void hazard_flags(int symbol, int leaf, bit burst, bit guard);
+    hazard_leaf_t entry;
+    entry.symbol = hazard_case_first[hazard_case_first.size() - 1] + symbol;
+    entry.subchannel = 0;
+    entry.leaf = leaf;
+    entry.burst = burst;
+    entry.guard = guard;
+    hazard_leaves.push_back(entry);
+  endfunction
+
+  task automatic run_hazards();
     localparam int FULL = 512;
     localparam int STALE_LEAF = 62;
     localparam int STALE_SLOTS = 24;
@@ -2699,70 +2748,76 @@ module ubc_tb;
     int only_case = -1;
     int case_count;
     int queued_symbol;
+    int frame;
+    int slot;
+    int lengths [$];
+    int first_leaves [$];
+    int background [$];
+    int idles [$];
+    int bound_leaves [20] = '{40, 41, 42, 43, 44, 45, 46, 47, 40, 41, 42, 43, 41, 40, 43, 42, 45, 44, 47, 46};
 
     hazard_symbols.delete();
     hazard_case_first.delete();
     hazard_case_name.delete();
-    hazard_open = open;
     hazard_leaves.delete();
 
     // One leaf back on subchannel 0 right after a subchannel of 1 to 4
     // subcarriers of another, so the coefficient write-back of (A, 0) lands
     // just before, at or after the read of the same pair
-    hazard_case("A, B of 1, A on the same pair", 0, '{33, FULL}, '{16, 16}, '{17, -1}, '{16, -1});
-    hazard_case("A, B of 2, A on the same pair", 0, '{34, FULL}, '{18, 18}, '{19, -1}, '{18, -1});
-    hazard_case("A, B of 3, A on the same pair", 0, '{35, FULL}, '{20, 20}, '{21, -1}, '{20, -1});
-    hazard_case("A, B of 4, A on the same pair", 0, '{36, FULL}, '{22, 22}, '{23, -1}, '{22, -1});
-    hazard_case("A, B of 6, A on the same pair", 0, '{38, FULL}, '{24, 24}, '{25, -1}, '{24, -1});
-    hazard_case("A whole, A on the same pair", 0, '{32, FULL}, '{26, 26}, '{-1, -1}, '{-1, -1});
-    hazard_case("A cut after 30, A on the same pair", 0, '{30, FULL}, '{27, 27}, '{-1, -1}, '{-1, -1});
+    hazard_case("A, B of 1, A on the same pair", '{33, FULL}, '{16, 16}, '{17, -1}, '{16, -1});
+    hazard_case("A, B of 2, A on the same pair", '{34, FULL}, '{18, 18}, '{19, -1}, '{18, -1});
+    hazard_case("A, B of 3, A on the same pair", '{35, FULL}, '{20, 20}, '{21, -1}, '{20, -1});
+    hazard_case("A, B of 4, A on the same pair", '{36, FULL}, '{22, 22}, '{23, -1}, '{22, -1});
+    hazard_case("A, B of 6, A on the same pair", '{38, FULL}, '{24, 24}, '{25, -1}, '{24, -1});
+    hazard_case("A whole, A on the same pair", '{32, FULL}, '{26, 26}, '{-1, -1}, '{-1, -1});
+    hazard_case("A cut after 30, A on the same pair", '{30, FULL}, '{27, 27}, '{-1, -1}, '{-1, -1});
 
     // A leaf that returns on another subchannel one or two cycles after it left
-    hazard_case("A, B of 1, A from subchannel 2", 0, '{97, FULL}, '{-1, 28}, '{29, -1}, '{28, -1});
-    hazard_case("A, B of 2, A from subchannel 2", 0, '{98, FULL}, '{-1, 30}, '{31, -1}, '{30, -1});
+    hazard_case("A, B of 1, A from subchannel 2", '{97, FULL}, '{-1, 28}, '{29, -1}, '{28, -1});
+    hazard_case("A, B of 2, A from subchannel 2", '{98, FULL}, '{-1, 30}, '{31, -1}, '{30, -1});
 
     // Whole symbols of one or a few subcarriers between the two visits
-    hazard_case("A cut after pilot 28, B of 1, A", 1, '{29, 1, FULL}, '{32, 33, 32}, '{-1, -1, -1}, '{-1, -1, -1});
-    hazard_case("A, B of 1, C of 1, A", 0, '{33, 1, FULL}, '{34, 36, 34}, '{35, -1, -1}, '{34, -1, -1});
-    hazard_case("A cut after 30, B of 1, C of 1, A", 1, '{30, 1, 1, FULL}, '{37, 38, 39, 37},
+    hazard_case("A cut after pilot 28, B of 1, A", '{29, 1, FULL}, '{32, 33, 32}, '{-1, -1, -1}, '{-1, -1, -1});
+    hazard_case("A, B of 1, C of 1, A", '{33, 1, FULL}, '{34, 36, 34}, '{35, -1, -1}, '{34, -1, -1});
+    hazard_case("A cut after 30, B of 1, C of 1, A", '{30, 1, 1, FULL}, '{37, 38, 39, 37},
                 '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
 
     // A restart right after every pilot, first on one leaf, then alternating
-    hazard_case("A restarted after each pilot", 0, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
+    hazard_case("A restarted after each pilot", '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
                 '{40, 40, 40, 40, 40, 40, 40, 40, 40}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
-    hazard_case("A and B restarted after each pilot", 0, '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
+    hazard_case("A and B restarted after each pilot", '{1, 5, 9, 13, 17, 21, 25, 29, FULL},
                 '{41, 42, 41, 42, 41, 42, 41, 42, 41}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1, -1});
 
     // The odd coefficient SRAM: (A, 1) cut after its pilot 28 and read again
     // as soon as a restarted symbol can reach subchannel 1
-    hazard_case("A on subchannel 1 cut after pilot 28, B of 1, A", 0, '{61, 33, FULL}, '{44, 45, 45},
+    hazard_case("A on subchannel 1 cut after pilot 28, B of 1, A", '{61, 33, FULL}, '{44, 45, 45},
                 '{43, 43, -1}, '{-1, 45, -1});
-    hazard_case("A on subchannel 1 cut after 30, A on 0 and 1", 0, '{62, 33, FULL}, '{47, 46, 46},
+    hazard_case("A on subchannel 1 cut after 30, A on 0 and 1", '{62, 33, FULL}, '{47, 46, 46},
                 '{46, 46, -1}, '{-1, -1, -1});
 
     // Three or more leaves leaving within a few cycles, each with a pilot
     // update in flight, and then each of them again in one symbol. Every
     // leaf plays subchannel 0 whole first, so that its coefficient there is
     // set and its updates in the short symbols move its state.
-    hazard_case("A cut after pilot 28, B, C and D of 1, each again", 1,
+    hazard_case("A cut after pilot 28, B, C and D of 1, each again",
                 '{32, 32, 32, 29, 1, 1, 1, FULL}, '{49, 50, 51, 48, 49, 50, 51, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1});
-    hazard_return(1, '{1, 2, 3, 4}, '{48, 49, 50, 51});
-    hazard_case("A whole, B, C and D of 2, each again", 1,
+    hazard_return('{1, 2, 3, 4}, '{48, 49, 50, 51});
+    hazard_case("A whole, B, C and D of 2, each again",
                 '{32, 32, 32, 32, 2, 2, 2, FULL}, '{53, 54, 55, 52, 53, 54, 55, -1},
                 '{-1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1});
-    hazard_return(1, '{1, 2, 3, 4}, '{52, 53, 54, 55});
+    hazard_return('{1, 2, 3, 4}, '{52, 53, 54, 55});
 
     // Pilots of one sequence closer than 5 cycles, on a leaf whose
-    // coefficient is set, so the group state of pilot n comes from update
-    // n - 2 while that update is still in flight
-    hazard_case("A cut after pilot 28, A of 1, A", 1, '{29, 1, FULL}, '{56, 56, 56},
+    // coefficient is set, so that the group of pilot n takes a state older
+    // than update n - 2, which is still in flight
+    hazard_case("A cut after pilot 28, A of 1, A", '{29, 1, FULL}, '{56, 56, 56},
                 '{-1, -1, -1}, '{-1, -1, -1});
-    hazard_case("A whole, A of 1 three times, A", 1, '{32, 1, 1, 1, FULL}, '{57, 57, 57, 57, 57},
+    hazard_case("A whole, A of 1 three times, A", '{32, 1, 1, 1, FULL}, '{57, 57, 57, 57, 57},
                 '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
-    hazard_case("A whole, A of 2 three times, A", 1, '{32, 2, 2, 2, FULL}, '{58, 58, 58, 58, 58},
+    hazard_case("A whole, A of 2 three times, A", '{32, 2, 2, 2, FULL}, '{58, 58, 58, 58, 58},
                 '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
 
     // Two leaves leaving in consecutive cycles, the first one's last update
@@ -2770,25 +2825,81 @@ module ubc_tb;
     // plays a whole subchannel first, so that the pilot of its short visit
     // sees the symbol's phase step with a set coefficient and its update is
     // large.
-    hazard_case("A whole, A of 1, B of 1, A and B later", 0, '{32, 1, 1, FULL}, '{61, 61, -1, 3},
+    hazard_case("A whole, A of 1, B of 1, A and B later", '{32, 1, 1, FULL}, '{61, 61, -1, 3},
                 '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
-    hazard_return(0, '{1, 2}, '{61, 0});
-    hazard_case("A whole, A of 1, B of 2, A and B later", 0, '{32, 1, 2, FULL}, '{60, 60, -1, 3},
+    hazard_return('{1, 2}, '{61, 0});
+    hazard_case("A whole, A of 1, B of 2, A and B later", '{32, 1, 2, FULL}, '{60, 60, -1, 3},
                 '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
-    hazard_return(0, '{1, 2}, '{60, 0});
+    hazard_return('{1, 2}, '{60, 0});
+
+    // Pilots of one sequence d = 1 to 6 cycles apart: A cut d subcarriers
+    // after its pilot 28, three symbols of A with one pilot each and then A
+    // in a full symbol, each pilot d cycles after the one before. A gap of
+    // d - 4 idle cycles comes before each restart for 5 and 6.
+    for (int d = 1; d <= 6; d++) begin
+      int sent;
+      sent = d < 4 ? d : 4;
+      hazard_case($sformatf("A with its pilots %0d cycles apart", d),
+                  '{28 + sent, sent, sent, sent, FULL}, '{15 + d, 15 + d, 15 + d, 15 + d, 15 + d},
+                  '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
+      hazard_idle('{0, d - sent, d - sent, d - sent, d - sent});
+    end
+
+    // A leaves after a symbol of one subcarrier, whose pilot sees the phase
+    // step of a new symbol and makes a large update, and comes back after a
+    // symbol of 1 to 6 subcarriers of B, its pilot 0 then 2 to 7 cycles after
+    // the one it left with
+    for (int b = 1; b <= 6; b++)
+      hazard_case($sformatf("A whole, A of 1, B of %0d, A", b), '{32, 1, b, FULL},
+                  '{21 + b, 21 + b, 59, 21 + b}, '{-1, -1, -1, -1}, '{-1, -1, -1, -1});
+
+    // The input bound at its limit: four leaves in one-subcarrier symbols in
+    // four consecutive cycles, every 12 cycles, five times, with a guard and
+    // a burst start among them, and then every leaf on a whole subchannel,
+    // where a lost state would show. Each leaf plays subchannel 0 whole
+    // first, so that its pilot updates in the short symbols are large.
+    lengths.delete();
+    first_leaves.delete();
+    background.delete();
+    idles.delete();
+    for (int k = 0; k < 8; k++) begin
+      lengths.push_back(32);
+      first_leaves.push_back(40 + k);
+      idles.push_back(0);
+    end
+    foreach (bound_leaves[k]) begin
+      lengths.push_back(1);
+      first_leaves.push_back(bound_leaves[k]);
+      idles.push_back(k > 0 && k % 4 == 0 ? 8 : 0);
+    end
+    lengths.push_back(FULL);
+    first_leaves.push_back(40);
+    idles.push_back(8);
+    foreach (lengths[k])
+      background.push_back(-1);
+    hazard_case("four leaves starting in four cycles, every 12 cycles", lengths, first_leaves,
+                background, background);
+    hazard_idle(idles);
+    hazard_flags(13, 45, 0, 1);
+    hazard_flags(18, 42, 1, 0);
+    hazard_return('{1, 2, 3, 4, 5, 6, 7}, '{41, 42, 43, 44, 45, 46, 47});
 
     case_count = hazard_case_first.size();
     frame_random(0, 0, 127, 0, 11, 0, 0, 16);
     for (int k = 0; k < hazard_symbols.size(); k++)
       hazard_slot(first_slot + k, hazard_symbols[k]);
-    foreach (hazard_leaves[k])
-      frame_entry(0, first_slot + hazard_leaves[k].symbol, hazard_leaves[k].subchannel, hazard_leaves[k].leaf, 0, 0);
+    foreach (hazard_leaves[k]) begin
+      hazard_place(first_slot + hazard_leaves[k].symbol, frame, slot);
+      frame_entry(frame, slot, hazard_leaves[k].subchannel, hazard_leaves[k].leaf,
+                  hazard_leaves[k].burst, hazard_leaves[k].guard);
+    end
 
     // After the cases, one leaf on subchannel 0 alone, so its write-back is
     // the last one before the reset and its read the first one after it
-    for (int slot = first_slot + hazard_symbols.size(); slot < 128; slot++) begin
-      frame_guard(0, slot, slot);
-      frame_entry(0, slot, 0, STALE_LEAF, 0, 0);
+    for (int index = first_slot + hazard_symbols.size(); index < 2 * SLOTS; index++) begin
+      hazard_place(index, frame, slot);
+      frame_guard(frame, slot, slot);
+      frame_entry(frame, slot, 0, STALE_LEAF, 0, 0);
     end
     // The frame after the reset starts the same way, and once every branch
     // is back in the mask it plays the background leaves again, whose states
@@ -2802,6 +2913,7 @@ module ubc_tb;
     bring_up(1);
     wait_dsp(int'(SETTLE));
     queue_frame(0);
+    queue_frame(2);
     wait_settled(12000, "hazards");
     wait_slot(0, first_slot - 1);
     auto_symbols = 0;
@@ -2819,8 +2931,11 @@ module ubc_tb;
       for (int k = hazard_case_first[c]; k < last; k++) begin
         if (only_case >= 0 && c != only_case)
           queue_symbols(1, FULL, 0, 0);
-        else
+        else begin
+          if (hazard_symbols[k].idle > 0)
+            queue_idle(hazard_symbols[k].idle);
           queue_symbols(1, hazard_symbols[k].length, 0, 0);
+        end
         queued_symbol++;
       end
     end
@@ -2829,8 +2944,6 @@ module ubc_tb;
     auto_symbols = 1;
     wait_symbols(3);
     expect_running(15, "after the hazard cases");
-    if (open)
-      return;
 
     // rst_dsp_n in traffic. The coefficient SRAMs are swept to zero, so the
     // first read of the leaf must not take the value written back before
@@ -3012,8 +3125,7 @@ module ubc_tb;
       "bist_resets": run_bist_resets(1);
       "short_symbols": run_short_symbols();
       "mode_phases": run_mode_phases();
-      "hazards": run_hazards(0);
-      "hazards_open": run_hazards(1);
+      "hazards": run_hazards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3037,9 +3149,8 @@ module ubc_tb;
       case (test_name)
         "short_symbols": run_short_symbols();
         "mode_phases": run_mode_phases();
-        "hazards": run_hazards(0);
-        "hazards_open": run_hazards(1);
-        default: fail($sformatf("unknown test %s", test_name));
+        "hazards": run_hazards();
+          default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
 
