@@ -40,7 +40,7 @@ BRANCH_VIEWS = $(BUILD)/ubc_branch/views
 BRANCH_PLACED_VIEWS = $(BUILD)/ubc_branch/views-placed
 PLATFORM_REF = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: all synth place place-top top-check-cases pictures equivalence early bench bench-mutants sim model check ci views signoff clean FORCE
+.PHONY: all synth place place-top top-check-cases pictures equivalence early bench bench-mutants bench-bound-bad sim model check ci views signoff clean FORCE
 all: synth
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -116,6 +116,16 @@ TEST ?= workload
 sim:
 	$(call simulate,$(TOP_RTL) $(BENCH_FILES),ubc_tb,+test=$(TEST) +period_ns=7.27)
 
+# The bench's check of the subchannel-start bound must fail on a stimulus
+# that starts five subchannels in 12 cycles
+bench-bound-bad:
+	rm -rf $(BUILD)/bench_bound_bad
+	mkdir -p $(BUILD)/bench_bound_bad/tb
+	cp $(BENCH_FILES) $(BUILD)/bench_bound_bad/tb/
+	patch -s -d $(BUILD)/bench_bound_bad -p1 < tests/cases/bench_start_bound.patch
+	! $(call simulate,$(TOP_RTL) $(addprefix $(BUILD)/bench_bound_bad/,$(BENCH_FILES)),ubc_tb,+test=underrun +then=hazards +period_ns=7.27) > $(BUILD)/bench_bound_bad/sim.log 2>&1
+	grep -m1 "stimulus out of bounds" $(BUILD)/bench_bound_bad/sim.log
+
 # Protocol models
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -142,6 +152,7 @@ check: $(BRANCH_RESULTS)/3_place.def
 # What CI runs on every landing, in order
 ci:
 	$(MAKE) bench-mutants
+	$(MAKE) bench-bound-bad
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
