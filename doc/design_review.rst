@@ -192,18 +192,97 @@ until the state engine takes them, and a leaf that is loaded while its state
 waits in a slot comes back from there (``runs/rtl-return-hazard.rst``).
 Eight of the ten cases pass since and joined the sign-off runs.
 
-Two limits stay, and the rules "later reads" and "group state" of the
-specification are missed in them. The update of a pilot lands six cycles
-after the pilot enters the equalizer, and the equalizer can take a late
-update one cycle after its input register at most. A leaf that comes back
-fewer than five cycles after its last pilot therefore starts with a state
-that lacks that pilot's update (cases 0 and 1 of the failing run
-``hazards_open``, two and four cycles, where only case 1 shows in the output
-words), and for the same reason the n - 2 rule cannot be met when the
-pilots of one sequence come closer than five cycles (cases 4 to 6). Three
-leaves that each leave within about six cycles, while the oldest one's last
-update is in flight, lose that oldest state, since there are two slots
-(cases 2 and 3). Every one of these needs a
-``sym_start`` within a few subcarriers of the one before, which an FFT that
-sends whole symbols never gives. Meeting the rule there would take a stall
-of the sample stream, which the interface does not have.
+Two limits stayed after that, and the rules "later reads" and "group
+state" were missed in them. The specification first said that a group uses
+the state after update n - 2 "even when the next pilot comes one cycle after
+the last one of the cut subchannel", and that the next fetch of a leaf sees
+every update of the cut subchannel "however soon they follow". The update of
+a pilot lands six cycles after the pilot enters the equalizer, and the
+equalizer can take a late update one cycle after its input register at most.
+A leaf that came back fewer than five cycles after its last pilot therefore
+started with a state that lacked that pilot's update (cases 0 and 1 of the
+failing run ``hazards_open``, two and four cycles), and for the same reason
+the n - 2 rule could not be met when the pilots of one sequence came closer
+than five cycles (cases 4 to 6). Three leaves that each left within about six
+cycles, while the oldest one's last update was in flight, lost that oldest
+state, since there were two slots (cases 2 and 3). Meeting the first rule
+would take a stall of the sample stream, which the interface does not have,
+or a loop latency of two cycles, which the derotation, the phase error and
+the update do not reach at 137.5 MHz. The first mismatch of each case under
+that rule, on commit 558d346, is in :doc:`verification` ("Failing run") and
+in ``runs/rtl-leaf-slots.rst``.
+
+Third review
+------------
+
+Before the phase loop was changed again, the rule, the pipeline table and the
+phase loop's RTL of release 1.2 were read once more, hunting failures at
+limits, resets and mode changes. The specification now states the rule that
+the pipeline meets at every spacing: a group uses the updates whose pilots
+entered five or more cycles before its own, and never update n - 1, which for
+whole symbols is exactly the n - 2 rule. It also bounds the subchannel starts
+to four in any 12 cycles, because one single-port state SRAM cannot take a
+read and a write-back for a leaf change in every cycle.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Pilots of one sequence entering at cycles t - 6, t - 5, t - 1 and t
+       (restarts at t - 5 and t). The group of pilot t took the state after
+       the update of t - 6 and missed that of t - 5, which lands one cycle
+       after the pilot, because the late path was held back whenever an older
+       update landed in the pilot's own cycle.
+     - medium
+     - The late path no longer depends on the older landing (636c592).
+     - ``hazards`` cases 4 to 6, and the spacing cases of 1 to 6 cycles
+   * - T2
+     - Subchannels of one subcarrier on leaves L, M and N in three cycles,
+       then L again 10 to 17 cycles after the first. L's state is captured
+       by the write-back register at L's SRAM read, written, and replaced by
+       M's state before L's shadow is loaded, so L loads the older SRAM word.
+     - high
+     - Each fetch keeps its own copy of its leaf's state from the write-back
+       register, taken at the read and at any later capture of that leaf
+       (e3f4ede).
+     - the leaf pipeline model, and the ``hazards`` case of the bound's
+       worst case
+   * - T3
+     - The slots against the bound. With every start a read and a leaf
+       change, two and three slots lose a state inside the bound, and four
+       are exactly enough, with no margin.
+     - high
+     - Four slots (636c592).
+     - the leaf pipeline model, which fails with three slots and without
+       the bound
+   * - T4
+     - A slot freed by a returning leaf below another that returns later.
+       Shifting every slot up to the returning one moves the hole along and
+       costs a write of a stale copy if a busy bit is forced.
+     - medium
+     - The shift stops at the first free slot or at the returning one,
+       whichever comes first.
+     - the leaf pipeline model
+   * - T5
+     - The rule did not say that the loaded state is taken anew for each
+       group, nor that a burst start leaves out the earlier updates.
+     - low
+     - Both stated, with an example (bbb5f5b).
+     - the reference model
+   * - T6
+     - With ``scan_en`` high the clock gates of the slots, the active state
+       and the held group state open in every cycle, and the registers load
+       the update path.
+     - low
+     - None. ``scan_en`` is low whenever the stream runs, and scan shift
+       replaces the contents anyway.
+     - scan shift simulation
+
+The review did not read the sequencer's hazard flags, the coefficient
+store's path from write-back to read, nor the equalizer's arithmetic.

@@ -319,3 +319,23 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 950,742 / 5,366,396 die
      - signoff-clean-4.rst
+   * - rtl-leaf-slots, the seven hazards_open cases in the sign-off bench
+     - 636c592, e3f4ede, da66a9b
+     - bench in the simulator, both levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20,631 partition cells
+     - rtl-leaf-slots.rst
+   * - layout-leaf-slots, trial layout of the four-slot phase loop
+     - e3f4ede
+     - placement, both levels (layout flow's reports)
+     - +0.57 (partition), +0.75 (top)
+     - 
+     - 
+     - 
+     - 
+     - 1,005,386 / 5,676,497 die, 52.0% start
+     - layout-leaf-slots.rst
