@@ -355,13 +355,17 @@ Open items
   bar alone (24 of 30 at the top and 23 of 30 in the partition, against
   26), and the top's ``levels`` check follows the partition's verdict
   (``signoff/pending``).
-- For subchannels cut short by ``sym_start``, a leaf that comes back fewer
-  than five cycles after its last pilot starts without that pilot's update,
-  the n - 2 rule is missed when pilots of one sequence come closer than five
-  cycles, and a third leaf leaving within about six cycles drops the oldest
-  left state (``doc/design_review.rst``, run ``hazards_open``). Each needs a
-  ``sym_start`` within a few subcarriers of the previous one, which an FFT
-  that always sends whole symbols never gives.
+- In release 1.2, for subchannels cut short by ``sym_start``, a leaf that
+  comes back fewer than five cycles after its last pilot starts without that
+  pilot's update, the n - 2 rule is missed when pilots of one sequence come
+  closer than five cycles, and a third leaf leaving within about six cycles
+  drops the oldest left state. Each needs a ``sym_start`` within a few
+  subcarriers of the previous one, which an FFT that always sends whole
+  symbols never gives. The RTL after release 1.2 fixes this
+  (``runs/rtl-leaf-slots.rst``) and is not yet laid out to GDS. With it the
+  interface accepts at most four subchannel starts in any 12 cycles
+  (``doc/interface.rst``, "Sample stream"), so the chip must not restart
+  symbols more often than that.
 - Flat timing takes the port budgets from the hand-off SDC, whose budgets
   count from the top's mean arrival as in the table above, and passes with
   hold +0.049 ns at fast. Resolved again in the flat design, whose mean takes

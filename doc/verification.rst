@@ -26,11 +26,19 @@ coefficients and leaf states, which start at the values of the sweep
 (coefficients, phase and rate zero, gain 16384). The model has no hazard flags, since the flags must
 never change a result: a subchannel continues the sequence of the one before
 it when it has the same leaf, neither is guard and it has no burst start, and
-otherwise the leaf's stored state is loaded. The model has no notion of
-cycles, so a subchannel cut short by a restarted symbol, pilots that come
-closer than four cycles apart and a coefficient read a few cycles after its
-write-back all come out as "Short subchannels and restarted symbols" of
-:doc:`specification` asks.
+otherwise the leaf's stored state is loaded. The model is given the
+port cycle of every subcarrier. Each branch keeps, for every leaf, the
+states after its last updates (up to 16) with the cycle of each update's
+pilot, the first entry standing for everything older. A group takes the
+newest of these whose pilot came five or more cycles before its own,
+leaving out the newest when the current sequence has already made an update
+(that is update n - 1), and a burst start clears the history to the
+initial state. That one search gives the rule of "Phase and gain loop" in
+:doc:`specification` both within a sequence and for a leaf loaded again
+soon after it left. Updates still apply to the full state, which is what a
+leaf stores. A subchannel cut short by a restarted symbol and a coefficient
+read a few cycles after its write-back come out as "Short subchannels and
+restarted symbols" asks.
 
 The smoothing filter uses ``SMOOTH_TAPS`` = 2, the default of ``ubc_branch``
 that trial synthesis chose. The bench builds ``ubc_top`` as it stands, so the
@@ -324,15 +332,23 @@ for the three that follow another.
        after 30 and back on subchannels 0 and 1; a whole subchannel of A,
        then one subcarrier of A and one or two of B, so that B leaves while
        A's last update is one or two cycles old, and both back in the next
-       full symbol. Then one leaf on subchannel 0
+       full symbol. The cases once kept in ``hazards_open``: A back two and
+       four cycles after its last pilot, three leaves leaving within a few
+       cycles and each played again, and pilots of one sequence closer than
+       five cycles. One leaf's pilots 1 to 6 cycles apart across restarts;
+       A back 2 to 7 cycles after its last pilot, with B of 1 to 6
+       subcarriers between; the start bound's worst case, eight leaves in
+       five groups of four one-subcarrier symbols in four cycles, one group
+       every 12 cycles, with a guard and a burst start among them, and every
+       leaf played whole again after. Then one leaf on subchannel 0
        alone, ``rst_dsp_n`` in its traffic and the same leaf first after the
        reset, whose coefficient must be the swept zero and not the value the
        estimator wrote back before. Once every branch is back in the mask,
        leaves 0 to 15 play again from their swept state.
        ``+hazard_case=N`` runs case N alone
-     - mutants top 15, 27, 104 and 109, partition 25, 90 and 109; eight
-       cases of the failing run, which pass on commit 558d346
-     - 30,904
+     - mutants top 15, 27, 104 and 109, partition 25, 90 and 109; review
+       T1 to T4
+     - 42,358
    * - ``misaligned``
      - five subcarriers outside a symbol (guard, ``ALIGN_ERROR``, cleared),
        then branch 1 a cycle late and branch 2 missing one valid. From the
@@ -408,73 +424,26 @@ for the three that follow another.
      - 25,455
 
 The twelve runs, with ``bist_resets``, ``short_symbols``, ``mode_phases``
-and ``hazards`` chained into four of them, take about 353,000 cycles
+and ``hazards`` chained into four of them, take about 365,000 cycles
 together.
 
-Failing run
------------
+Every run also checks its own stimulus against the bound of
+:doc:`interface` ("Sample stream"): it fails when more than four subchannels
+start at the port of stream 0 in any 12 cycles. ``make bench-bound-bad``,
+run by ``make ci``, applies ``tests/cases/bench_start_bound.patch``, which
+brings the bound case's groups 11 cycles apart, and must see the run fail
+with "stimulus out of bounds".
 
-Seven hazard cases are kept out of the sign-off runs, because one failing
-run stops sign-off before coverage and mutants. They run as
-``+test=hazards_open`` (``make sim TEST=hazards_open`` in the project's
-simulator, or the Verilator build of the bench), with ``+hazard_case=N`` for
-case N alone, which plays every other case as full symbols. Each one breaks a
-rule of "Short subchannels and restarted symbols" in :doc:`specification`:
-"later reads" for cases 0 to 3 and "group state" for cases 4 to 6.
+Cases once kept out of the bench
+--------------------------------
 
-Cases 0 and 1 bring a leaf back two and four cycles after its last pilot
-entered the equalizer, before that pilot's update has landed. Cases 2 and 3
-make three or more leaves leave within a few cycles, each with an update in
-flight, and then play each of them again. The phase loop keeps only two
-left states, so the oldest one is dropped without a write-back and its next
-fetch reads the state from before that subchannel. Cases 4 to 6 bring pilot
-n of one sequence less than 5 cycles after pilot n - 2, while update
-n - 2 is still in flight. In cases 2 to 6 every leaf has played subchannel 0
-whole before, because a leaf with a zero coefficient makes no update in
-group 0 and a state error would not show. The explanations come from
-reading the RTL and were not confirmed by probing inside the design.
-
-The first mismatch of each case, run alone in the Verilator build of commit
-558d346 with this bench:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 42 50
-
-   * - case
-     - sequence
-     - first mismatch
-   * - 0
-     - A cut after pilot 28, a symbol of one subcarrier of B, A
-     - none alone or whole. The state error does not reach the output words
-       with the symbols that the run plays around it
-   * - 1
-     - A cut after 30, symbols of one subcarrier of B and of C, A
-     - none alone. Run whole, symbol 16 subcarrier 0, Q 5075 where 5093 is
-       expected, 4 words
-   * - 2
-     - B, C and D whole on subchannel 0, A cut after pilot 28, symbols of
-       one subcarrier of B, C and D, then A to D on subchannels 1 to 4
-     - symbol 24 subcarrier 36 (A, group 1), Q 4096 where 4118 is
-       expected, 56 words
-   * - 3
-     - as case 2 with A whole and symbols of two subcarriers
-     - symbol 32 subcarrier 68 (B, group 1), Q 4048 where 4078 is
-       expected, 28 words
-   * - 4
-     - A cut after pilot 28, a symbol of one subcarrier of A, A
-     - symbol 35 subcarrier 0, Q 4127 where 4133 is expected, 8 words
-   * - 5
-     - A whole on subchannel 0, three symbols of one subcarrier of A, A
-     - symbol 39 subcarrier 0, Q 4523 where 4531 is expected, 9 words
-   * - 6
-     - as case 5 with symbols of two subcarriers
-     - symbol 44 subcarrier 0, I 1888 where 1892 is expected, 5 words
-
-Run whole, ``hazards_open`` ends with 104 value mismatches, the first in
-case 1, with the same first line in the Verilator build and in ``make sim
-TEST=hazards_open``. ``hazards`` passes in both, chained after ``underrun``,
-alone, and with each of its 14 cases alone in the Verilator build.
+Release 1.2 kept seven hazard cases in a failing run, ``hazards_open``, since
+one failing run stops sign-off before coverage and mutants. They missed the
+rules "group state" and "later reads" as first written, and their first
+mismatches on the RTL of release 1.2 are in ``runs/rtl-leaf-slots.rst``.
+With the rule stated in cycles, the four-slot phase loop and the fetch's
+copy of the write-back (commits 636c592 and e3f4ede), every one passes, and
+all seven now run in ``hazards``. The failing run is gone.
 
 Not covered by the bench
 ------------------------
@@ -512,6 +481,10 @@ Not covered by the bench
      - too long for a short run; status is read only after it has settled
    * - ``PAIR_OFF`` and ``ring_pair_off`` in ``test_mode``
      - not specified, so not checked
+   * - more than four subchannel starts in 12 cycles
+     - the specification lets states be lost there and asks only that the
+       rate is kept and nothing locks up. The bench refuses such stimulus,
+       so this is not simulated
 
 Coverage and mutants
 --------------------

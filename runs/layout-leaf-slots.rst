@@ -74,7 +74,9 @@ and the setup uncertainty of 0.22 ns in, and ideal clocks:
      - ``u_combiner/u_reciprocal.quotient_q[75]`` to
        ``u_combiner/part_i_low[26]``
 
-Both are positive, well within 5% of the period (0.36 ns). The worst path
+Both are positive, well within 5% of the period (0.36 ns). The same flow on
+the RTL of release 1.2 (8952051), placed in another build for comparison,
+gave +0.66 ns in the partition and +0.74 ns at the top. The worst path
 through the changed logic, read with ``report_checks -through`` on the
 placed partition, runs from the tag of the landing update
 (``u_phase_loop/update_index[5][1]``) through the slot multiplexer, the
