@@ -2643,9 +2643,9 @@ module ubc_tb;
   // its length, the leaf of subchannel 0, the leaf of the subchannel its
   // last subcarrier falls in and the leaf of the subchannel before that one
   // (-1 keeps the background, leaf s on subchannel s), and the idle cycles
-  // in front of it. Leaves 16 to 62 are the cases' own. The cases of the
-  // group-state spacings and of the input bound reuse leaves of earlier
-  // cases, which ended many symbols before.
+  // in front of it. Leaves 16 to 62 are the cases' own. The cases from the
+  // group-state spacings on reuse leaves of earlier cases, which ended many
+  // symbols before.
   typedef struct {
     int length;
     int first_leaf;
@@ -2883,6 +2883,34 @@ module ubc_tb;
     hazard_flags(13, 45, 0, 1);
     hazard_flags(18, 42, 1, 0);
     hazard_return('{1, 2, 3, 4, 5, 6, 7}, '{41, 42, 43, 44, 45, 46, 47});
+
+    // A return without a leave leaves a hole in the slots. A (leaf 52) is
+    // cut after pilot 28, B leaves at a guard and comes back from slot 0, so
+    // A waits alone in slot 1 while B plays 16 subcarriers. Then four leaves
+    // start in four cycles and fill every slot, and A plays subchannel 1 of
+    // the full symbol. A is lost unless it was written back from slot 1
+    // during B's visit.
+    hazard_case("A cut after pilot 28, B of 1, guard, B of 16, four starts in four cycles, A",
+                '{29, 1, 1, 16, 1, 1, 1, FULL}, '{52, 53, 47, 53, 48, 49, 50, 51},
+                '{-1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1});
+    hazard_flags(2, 47, 0, 1);
+    hazard_return('{1}, '{52});
+
+    // Three states wait in slots 0 to 2 when C comes back from slot 0 as D
+    // leaves, so only slot 0 takes a new state and the slots behind it must
+    // keep theirs. A (leaf 23) is the oldest and plays subchannel 1 of the
+    // full symbol.
+    hazard_case("A cut after pilot 28, B, C and D of 1, C back as D leaves, A",
+                '{29, 1, 1, 1, FULL}, '{23, 48, 49, 50, 49}, '{-1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1});
+    hazard_return('{1}, '{23});
+
+    // A (leaf 29) back exactly 5 cycles after its last pilot, four times, so
+    // that update lands one cycle after the pilot of the group that must
+    // take it. Leaf 29 has a large carrier offset and a strong channel in
+    // branches 1 to 3, and each of its pilots sees two symbols of phase step.
+    hazard_case("A of 5 and B of 4 four times, A",
+                '{32, 5, 4, 5, 4, 5, 4, 5, 4, FULL}, '{29, 29, 44, 29, 44, 29, 44, 29, 44, 29},
+                '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1}, '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1});
 
     case_count = hazard_case_first.size();
     frame_random(0, 0, 127, 0, 11, 0, 0, 16);
