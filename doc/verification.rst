@@ -340,15 +340,17 @@ for the three that follow another.
        subcarriers between; the start bound's worst case, eight leaves in
        five groups of four one-subcarrier symbols in four cycles, one group
        every 12 cycles, with a guard and a burst start among them, and every
-       leaf played whole again after. Then one leaf on subchannel 0
+       leaf played whole again after; a state alone in slot 1 pushed out by
+       four leaves, a busy slot 2 above a leaf returning from slot 0, and a
+       leaf back exactly five cycles after its last pilot, four times. Then
+       one leaf on subchannel 0
        alone, ``rst_dsp_n`` in its traffic and the same leaf first after the
        reset, whose coefficient must be the swept zero and not the value the
        estimator wrote back before. Once every branch is back in the mask,
        leaves 0 to 15 play again from their swept state.
        ``+hazard_case=N`` runs case N alone
-     - mutants top 15, 27, 104 and 109, partition 25, 90 and 109; review
-       T1 to T4
-     - 42,358
+     - mutants top 102 and 114, partition 107; review T1 to T4
+     - 44,044
    * - ``misaligned``
      - five subcarriers outside a symbol (guard, ``ALIGN_ERROR``, cleared),
        then branch 1 a cycle late and branch 2 missing one valid. From the
@@ -424,7 +426,7 @@ for the three that follow another.
      - 25,455
 
 The twelve runs, with ``bist_resets``, ``short_symbols``, ``mode_phases``
-and ``hazards`` chained into four of them, take about 365,000 cycles
+and ``hazards`` chained into four of them, take about 367,000 cycles
 together.
 
 Every run also checks its own stimulus against the bound of
@@ -498,15 +500,15 @@ cleared by ``FLAG_CLEAR``), and every ring byte and TAP bit is compared.
 Configuration values differ in every field from the defaults.
 
 The figures below come from sign-off runs of the bench
-(``signoff run signoff/NAME.toml --only design,bench,coverage,mutants -j 3``)
-on the RTL of commit 558d346, which keeps two left states in the phase loop.
-That change moved the draw. The rows "before" are the bench of commit
-558d346. The rows "after" are the bench of commit e48ed9b, whose ``hazards``
-run holds the eight hazard cases that pass on that RTL, run folders
-``top.mut`` and ``branch.mut`` of its build. The rows "last" are the bench
-of commit fabebe1, with hazard cases 14 and 15 added, run folders
-``top.mut2`` and ``branch.mut2``. Every run of these benches passes with no
-mutant on. The draw is sign-off's own, with no other seed.
+(``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``)
+on the RTL of commit e3f4ede, whose four slots in the phase loop and fetch
+copies in the state engine moved the draw again. The rows "release 1.2" are
+the RTL and bench of that release (commit fabebe1's bench, the draw of the
+two-slot loop). The rows "merged" are the bench of commit da66a9b, with the
+cases of ``hazards_open`` in ``hazards``, and the rows "slots" the bench of
+commit 4df94b0, with three cases aimed at the survivors of the new phase
+loop. Every run of these benches passes with no mutant on. The draw is
+sign-off's own, with no other seed.
 
 .. list-table::
    :header-rows: 1
@@ -519,62 +521,59 @@ mutant on. The draw is sign-off's own, with no other seed.
      - mutants, control
      - run time of the twelve runs
    * - ``ubc_top``
-     - before
-     - 97.6%
-     - 92.7%
-     - 23 of 30
-     - 17 of 20
-     - 12.0 s
-   * - ``ubc_top``
-     - after
-     - 98.7%
-     - 95.6%
-     - 24 of 30
-     - 18 of 20
-     - 12.5 s
-   * - ``ubc_top``
-     - last
+     - release 1.2
      - 98.7%
      - 95.6%
      - 24 of 30
      - 19 of 20
      - 12.9 s
-   * - ``ubc_branch``
-     - before
-     - 97.0%
-     - 91.1%
-     - 22 of 30
+   * - ``ubc_top``
+     - merged
+     - 98.6%
+     - 95.5%
+     - 24 of 30
      - 17 of 20
-     - 10.9 s
+     -
+   * - ``ubc_top``
+     - slots
+     - 98.6%
+     - 95.5%
+     - 24 of 30
+     - 19 of 20
+     - 12.9 s
    * - ``ubc_branch``
-     - after
-     - 99.0%
-     - 96.2%
-     - 23 of 30
-     - 18 of 20
-     - 12.7 s
-   * - ``ubc_branch``
-     - last
+     - release 1.2
      - 99.0%
      - 96.2%
      - 23 of 30
      - 18 of 20
      - 12.8 s
+   * - ``ubc_branch``
+     - merged
+     - 98.8%
+     - 96.0%
+     - 23 of 30
+     - 17 of 20
+     -
+   * - ``ubc_branch``
+     - slots
+     - 98.8%
+     - 96.0%
+     - 23 of 30
+     - 18 of 20
+     - 10.7 s
 
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
-twelve runs, taken with other jobs on the machine. The whole bench step,
-with the bench's build, took 279 s at the top and 260 s in the partition in
-the runs "after", and 268 s and 263 s in the runs "last". The partition's count of 30 leaves out one mutant that
-sign-off proved equivalent, and each control count of 20 leaves out one or
-two.
+twelve runs, taken with other jobs on the machine. The partition's count of
+30 leaves out one mutant that sign-off proved equivalent, and each control
+count of 20 leaves out one to five, or a hung one at the top, which counts
+as caught.
 
 Both levels still miss the bar of 26 for all modules, at 24 and 23 of 30,
-and meet the control bar. The moved hazard cases catch top 27 and 104
-(control) and partition 25 and 109 (control), all in the slots of the phase
-loop, and case 15 catches top 109 (control). The table gives every survivor of the current draw, the caught
-mutants that the hazard cases were written for, the runs aimed at each and
-why it stays. The seven cases of ``hazards_open`` are not counted, since
-sign-off runs only a bench that passes.
+and meet the control bar. The table gives every survivor of the current
+draw, the caught mutants that the newest hazard cases were written for, the
+runs aimed at each and why it stays. The numbers are those of the current
+draw. Survivors that earlier draws also had keep their explanation.
 
 .. list-table::
    :header-rows: 1
@@ -584,37 +583,23 @@ sign-off runs only a bench that passes.
      - mutant
      - tried by
      - result
-   * - top 15
-     - ``write_age <= 5`` inverted in the forwarding of ``u_branch3``'s
-       coefficient store
-     - ``hazards``
-     - caught. After ``rst_dsp_n`` the estimator's write-back register
-       still holds the last coefficient of the leaf, and the mutant forwards
-       it to the first read instead of the swept zero
-   * - partition 90 (control)
-     - the write age of the coefficient store set to 1 in every cycle
-     - ``hazards``
-     - caught, in the same way
-   * - top 27
-     - ``~nx_burst`` inverted in the return from the outgoing slot of
-       ``u_branch2``'s phase loop
-     - ``hazards``
-     - caught. A leaf back within a few cycles of leaving is loaded from
-       the state engine's older copy instead of its slot
-   * - top 104 (control)
-     - the phase loop's write-back never taken in ``u_branch2``
-     - ``hazards``
-     - caught. The slots stay busy, so the outgoing state is written back
-       only when the next leaf pushes it into the parked slot
-   * - partition 25
-     - the outgoing slot always seen with an update in flight
-     - ``hazards``
-     - caught, in the same way
-   * - partition 109 (control)
-     - the parked slot's gain never chosen as the base of an update
-     - ``hazards``
-     - caught. An update that lands in the parked slot starts from the
-       outgoing slot's gain
+   * - partition 107 (control)
+     - slot 1 left out of the search for the oldest busy slot
+     - ``hazards`` case 36
+     - caught. A state alone in slot 1 is never offered, and four leaves
+       that start in four cycles push it out
+   * - top 102 (control)
+     - the late update of a returning leaf never taken in ``u_branch2``
+     - ``hazards`` case 38
+     - caught. A leaf back exactly five cycles after its last pilot, with a
+       strong channel in every branch and a large carrier offset, differs
+       by 3 to 4 LSB. The return cases of 2 to 7 cycles did not show it in
+       branch 2
+   * - top 114 (control)
+     - slot 2's busy bit and leaf shifted at every leave in ``u_branch0``
+     - ``hazards`` case 37
+     - caught. A busy slot 2 above a leaf returning from slot 0 is
+       overwritten, so its state is never written back
    * - top 6
      - the state sweep address of ``u_branch1`` without reset
      - ``hazards`` (``rst_dsp_n`` after leaves 0 to 15 were written back,
@@ -673,7 +658,7 @@ sign-off runs only a bench that passes.
        is three edges old, which the symbol of two subcarriers of B gives.
        Case 14, with one subcarrier, passes under the mutant in a Verilator
        build of the same mutated RTL
-   * - top 106 (control), partition 95 (control)
+   * - top 107 (control), partition 95 (control)
      - the phase loop's ``active_leaf`` loaded in every cycle, not only at
        a load
      - every run
@@ -707,7 +692,7 @@ sign-off runs only a bench that passes.
      - ``resets``
      - ``cfg_complete`` rises one cycle later when register 0 is loaded
        last, and the instant a transfer lands is left to the synchronizers
-   * - partition 21
+   * - partition 22
      - the coefficient store's fetch stuck at 1
      - ``hazards``
      - a guard entry enters the coefficient line in every cycle without a

@@ -160,6 +160,38 @@ apart. Cases 0, 1, 5 and 6 of the old run pass on the old RTL when they run in
 does not always reach the output words there. Case 23 (pilots one cycle
 apart) and the bound case fail on the old RTL in ``hazards``.
 
+Coverage and mutants were run again at both levels through sign-off
+(``make bench-mutants``) on the RTL of e3f4ede. The new draw left three
+phase-loop mutants alive with the bench of da66a9b, and 4df94b0 adds a case
+for each (``doc/verification.rst``, "Coverage and mutants"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.2
+     - e3f4ede, bench of da66a9b
+     - e3f4ede, bench of 4df94b0
+   * - ``ubc_top`` lines, branches
+     - 98.7%, 95.6%
+     - 98.6%, 95.5%
+     - 98.6%, 95.5%
+   * - ``ubc_top`` mutants, all and control
+     - 24 of 30, 19 of 20
+     - 24 of 30, 17 of 20
+     - 24 of 30, 19 of 20
+   * - ``ubc_branch`` lines, branches
+     - 99.0%, 96.2%
+     - 98.8%, 96.0%
+     - 98.8%, 96.0%
+   * - ``ubc_branch`` mutants, all and control
+     - 23 of 30, 18 of 20
+     - 23 of 30, 17 of 20
+     - 23 of 30, 18 of 20
+
+The bar of 26 of 30 is still missed at both levels. Every survivor left is
+one that an earlier draw also had, and its reason stands.
+
 The trial layout of e3f4ede is in ``runs/layout-leaf-slots.rst``.
 
 Not checked
