@@ -218,11 +218,15 @@ RTL or to the bench under which the check fails. To repeat one, apply the patch 
      - hazards
      - the first read of a leaf after ``rst_dsp_n`` takes the coefficient
        that was written back before the reset
-   * - ``bench_parked_update_lost.patch``
+   * - ``bench_slot_tag_stale.patch``
      - hazards
-     - an update in flight when its state is pushed into the parked slot
-       lands in the outgoing slot. First mismatch in case 9 (leaf 34),
-       and cases 14 and 15 fail alone
+     - an update in flight keeps its slot index when the slots shift at a
+       leave, so it lands in the wrong slot. First mismatch in case 10
+       (leaf 34, symbol 33), 12 words
+   * - ``bench_start_bound.patch`` (bench, ``make bench-bound-bad``)
+     - underrun then hazards
+     - the bound case's groups of four starts come 11 cycles apart, so five
+       subchannels start in 12 cycles
 
 Runs
 ----
@@ -649,15 +653,6 @@ draw. Survivors that earlier draws also had keep their explanation.
      - ``ret_power`` never exceeds 8,192. The power term is at most 8,192
        and G never exceeds 16,384, since the gain law cannot raise a gain
        of 16,384 or less above 16,384 and the sweep starts it there
-   * - top 109 (control)
-     - ``seq_break`` inverted in the parked tags of ``u_branch1``'s phase
-       loop
-     - ``hazards`` cases 14 and 15
-     - caught by case 15 in the runs "last". Only the tag of stage 3 is
-       mutated, so the push must come when the outgoing leaf's last update
-       is three edges old, which the symbol of two subcarriers of B gives.
-       Case 14, with one subcarrier, passes under the mutant in a Verilator
-       build of the same mutated RTL
    * - top 107 (control), partition 95 (control)
      - the phase loop's ``active_leaf`` loaded in every cycle, not only at
        a load
