@@ -5,8 +5,10 @@ Two parts of the block hold state that two units share and hand over: the
 leaf state of each branch, which is fetched, updated by the phase loop and
 written back while the next leaf is already being fetched, and the two grant
 buffers, which pass between the grant loader and the burst sequencer. Both are
-model-checked in Murphi before their RTL. ``make model`` runs the two models
-outside CI. It generates C with rumur (4 threads), compiles it with
+model-checked in Murphi, the leaf state by two models: one of the whole
+pipeline and one of the phase loop's slots against the state SRAM's port.
+``make model`` runs the three models outside CI. It generates C with rumur
+(8 threads), compiles it with
 ``cc -O2 -mcx16``, runs each verifier for at most five minutes and fails on
 any error, deadlock or timeout.
 
@@ -15,43 +17,67 @@ Leaf state pipeline
 
 ``model/leaf_pipeline.m`` is one branch together with the sample port and the
 sequencer, cycle by cycle: one rule firing is one ``clk_dsp`` edge. It follows
-the table in "Leaf state pipeline" of :doc:`specification` and uses no stall or
-bypass beyond the ones stated there.
+"Leaf state pipeline" and "Short subchannels and restarted symbols" of
+:doc:`specification` and uses no stall or bypass beyond the ones named here.
 
-In every edge the port either takes the next subcarrier or has a gap, with at
-most two gap cycles in each subchannel. Positions run from 0 to 31 and
-positions 0, 4, ..., 28 are pilots. Subcarrier 0 triggers the grant read at
-edge 0 and enters the 14-stage delay line, which carries it to the equalizer
-at edge 14. The grant entry of each subchannel is chosen freely from guard,
-one of three leaves, or one of three leaves with burst start, so every
-sequence of entries is explored. The patterns A,A, A,B,A, A,B,C,A, one leaf on
-every subchannel, a guard between two subchannels of one leaf and a burst
-start on a repeated leaf are all among them. The leaves are a scalarset, so
-symmetric cases are counted once.
+In every edge the port takes the next subcarrier, starts a subchannel or has a
+gap. A start is a ``sym_start`` in any valid cycle or the subcarrier after a
+full subchannel, so subchannels are cut short at every position. Each start
+reads the grant entry at edge 0 and puts subcarrier 0 into the 14-stage delay
+line, which brings it to the equalizer at edge 14. The fetch travels with it,
+so up to 14 subchannels can be in flight at once. The entry is chosen freely
+from guard, one of the leaves, or one of the leaves with burst start, and the
+sequencer sets ``from_active`` from the entry before it. At most
+``STARTS_PER_WINDOW`` (4) subchannels start in any 12 consecutive cycles, and
+the port has a gap only when that bound leaves it no valid cycle.
 
-The sequencer computes ``from_active`` and ``from_writeback`` with the
-formulas of the specification. The branch checks them against its own active
-state and write-back register at edge 4, reads the state SRAM at edge 4 when it
-needs to, and loads the shadow at edge 6. At the boundary the shadow becomes
-the active state, or the active state simply goes on with ``from_active``, and
-the outgoing state moves to the write-back register. Every pilot of a loaded
-subchannel starts an update that lands 1 to 6 edges later, chosen freely for
-each update, with the updates landing in pilot order. The write-back reaches
-the SRAM in the first edge without a read once the last update can have
-landed.
+The state SRAM is read at edge 4 for every subchannel that is neither guard
+nor burst start, and the shadow is loaded at edge 6, from the write-back
+register when that holds the leaf. At a boundary that continues the sequence
+(``from_active`` and the leaf in the active state) nothing moves. At any other
+boundary the active state moves into slot 0 of ``SLOTS`` slots with its leaf,
+the slots below the first free one shift up by one, and the incoming state is
+the initial state (burst start), the newest slot holding the leaf (which is
+then freed), the write-back register if it holds the leaf, or else the shadow.
+Each pilot starts an update that lands exactly 6 edges later on the state it
+was started for, wherever that state has moved. We chose the fixed latency
+instead of the free 1 to 6 edges of the earlier model, because the slots are
+sized by how long an update keeps a state waiting and a shorter latency would
+hide that. The oldest busy slot is offered once none of its updates is in
+flight, except in an edge with a boundary that breaks the sequence, and the
+write-back register takes it when no write is pending or its write happens in
+that edge. The register writes to the SRAM in an edge without a read and
+outside the sweep. A state that leaves while every slot is busy is reported as
+"state dropped from the slots".
 
-A branch reset can come once, at any edge, either of the branch alone (the
-sequencer keeps its history and keeps broadcasting) or of the whole
-``clk_dsp`` domain. It clears the delay line, the active state, the
-write-back register, the loop and the branch half of a fetch in flight, and
-leaves the SRAM unknown until the sweep is over. The model starts from such a
-reset.
+The model showed one more rule to be needed. A state that is handed to the
+register after a fetch of its leaf has read the SRAM, written, and followed by
+another leaf in the register before that fetch reaches its boundary, is found
+neither in a slot nor in the register, and the boundary would load the stale
+word. The shortest case is A, A with burst start, guard, then A again, one or
+two cycles apart. As in the state engine, a fetch therefore takes the
+register's copy when the register holds its leaf at the SRAM read, and every
+state of its leaf that the register captures between the read and the
+boundary. Holding such a slot, or the register, until the boundary instead
+was tried and dropped: with only the oldest slot offered, a held slot stops
+every slot behind it, and four slots then overflowed within the input bound
+(A, B, C, D, E, A over about 20 cycles).
 
-The state of a leaf is reduced to a version, the number of updates applied to
-it, modulo 16. A reference count per leaf follows the leaf's own update
-sequence and restarts at a burst start. Each update carries the version it
-must be applied to, which catches updates that are lost, applied twice or
-applied out of order.
+A reset of the branch alone or of the whole ``clk_dsp`` domain can come at any
+edge, any number of times. It clears the slots, the loop, the active state and
+the register, turns the subchannels in the delay line into guard (they still
+count for the input bound, because the port is not reset) and leaves the SRAM
+unknown until the sweep is over. A branch-only reset keeps the sequencer's
+entry. The model starts from such a reset.
+
+A state is not a value or a version but a flag per copy (active state, slot,
+write-back register, SRAM word, fetched word): a copy is fresh while it holds
+every update of its leaf's current run. An update that lands on a fresh copy
+leaves every other copy of the leaf stale, and a burst start makes every older
+copy stale and marks its updates still in flight as belonging to the earlier
+run. A copy that misses one update can never become fresh again, so an update
+that is lost, applied twice or applied out of order shows up as a stale copy
+being loaded or updated.
 
 .. list-table:: Checks of the leaf state model
    :header-rows: 1
@@ -60,39 +86,114 @@ applied out of order.
    * - property
      - how it is checked
    * - data
-     - every state that becomes active has the reference version of its
-       leaf, and so do the active state, the write-back register (unless the
-       active state holds a newer run of the same leaf) and the SRAM word of
-       every leaf that no register holds
+     - every state loaded at a boundary is fresh, and for every leaf the copy
+       that a load would take (active, newest slot, register, SRAM) is fresh
    * - no lost update
-     - each update lands on a register that holds its leaf, on the version it
-       was started for, and never after its write-back was written
+     - each update lands on a copy of its own leaf, which is fresh, or stale
+       for an update of an earlier run
+   * - slots
+     - no state is dropped from the slots
    * - SRAM port
      - no edge has both a read and a write of the state SRAM, and no read
        comes before the sweep is over
    * - timing
-     - the shadow holds the right leaf by edge 8 after its grant read, every
-       boundary comes exactly 14 edges after its grant read, and a pilot never
-       enters the equalizer before the update two pilots back has landed
+     - every fetch that needs a shadow has it by edge 8
    * - ownership
-     - ``from_active`` is used only with the leaf in the active state, the
-       write-back register is never overwritten before its SRAM write, and a
-       branch that has set ``init_done`` never runs a leaf subchannel without
-       its state
+     - ``from_active`` never names a leaf other than the one in a valid
+       active state, the write-back register is never overwritten before its
+       SRAM write, and a branch that has set ``init_done`` never runs a leaf
+       subchannel without its state
    * - deadlock
      - rumur's stuttering check (every edge changes the state)
 
-The model leaves out the datapath values, the phase that each group uses (only
-the order of the updates is kept), the coefficient SRAMs, BIST, and symbols:
-every subchannel start is treated alike, so a ``sym_start`` in the middle of a
-symbol that cuts a subchannel short is not covered, and after a reset the
-branch finds subcarrier 0 at once instead of waiting for ``sym_start``. The
-sweep lasts 16 edges or any number more instead of 256, one reset is allowed
-per run, and the sequencer's edges 1 and 2 are folded into edge 0. The
-phase loop's second slot for a state that was left, and the ready signal
-with which the state engine takes a slot, serve only subchannels cut short,
-and came later from the hazard runs (``runs/rtl-return-hazard.rst``). The
-model keeps one outgoing state, which is what whole subchannels need.
+The model is cut down to finish in five minutes with 8 threads. A subchannel
+has 4 subcarriers with its pilot at position 0 instead of 32 with pilots every
+4. Cuts after 1, 2 or 3 subcarriers and a full subchannel still put the last
+pilot 1 to 4 cycles before the next boundary, which is the whole range that a
+32-subcarrier subchannel gives, and two pilots of one state close together
+still come from a continued sequence. A run has at most ``START_LIMIT`` (6)
+subchannel starts with a free entry and at most one burst start, after which
+every subchannel is guard. The sweep lasts 2 edges or any number more
+instead of 64, the sequencer's edges 1 and 2 are folded into edge 0, and
+``from_writeback`` is not modelled, because serving a fetch from the register
+whenever it holds the leaf gives the same data. Datapath values, the group
+state rule, the coefficient SRAMs, BIST and symbol counting are left out.
+
+``make model-unbounded`` generates a variant with ``STARTS_PER_WINDOW`` 12
+(a start in every cycle) into the build folder, and it must stop with "state
+dropped from the slots". In its trace the old run of A leaves at the boundary
+of A with burst start, and its update lands two cycles later. B, C, D and a
+guard subchannel then reach their boundaries on four consecutive cycles, each
+of which blocks the offer, so the state leaving at the guard finds the old run
+of A, A, B and C in the slots.
+
+With six starts per run the fourth slot is never used: three slots give the
+same states as four, and runs of seven starts did not finish in five minutes.
+The number of slots is therefore shown by the second model below.
+
+Slots against the state SRAM's port
+-----------------------------------
+
+``model/slot_queue.m`` keeps only what decides how long a state that was left
+waits: the cycles of the subchannel starts, the slots and the write-back
+register. Every start is a new leaf that is neither guard nor burst start, so
+it reads the SRAM at edge 4 and, at its boundary at edge 14, sends the state
+before it into the slots. That is the worst case, since a guard or burst start
+saves a read, a continued sequence saves a leave and a returning leaf frees a
+slot. The state that leaves had its last pilot 1 to 6 or more cycles before
+the boundary, chosen freely, and can be offered 6 cycles after that pilot.
+The oldest busy slot is offered as in the RTL (never at a boundary, only when
+the register is free or writes in that edge), and the register writes in an
+edge without a read. A start may come in any edge in which it keeps at most
+``STARTS_PER_WINDOW`` starts in 12 cycles. The model has no start limit: its
+state space is finite and explored whole.
+
+.. list-table:: Leaf state model runs (8 threads)
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - ``make model``: ``leaf_pipeline``, 4 slots, bound
+     - 8,131,015
+     - 26,924,291
+     - 102 s
+     - no error
+   * - ``make model``: ``slot_queue``, 4 slots, bound
+     - 318,561
+     - 3,125,880
+     - 2 s
+     - no error
+   * - ``make model-fewer-slots``: ``slot_queue``, 3 slots
+     - 166,503
+     - 1,213,062
+     - 1 s
+     - state dropped, as it must
+   * - ``make model-unbounded``: ``slot_queue``, 4 slots, no bound
+     - 925,218
+     - 3,527,052
+     - 3 s
+     - state dropped, as it must
+   * - ``make model-unbounded``: ``leaf_pipeline``, 4 slots, no bound
+     - 2,207,938
+     - 5,885,928
+     - 21 s
+     - state dropped, as it must
+
+The counts of the failing runs depend on where the threads meet the first
+error. In one trace of three slots, subchannels start at cycles 0, 2, 3 and
+then 12, 13, 14 and 15 (four in 12 cycles), the states left at 16 and 17 wait
+for late pilots, and the state that leaves at 29 finds all three slots busy.
+Four slots hold every stream within the bound, so the bound and the four slots
+of the specification fit each other exactly, with no slot to spare.
+
+Changed by hand to show that the checks work, the leaf pipeline model failed
+as expected: without the fetch taking the register's captured state, in 3 s
+("state loaded at the boundary is not the newest of its leaf"), with the
+shadow at edge 9 (the edge 8 invariant) and with a write allowed in a read
+edge (the SRAM port check).
 
 Grant frames
 ------------
@@ -152,36 +253,42 @@ queue holds the accepted frames in order.
 Results
 -------
 
-Both models were run with ``make model``, the verifiers using 4 threads.
+The three models were run with ``make model``, the verifiers using 8 threads.
 
 .. list-table::
    :header-rows: 1
 
    * - model
-     - state size
      - states
      - rules fired
      - time
      - result
    * - ``leaf_pipeline``
-     - 174 bits
-     - 1,542,757
-     - 6,448,993
-     - 12 s, 64 MB
+     - 8,131,015
+     - 26,924,291
+     - 102 s
+     - no error
+   * - ``slot_queue``
+     - 318,561
+     - 3,125,880
+     - 2 s
      - no error
    * - ``grant_frames``
-     - 117 bits
      - 18,504
      - 58,352
      - below 1 s
      - no error, liveness proved
 
-Neither model had to be cut down for time.
+The leaf pipeline model is cut down as its section says. The other two did
+not have to be.
 
 Decisions
 ---------
 
-Writing the models forced the following choices. Each one should be stated in
+Writing the first models, before the RTL, forced the following choices. The
+first leaf model had one write-back register and let an update land 1 to 6
+edges after its pilot, and the rows below that name it are the record of what
+it settled then. Each one should be stated in
 the sentence named, which the specification does not yet settle.
 
 .. list-table::

@@ -1,380 +1,460 @@
--- Leaf state fetch and write-back pipeline of one branch, one rule firing per clock edge
+-- Leaf state fetch, phase loop slots and write-back of one branch, one rule firing per clock edge
 
 const
-  LEAF_COUNT: 3;
-  SUBCARRIERS: 32;
+  LEAF_COUNT: 6;
+  SLOTS: 4;
+  SUBCARRIERS: 4;
   PILOT_SPACING: 4;
   DELAY_STAGES: 14;
+  READ_EDGE: 4;
   SHADOW_EDGE: 6;
   SHADOW_DEADLINE: 8;
   LOOP_LATENCY: 6;
-  LATE_LANDING: 2;
-  GAPS_PER_SUBCHANNEL: 2;
-  SWEEP_MIN: 16;
-  VERSION_COUNT: 16;
+  WINDOW: 12;
+  STARTS_PER_WINDOW: 4;
+  GAPS_PER_SUBCHANNEL: 0;
+  SWEEP_MIN: 2;
+  START_LIMIT: 6;
+  BURST_LIMIT: 1;
 
 type
   leaf_t: scalarset(LEAF_COUNT);
-  version_t: 0..VERSION_COUNT-1;
+  slot_t: 0..SLOTS-1;
+  stage_index_t: 0..DELAY_STAGES-1;
+  loop_index_t: 0..LOOP_LATENCY-1;
   position_t: 0..SUBCARRIERS-1;
-  fetch_edge_t: 0..DELAY_STAGES;
-  age_t: 0..LOOP_LATENCY-1;
-  slot_t: 0..1;
   token_t: enum { EMPTY, PILOT, FIRST };
   kind_t: enum { GUARD, NORMAL, BURST };
-  source_t: enum { UNLOADED, FROM_ACTIVE, FROM_WRITEBACK, FROM_SRAM, FROM_INITIAL };
+  source_t: enum { NONE, INITIAL, STORED };
 
   entry_t: record
     kind: kind_t;
     leaf: leaf_t;
   end;
 
-  leaf_state_t: record
+  -- A copy is fresh while it holds every update of its leaf's current run.
+  -- Versions are not kept, because a copy that misses one update can never
+  -- catch up legally.
+  copy_t: record
     valid: boolean;
     leaf: leaf_t;
-    version: version_t;
+    fresh: boolean;
   end;
 
-  fetch_t: record
-    busy: boolean;
-    edge: fetch_edge_t;
+  -- Subcarrier 0 carries the fetch of its subchannel down the delay line.
+  -- fresh is the SRAM word from edge 4 and the shadow from edge 6.
+  stage_t: record
+    token: token_t;
     entry: entry_t;
     from_active: boolean;
-    from_writeback: boolean;
     source: source_t;
-    word: version_t;
+    fresh: boolean;
+    shadow_valid: boolean;
   end;
 
   update_t: record
     busy: boolean;
     leaf: leaf_t;
-    index: version_t;
-    age: age_t;
-    crossed: boolean;
-    dead: boolean;
+    in_slot: boolean;
+    slot: slot_t;
+    earlier_run: boolean;
   end;
 
 var
-  -- sample port and sequencer (top)
+  -- sample port and sequencer
   position: position_t;
   gaps_left: 0..GAPS_PER_SUBCHANNEL;
-  entry_k: entry_t;
-  entry_k_minus_1: entry_t;
-  fetch: fetch_t;
+  previous: entry_t;
+  starts_left: 0..START_LIMIT;
+  bursts_left: 0..BURST_LIMIT;
 
   -- branch
-  line: array [0..DELAY_STAGES-1] of token_t;
-  shadow: leaf_state_t;
-  active: leaf_state_t;
-  current_kind: kind_t;
-  writeback: leaf_state_t;
+  line: array [stage_index_t] of stage_t;
+  active: copy_t;
+  slots: array [slot_t] of copy_t;
+  loop: array [loop_index_t] of update_t;
+  writeback: copy_t;
   write_pending: boolean;
-  write_hold: 0..LATE_LANDING;
-  last_swap: boolean;
-  loop: array [slot_t] of update_t;
-  sram: array [leaf_t] of version_t;
+  sram: array [leaf_t] of boolean;
   sweeping: boolean;
   sweep_edges: 0..SWEEP_MIN;
   init_done: boolean;
 
-  -- reference: updates in each leaf's own sequence
-  truth: array [leaf_t] of version_t;
-  resets_left: 0..1;
-
-procedure clear_state(var s: leaf_state_t);
+procedure clear_copy(var c: copy_t);
 begin
-  s.valid := false;
-  undefine s.leaf;
-  undefine s.version;
+  undefine c;
+  c.valid := false;
 end;
 
-procedure clear_fetch();
+procedure clear_stage(var s: stage_t);
 begin
-  undefine fetch;
-  fetch.busy := false;
+  undefine s;
+  s.token := EMPTY;
 end;
 
-procedure clear_update(slot: slot_t);
+procedure clear_update(var u: update_t);
 begin
-  undefine loop[slot];
-  loop[slot].busy := false;
+  undefine u;
+  u.busy := false;
 end;
 
 procedure clear_guard_entry(var e: entry_t);
 begin
+  undefine e;
   e.kind := GUARD;
-  undefine e.leaf;
 end;
 
-function same_leaf(s: leaf_state_t; l: leaf_t): boolean;
+function holds(c: copy_t; l: leaf_t): boolean;
 begin
-  return s.valid & s.leaf = l;
+  return c.valid & c.leaf = l;
 end;
 
-function next_version(v: version_t): version_t;
-begin
-  return (v + 1) % VERSION_COUNT;
-end;
-
--- Updates still in flight that will be applied to the active chain.
-function pending_on_active(): 0..2;
+function starts_in_window(): 0..WINDOW;
 var
-  count: 0..2;
+  count: 0..WINDOW;
 begin
   count := 0;
-  for slot: slot_t do
-    if loop[slot].busy & !loop[slot].dead & !(loop[slot].crossed & last_swap) then
+  for s := 0 to WINDOW-2 do
+    if line[s].token = FIRST then
       count := count + 1;
     endif;
   endfor;
   return count;
 end;
 
--- Branch reset: registers invalid, SRAM unknown until the sweep is over.
+function start_allowed(): boolean;
+begin
+  return starts_left > 0 & starts_in_window() < STARTS_PER_WINDOW;
+end;
+
+-- An update has landed on one copy of leaf l, so every other copy is old.
+procedure supersede(l: leaf_t);
+begin
+  if holds(active, l) then
+    active.fresh := false;
+  endif;
+  for j: slot_t do
+    if holds(slots[j], l) then
+      slots[j].fresh := false;
+    endif;
+  endfor;
+  if holds(writeback, l) then
+    writeback.fresh := false;
+  endif;
+  if !isundefined(sram[l]) then
+    sram[l] := false;
+  endif;
+  for s: stage_index_t do
+    if line[s].token = FIRST & !isundefined(line[s].fresh) then
+      if line[s].entry.leaf = l then
+        line[s].fresh := false;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- The copy that a load of leaf l would take, or the SRAM word.
+function newest_is_fresh(l: leaf_t): boolean;
+begin
+  if holds(active, l) then
+    return active.fresh;
+  endif;
+  for j: slot_t do
+    if holds(slots[j], l) then
+      return slots[j].fresh;
+    endif;
+  endfor;
+  if holds(writeback, l) then
+    return writeback.fresh;
+  endif;
+  return sram[l];
+end;
+
+procedure apply(var target: copy_t; u: update_t);
+begin
+  assert holds(target, u.leaf) "update lands on a state of another leaf";
+  if u.earlier_run then
+    assert !target.fresh "update of an earlier run lands on the new run of its leaf";
+  else
+    assert target.fresh "update lands on a state that is not the newest of its leaf";
+    supersede(u.leaf);
+    target.fresh := true;
+  endif;
+end;
+
+-- Reset of the branch alone or of the whole clk_dsp domain. The sample
+-- port is not reset, so the subchannels in the delay line keep counting
+-- for the input bound but are dropped as guard.
 procedure branch_reset(whole: boolean);
 begin
-  for stage: 0..DELAY_STAGES-1 do
-    line[stage] := EMPTY;
+  for s: stage_index_t do
+    if line[s].token = FIRST then
+      clear_guard_entry(line[s].entry);
+      line[s].from_active := false;
+      undefine line[s].fresh;
+      line[s].shadow_valid := false;
+      if s >= READ_EDGE-1 then
+        line[s].source := NONE;
+      endif;
+    endif;
   endfor;
-
-  -- the sequencer half of a fetch (edges 0 to 2) survives a branch-only reset
-  if whole | (fetch.busy & fetch.edge >= 3) then
-    clear_fetch();
-  endif;
   if whole then
-    clear_guard_entry(entry_k);
-    clear_guard_entry(entry_k_minus_1);
+    clear_guard_entry(previous);
   endif;
 
-  clear_state(shadow);
-  clear_state(active);
-  undefine current_kind;
-  clear_state(writeback);
-  write_pending := false;
-  undefine write_hold;
-  undefine last_swap;
-  for slot: slot_t do
-    clear_update(slot);
+  clear_copy(active);
+  for j: slot_t do
+    clear_copy(slots[j]);
   endfor;
+  for s: loop_index_t do
+    clear_update(loop[s]);
+  endfor;
+  clear_copy(writeback);
+  write_pending := false;
   for l: leaf_t do
     undefine sram[l];
-    truth[l] := 0;
   endfor;
   sweeping := true;
   sweep_edges := 0;
   init_done := false;
 end;
 
-procedure land(slot: slot_t);
+procedure edge(valid: boolean; start: boolean; arriving: entry_t);
 var
-  u: update_t;
-begin
-  u := loop[slot];
-  if u.crossed & last_swap then
-    assert same_leaf(writeback, u.leaf) "late update finds another leaf in the write-back register";
-    assert write_pending "late update lands after the write-back was written";
-    assert writeback.version = u.index "update applied out of order";
-    writeback.version := next_version(writeback.version);
-  else
-    assert same_leaf(active, u.leaf) "update finds another leaf in the active state";
-    assert active.version = u.index "update applied out of order";
-    active.version := next_version(active.version);
-  endif;
-  if !u.dead then
-    truth[u.leaf] := next_version(truth[u.leaf]);
-  endif;
-  clear_update(slot);
-end;
-
-procedure edge(valid: boolean; land_head: boolean; arriving: entry_t);
-var
-  entering: token_t;
-  arrival: token_t;
-  sram_read: boolean;
-  sram_write: boolean;
-  head: slot_t;
-  elapsed: 0..LOOP_LATENCY;
+  reading: boolean;
+  writing: boolean;
+  register_free: boolean;
+  offering: boolean;
+  offered: slot_t;
   boundary: boolean;
-  source: source_t;
-  incoming: entry_t;
+  continuing: boolean;
+  incoming: copy_t;
+  returning: boolean;
+  returned: slot_t;
+  leaving: boolean;
+  free_found: boolean;
+  first_free: slot_t;
+  started: update_t;
+  arrival: stage_t;
 begin
-  entering := line[DELAY_STAGES-1];
-  sram_read := false;
-  sram_write := false;
-
-  -- fetch pipeline
-  if fetch.busy then
-    fetch.edge := fetch.edge + 1;
-
-    if fetch.edge = 4 then
-      if sweeping | fetch.entry.kind = GUARD then
-        fetch.source := UNLOADED;
-      elsif fetch.entry.kind = BURST then
-        fetch.source := FROM_INITIAL;
-      elsif fetch.from_active & same_leaf(active, fetch.entry.leaf) then
-        fetch.source := FROM_ACTIVE;
-      elsif fetch.from_writeback & same_leaf(writeback, fetch.entry.leaf) then
-        fetch.source := FROM_WRITEBACK;
-      else
-        fetch.source := FROM_SRAM;
-        assert !isundefined(sram[fetch.entry.leaf]) "state SRAM read before the sweep is over";
-        fetch.word := sram[fetch.entry.leaf];
-        sram_read := true;
-      endif;
-    endif;
-
-    if fetch.edge = SHADOW_EDGE then
-      switch fetch.source
-      case FROM_SRAM:
-        shadow.valid := true;
-        shadow.leaf := fetch.entry.leaf;
-        shadow.version := fetch.word;
-      case FROM_WRITEBACK:
-        shadow := writeback;
-      case FROM_INITIAL:
-        shadow.valid := true;
-        shadow.leaf := fetch.entry.leaf;
-        shadow.version := 0;
-      else
-      endswitch;
-      undefine fetch.word;
-    endif;
-  endif;
-
-  -- state SRAM write, in an edge without a read
-  if write_pending then
-    if write_hold > 0 then
-      write_hold := write_hold - 1;
-    elsif !sram_read then
-      sram[writeback.leaf] := writeback.version;
-      write_pending := false;
-      undefine write_hold;
-      sram_write := true;
-    endif;
-  endif;
-  assert !(sram_read & sram_write) "state SRAM read and write in one edge";
-
-  -- phase loop landings, oldest first
-  head := 0;
-  if loop[1].busy & (!loop[0].busy | loop[1].age > loop[0].age) then
-    head := 1;
-  endif;
-  if loop[head].busy then
-    elapsed := loop[head].age + 1;
-    if elapsed = LOOP_LATENCY | land_head then
-      land(head);
+  -- state SRAM read at edge 4
+  reading := false;
+  if line[READ_EDGE-1].token = FIRST then
+    if sweeping | line[READ_EDGE-1].entry.kind = GUARD then
+      assert !init_done | line[READ_EDGE-1].entry.kind = GUARD
+        "branch that has joined runs a leaf subchannel without its state";
+      line[READ_EDGE-1].source := NONE;
+      clear_guard_entry(line[READ_EDGE-1].entry);
+      line[READ_EDGE-1].from_active := false;
+    elsif line[READ_EDGE-1].entry.kind = BURST then
+      line[READ_EDGE-1].source := INITIAL;
     else
-      loop[head].age := elapsed;
+      line[READ_EDGE-1].source := STORED;
+      assert !isundefined(sram[line[READ_EDGE-1].entry.leaf]) "state SRAM read before the sweep is over";
+      if holds(writeback, line[READ_EDGE-1].entry.leaf) then
+        line[READ_EDGE-1].fresh := writeback.fresh;
+      else
+        line[READ_EDGE-1].fresh := sram[line[READ_EDGE-1].entry.leaf];
+      endif;
+      reading := true;
     endif;
   endif;
-  for slot: slot_t do
-    if slot != head & loop[slot].busy then
-      loop[slot].age := loop[slot].age + 1;
+
+  -- shadow at edge 6
+  if line[SHADOW_EDGE-1].token = FIRST & line[SHADOW_EDGE-1].source != NONE then
+    if line[SHADOW_EDGE-1].source = STORED
+       & holds(writeback, line[SHADOW_EDGE-1].entry.leaf) then
+      line[SHADOW_EDGE-1].fresh := writeback.fresh;
+    endif;
+    line[SHADOW_EDGE-1].shadow_valid := true;
+  endif;
+
+  -- state SRAM write
+  register_free := !write_pending;
+  writing := write_pending & !reading & !sweeping;
+  if writing then
+    sram[writeback.leaf] := writeback.fresh;
+    write_pending := false;
+    register_free := true;
+
+  endif;
+  assert !(reading & writing) "state SRAM read and write in one edge";
+
+  -- boundary kind, decided before anything moves
+  boundary := line[DELAY_STAGES-1].token = FIRST;
+  continuing := false;
+  if boundary then
+    if line[DELAY_STAGES-1].from_active & active.valid then
+      assert active.leaf = line[DELAY_STAGES-1].entry.leaf "from_active while the active state holds another leaf";
+    endif;
+    continuing := line[DELAY_STAGES-1].source = STORED & line[DELAY_STAGES-1].from_active
+                  & holds(active, line[DELAY_STAGES-1].entry.leaf);
+  endif;
+
+  -- oldest slot to the write-back register
+  offering := false;
+  for j: slot_t do
+    if slots[j].valid then
+      offering := true;
+      offered := j;
     endif;
   endfor;
+  if offering then
+    for s: loop_index_t do
+      if loop[s].busy & loop[s].in_slot & loop[s].slot = offered then
+        offering := false;
+      endif;
+    endfor;
+  endif;
 
-  -- subchannel boundary at the equalizer
-  boundary := entering = FIRST;
-  if fetch.busy & fetch.edge = DELAY_STAGES then
-    if boundary then
-      source := fetch.source;
-      incoming := fetch.entry;
-      if source = FROM_ACTIVE then
-        assert same_leaf(active, incoming.leaf) "from_active without the leaf in the active state";
-        last_swap := false;
-      else
-        last_swap := true;
-        if active.valid then
-          assert !write_pending "write-back register overwritten before its SRAM write";
-          writeback := active;
-          write_pending := true;
-          write_hold := LATE_LANDING;
-        endif;
-        if source = UNLOADED then
-          clear_state(active);
-        else
-          assert shadow.valid & shadow.leaf = incoming.leaf "shadow not valid at the boundary";
-          active := shadow;
-          if source = FROM_INITIAL then
-            truth[incoming.leaf] := 0;
-            for slot: slot_t do
-              if loop[slot].busy & loop[slot].leaf = incoming.leaf then
-                loop[slot].dead := true;
-              endif;
-            endfor;
-          endif;
-          assert active.version = truth[active.leaf] "fetch returned a stale leaf state";
-          init_done := true;
+  if offering & !(boundary & !continuing) & register_free then
+    assert !write_pending "write-back register overwritten before its SRAM write";
+    writeback := slots[offered];
+    write_pending := true;
+    clear_copy(slots[offered]);
+
+    -- Each fetch from its read to its boundary takes the state of its leaf
+    -- that the register captures. Without it, a state handed on after the
+    -- read, written and followed by another leaf in the register would
+    -- leave its boundary only the stale SRAM word.
+    for s := READ_EDGE-1 to DELAY_STAGES-1 do
+      if line[s].token = FIRST & line[s].source = STORED then
+        if line[s].entry.leaf = writeback.leaf then
+          line[s].fresh := writeback.fresh;
         endif;
       endif;
-      current_kind := incoming.kind;
-      for slot: slot_t do
-        if loop[slot].busy then
-          assert !loop[slot].crossed "update in flight across two boundaries";
-          loop[slot].crossed := true;
+    endfor;
+  endif;
+
+  -- update landing, 6 edges after its pilot
+  if loop[LOOP_LATENCY-1].busy then
+    if loop[LOOP_LATENCY-1].in_slot then
+      apply(slots[loop[LOOP_LATENCY-1].slot], loop[LOOP_LATENCY-1]);
+    else
+      apply(active, loop[LOOP_LATENCY-1]);
+    endif;
+    clear_update(loop[LOOP_LATENCY-1]);
+  endif;
+
+  -- boundary that breaks the sequence
+  if boundary & !continuing then
+    alias entering: line[DELAY_STAGES-1] do
+      clear_copy(incoming);
+      returning := false;
+      switch entering.source
+      case INITIAL:
+        supersede(entering.entry.leaf);
+        for s: loop_index_t do
+          if loop[s].busy & loop[s].leaf = entering.entry.leaf then
+            loop[s].earlier_run := true;
+          endif;
+        endfor;
+        incoming.valid := true;
+        incoming.leaf := entering.entry.leaf;
+        incoming.fresh := true;
+        init_done := true;
+      case STORED:
+        for j: slot_t do
+          if !returning & holds(slots[j], entering.entry.leaf) then
+            returning := true;
+            returned := j;
+          endif;
+        endfor;
+        if returning then
+          incoming := slots[returned];
+          clear_copy(slots[returned]);
+        elsif holds(writeback, entering.entry.leaf) then
+          incoming := writeback;
+        else
+          assert entering.shadow_valid "shadow not valid at the boundary";
+          incoming.valid := true;
+          incoming.leaf := entering.entry.leaf;
+          incoming.fresh := entering.fresh;
+        endif;
+        assert incoming.fresh "state loaded at the boundary is not the newest of its leaf";
+        init_done := true;
+      else
+      endswitch;
+    endalias;
+
+    -- outgoing state into slot 0
+    leaving := active.valid;
+    if leaving then
+      free_found := false;
+      for j: slot_t do
+        if !free_found & !slots[j].valid then
+          free_found := true;
+          first_free := j;
         endif;
       endfor;
-    else
-      assert fetch.source = UNLOADED "fetch lost its subchannel";
+      if !free_found then
+        error "state dropped from the slots";
+      endif;
+      for j := SLOTS-1 to 1 by -1 do
+        if j <= first_free then
+          slots[j] := slots[j-1];
+        endif;
+      endfor;
+      slots[0] := active;
     endif;
-    clear_fetch();
-    clear_state(shadow);
-  else
-    assert !boundary "boundary without a fetch exactly 14 edges earlier";
+
+    -- updates in flight follow their states
+    for s := 0 to LOOP_LATENCY-2 do
+      if loop[s].busy then
+        if !loop[s].in_slot then
+          assert leaving "update in flight for an invalid active state";
+          loop[s].in_slot := true;
+          loop[s].slot := 0;
+        elsif returning & loop[s].slot = returned then
+          loop[s].in_slot := false;
+          undefine loop[s].slot;
+        elsif leaving & loop[s].slot < first_free then
+          loop[s].slot := loop[s].slot + 1;
+        endif;
+      endif;
+    endfor;
+
+    active := incoming;
   endif;
 
   -- pilot enters the equalizer
-  if (entering = PILOT | entering = FIRST) & active.valid then
-    assert pending_on_active() <= 1 "pilot enters before the update two pilots back has landed";
-    if !loop[0].busy then
-      head := 0;
-    else
-      assert !loop[1].busy "more than two updates in flight";
-      head := 1;
-    endif;
-    loop[head].index := (active.version + pending_on_active()) % VERSION_COUNT;
-    loop[head].busy := true;
-    loop[head].leaf := active.leaf;
-    loop[head].age := 0;
-    loop[head].crossed := false;
-    loop[head].dead := false;
+  clear_update(started);
+  if line[DELAY_STAGES-1].token != EMPTY & active.valid then
+    started.busy := true;
+    started.leaf := active.leaf;
+    started.in_slot := false;
+    started.earlier_run := false;
   endif;
+  for s := LOOP_LATENCY-1 to 1 by -1 do
+    loop[s] := loop[s-1];
+  endfor;
+  loop[0] := started;
 
   -- sample port, grant read on subcarrier 0
-  if valid then
-    if position = 0 then
-      arrival := FIRST;
-    elsif position % PILOT_SPACING = 0 then
-      arrival := PILOT;
-    else
-      arrival := EMPTY;
+  clear_stage(arrival);
+  if valid & start then
+    arrival.token := FIRST;
+    arrival.entry := arriving;
+    arrival.from_active := arriving.kind = NORMAL & previous.kind != GUARD
+                           & previous.leaf = arriving.leaf;
+    arrival.shadow_valid := false;
+    previous := arriving;
+    if starts_left > 0 then
+      starts_left := starts_left - 1;
     endif;
-  else
-    arrival := EMPTY;
+    position := 1 % SUBCARRIERS;
+    gaps_left := GAPS_PER_SUBCHANNEL;
+  elsif valid then
+    if position % PILOT_SPACING = 0 then
+      arrival.token := PILOT;
+    endif;
+    position := (position + 1) % SUBCARRIERS;
+  elsif gaps_left > 0 then
     gaps_left := gaps_left - 1;
   endif;
 
-  if valid & position = 0 then
-    assert !fetch.busy "grant read while the previous fetch is in flight";
-    fetch.busy := true;
-    fetch.edge := 0;
-    fetch.entry := arriving;
-    fetch.from_active := arriving.kind = NORMAL & entry_k.kind != GUARD
-                         & entry_k.leaf = arriving.leaf;
-    fetch.from_writeback := arriving.kind = NORMAL & !fetch.from_active
-                            & entry_k_minus_1.kind != GUARD
-                            & entry_k_minus_1.leaf = arriving.leaf;
-    entry_k_minus_1 := entry_k;
-    entry_k := arriving;
-    gaps_left := GAPS_PER_SUBCHANNEL;
-  endif;
-
-  if valid then
-    position := (position + 1) % SUBCARRIERS;
-  endif;
-
-  for stage := DELAY_STAGES-1 to 1 by -1 do
-    line[stage] := line[stage-1];
+  for s := DELAY_STAGES-1 to 1 by -1 do
+    line[s] := line[s-1];
   endfor;
   line[0] := arrival;
 
@@ -386,48 +466,70 @@ end;
 startstate "after reset"
   position := 0;
   gaps_left := GAPS_PER_SUBCHANNEL;
-  clear_guard_entry(entry_k);
-  clear_guard_entry(entry_k_minus_1);
-  clear_fetch();
-  resets_left := 1;
+  clear_guard_entry(previous);
+  starts_left := START_LIMIT;
+  bursts_left := BURST_LIMIT;
+  for s: stage_index_t do
+    clear_stage(line[s]);
+  endfor;
   branch_reset(true);
 end;
 
-ruleset valid: boolean; land_head: boolean do
-  rule "edge"
-    (valid | gaps_left > 0) & !(valid & position = 0)
-  ==>
-  var
-    none: entry_t;
-  begin
-    clear_guard_entry(none);
-    edge(valid, land_head, none);
-  end;
-endruleset;
+-- A gap is always allowed when the input bound leaves no valid cycle.
+rule "gap"
+  gaps_left > 0 | (position = 0 & starts_left > 0 & !start_allowed())
+==>
+var
+  none: entry_t;
+begin
+  clear_guard_entry(none);
+  edge(false, false, none);
+end;
 
-ruleset kind: kind_t; leaf: leaf_t; land_head: boolean do
-  rule "edge with subcarrier 0 at the port"
-    position = 0
+rule "next subcarrier"
+  position != 0
+==>
+var
+  none: entry_t;
+begin
+  clear_guard_entry(none);
+  edge(true, false, none);
+end;
+
+-- Once the run has used its starts, subchannels go on as guard.
+rule "guard subchannel starts"
+  start_allowed() | (starts_left = 0 & position = 0)
+==>
+var
+  arriving: entry_t;
+begin
+  clear_guard_entry(arriving);
+  edge(true, true, arriving);
+end;
+
+ruleset burst: boolean; leaf: leaf_t do
+  rule "leaf subchannel starts"
+    start_allowed() & (!burst | bursts_left > 0)
   ==>
   var
     arriving: entry_t;
   begin
-    arriving.kind := kind;
-    if kind = GUARD then
-      undefine arriving.leaf;
+    arriving.leaf := leaf;
+    if burst then
+      arriving.kind := BURST;
+      bursts_left := bursts_left - 1;
     else
-      arriving.leaf := leaf;
+      arriving.kind := NORMAL;
     endif;
-    edge(true, land_head, arriving);
+    edge(true, true, arriving);
   end;
 endruleset;
 
 ruleset whole: boolean do
   rule "reset"
-    resets_left > 0
+    true
   ==>
   begin
-    resets_left := resets_left - 1;
     branch_reset(whole);
   end;
 endruleset;
@@ -439,26 +541,15 @@ begin
   sweeping := false;
   undefine sweep_edges;
   for l: leaf_t do
-    sram[l] := 0;
+    sram[l] := true;
   endfor;
 end;
 
-invariant "active state holds the leaf's latest version"
-  active.valid -> active.version = truth[active.leaf];
-
-invariant "write-back register holds the leaf's latest version"
-  writeback.valid & !same_leaf(active, writeback.leaf)
-  -> writeback.version = truth[writeback.leaf];
-
-invariant "state SRAM holds the latest version of every leaf not held in a register"
-  !sweeping -> forall l: leaf_t do
-    same_leaf(active, l) | same_leaf(writeback, l) | sram[l] = truth[l]
-  endforall;
-
-invariant "a branch that has joined never runs a leaf subchannel without its state"
-  init_done & !isundefined(current_kind) & current_kind != GUARD -> active.valid;
+invariant "a load of any leaf would find its newest state"
+  !sweeping -> forall l: leaf_t do newest_is_fresh(l) endforall;
 
 invariant "shadow valid within 8 edges of the grant read"
-  fetch.busy & fetch.edge >= SHADOW_DEADLINE
-  & (fetch.source = FROM_SRAM | fetch.source = FROM_WRITEBACK | fetch.source = FROM_INITIAL)
-  -> shadow.valid & shadow.leaf = fetch.entry.leaf;
+  forall s: stage_index_t do
+    s >= SHADOW_DEADLINE & line[s].token = FIRST & !isundefined(line[s].source)
+    -> (line[s].source = NONE | line[s].shadow_valid)
+  endforall;
