@@ -259,8 +259,8 @@ read and a write-back for a leaf change in every cycle.
        are exactly enough, with no margin.
      - high
      - Four slots (636c592).
-     - the leaf pipeline model, which fails with three slots and without
-       the bound
+     - the slot-queue model, which fails with three slots and without the
+       bound, and the leaf pipeline model, which also fails without it
    * - T4
      - A slot freed by a returning leaf below another that returns later.
        Shifting every slot up to the returning one moves the hole along and
@@ -268,7 +268,7 @@ read and a write-back for a leaf change in every cycle.
      - medium
      - The shift stops at the first free slot or at the returning one,
        whichever comes first.
-     - the leaf pipeline model
+     - the leaf pipeline model, and ``hazards`` case 37
    * - T5
      - The rule did not say that the loaded state is taken anew for each
        group, nor that a burst start leaves out the earlier updates.

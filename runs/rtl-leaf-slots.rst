@@ -160,6 +160,15 @@ apart. Cases 0, 1, 5 and 6 of the old run pass on the old RTL when they run in
 does not always reach the output words there. Case 23 (pilots one cycle
 apart) and the bound case fail on the old RTL in ``hazards``.
 
+The leaf state models (``doc/models.rst``) were extended to the same design.
+With ``make model`` the pipeline model (subchannels cut at every position,
+four slots, resets at any edge, six starts a run) finds no error in 102 s,
+and the slot-queue model shows four slots enough under the bound in 2 s. Both
+find a dropped state without the bound (``make model-unbounded``), and the
+slot-queue model finds one with three slots (``make model-fewer-slots``).
+The pipeline model found the stale load of review item T2 on its own before
+it was given the fetch's copy of the register.
+
 Coverage and mutants were run again at both levels through sign-off
 (``make bench-mutants``) on the RTL of e3f4ede. The new draw left three
 phase-loop mutants alive with the bench of da66a9b, and 4df94b0 adds a case
