@@ -13,7 +13,7 @@ sees of it (size, pins, supply pins) comes from one abstract.
 The picture is ``ubc_branch`` after detailed placement: the state SRAM along
 the north edge, the two coefficient SRAMs below it and the pin zone in the
 middle of the south edge. ``make pictures`` draws it from the placed DEF of
-the build of release 1.2.
+the build of release 1.3.
 
 Partition
 ---------
@@ -23,7 +23,7 @@ Size
 
 The core is sized from the synthesized netlist at the specification's
 starting utilization of 52%, counting standard cells and SRAMs alike, by
-``flow/ubc_branch/floorplan.tcl``. In the build of release 1.2 that gives:
+``flow/ubc_branch/floorplan.tcl``. In the build of release 1.3 that gives:
 
 .. list-table::
    :header-rows: 1
@@ -31,29 +31,29 @@ starting utilization of 52%, counting standard cells and SRAMs alike, by
    * - item
      - value
    * - standard cells after synthesis
-     - 291,877.1 um2 (18,266 cells)
+     - 321,357.5 um2 (20,628 cells)
    * - two ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (596.48 x 118.78 um)
      - 141,700 um2
    * - one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36 um)
      - 50,489 um2
    * - core area at 52%
-     - 484,066 / 0.52 = 930,896 um2, a square of 964.8 um
+     - 513,546 / 0.52 = 987,589 um2, a square of 993.8 um
    * - core, rounded up to whole sites and rows
-     - 965.28 x 967.68 um (2,011 sites of 0.48 um, 256 rows of 3.78 um)
+     - 994.08 x 994.14 um (2,071 sites of 0.48 um, 263 rows of 3.78 um)
    * - starting utilization
-     - 484,066 / 934,082 = 51.8%
+     - 513,546 / 988,255 = 52.0%
    * - die
-     - 974.88 x 975.24 um (950,742 um2)
+     - 1,003.68 x 1,001.70 um (1,005,386 um2)
 
 The die adds a margin of 4.8 um (ten sites) east and west and one row north
 and south, which keeps the rails, the SRAM straps and the cells off the
 partition edge, so that only the TopMetal1 straps become supply pins.
 
-Rounding up to whole sites and rows brings the starting utilization to just
-under 52%. Release 1.1 held the core at the 918.72 x 918.54 um of the RTL
-freeze, which the grown netlist filled to 57.4%
+Rounding up to whole sites and rows keeps the starting utilization just
+under 52% (51.97%). Release 1.1 held the core at the 918.72 x 918.54 um of
+the RTL freeze, which the grown netlist filled to 57.4%
 (``runs/layout-frozen-core.rst``). Scan flops, repair and port buffers raise
-the placed utilization to about 59% (546,913 um2 of cells and SRAMs after
+the placed utilization to about 59% (580,744 um2 of cells and SRAMs after
 detailed placement). The partition carries decap cells near its SRAMs and
 clock buffers, placed before detailed routing (``runs/layout-decap.rst``).
 
@@ -75,34 +75,35 @@ of the die, in um:
      - y
    * - state SRAM ``u_state_engine/u_state_sram``
      - against the north and east edges
-     - 185.60 to 970.08
-     - 907.10 to 971.46
+     - 214.40 to 998.88
+     - 933.56 to 997.92
    * - even coefficient SRAM ``u_coef_store/u_even_sram``
      - against the west edge
      - 4.80 to 601.28
-     - 635.04 to 753.82
+     - 661.50 to 780.28
    * - odd coefficient SRAM ``u_coef_store/u_odd_sram``
      - against the east edge
-     - 373.60 to 970.08
-     - 362.88 to 481.66
+     - 402.40 to 998.88
+     - 389.34 to 508.12
 
 The heights add up as follows. The macros take 64.36 + 2 x 118.78 = 301.92 um
-of the 967.68 um core. Each gap below a pin edge is the logic band of 130 um
+of the 994.14 um core. Each gap below a pin edge is the logic band of 130 um
 plus a halo of 10 um on either side, 150 um, and snapping the next macro down
-to a row makes it 153.3 um. That leaves 359.1 um below the odd SRAM, of
-which 349.1 um is logic. The design review asks for a band of at least
-100 um (R7). At
-100 um the band between the two coefficient SRAMs overflowed at global route,
-because it carries the whole north to south traffic past their ends as well
-as the even SRAM's pins, and 130 um cleared it (``runs/layout-band-depth.rst``).
+to a row makes it 153.28 um under the state SRAM and 153.38 um under the even
+one. That leaves 385.56 um below the odd SRAM, of which 375.56 um is logic.
+The design review asks for a band of at least 100 um (R7). At 100 um the
+band between the two coefficient SRAMs overflowed at global route, because it
+carries the whole north to south traffic past their ends as well as the even
+SRAM's pins, and 130 um cleared it (``runs/layout-band-depth.rst``).
 
-Beside the macros the bands join through 181 um of core west of the state
-SRAM and 369 um east of the even and west of the odd coefficient SRAM.
-The placer puts the state engine's fetch logic and the phase loop in the band
-under the state SRAM and the coefficient logic between and below the
-coefficient SRAMs. The equalizer, the largest unit with 12,500 cells, fills
-the west half from the bottom band up past the odd SRAM, and the pilot
-estimator and the input stage sit near the pins.
+Beside the macros the bands join through 210 um of core west of the state
+SRAM and 398 um east of the even and west of the odd coefficient SRAM.
+The placer puts the state engine's fetch logic in the band under the state
+SRAM, the phase loop east of the even coefficient SRAM and in the band below
+it, and the coefficient logic between and below the coefficient SRAMs. The
+equalizer, the largest unit with 11,645 cells, fills the west half from the
+bottom band up past the odd SRAM and the core west of the state SRAM, and
+the pilot estimator and the input stage sit near the pins.
 
 Keep-outs
 ~~~~~~~~~
@@ -135,7 +136,7 @@ Pins
 ~~~~
 
 All 122 signal pins lie in one zone of 240 um in the middle of the south edge
-(x from 367.44 to 607.44 um). They are placed by the pin placer within
+(x from 381.84 to 621.84 um). They are placed by the pin placer within
 stretches that ``pins.tcl`` gives each interface, west to east:
 
 .. list-table::
@@ -205,11 +206,13 @@ and ``VSS!`` up as Metal4 columns. The offset of 8 um puts ``VSS`` straps at
 ``VDDARRAY!`` are joined to ``VDD``. The top feeds the partition by crossing
 its TopMetal1 straps with TopMetal2.
 
-As an estimate, with 20% activity on every net the placed partition draws
-27 mW at slow, and the static drop with the straps as sources is 0.12% on
-``VDD`` and 0.16% on ``VSS``, against the partition's share of 0.8% at the
-workload's power. The workload's own activity and the top's feed are for
-sign-off.
+As an estimate on the first placement of the partition, a die of
+928.32 x 926.10 um (``runs/layout-branch-place.rst``), with 20% activity on
+every net the partition drew 27 mW at slow, and the static drop with the
+straps as sources was 0.12% on ``VDD`` and 0.16% on ``VSS``, against the
+partition's share of 0.8% at the workload's power. It has not been estimated
+again for the present die. The workload's own activity and the top's feed
+are for sign-off.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -230,8 +233,8 @@ sorts the scan flops by x and cuts them into the four chains of
 the core. A chain climbs the west half of its strip and comes back down the
 east half, in bands of 20 um, so both of its ends lie near the pin zone. The
 last flop's output replaces the tie that held ``scan_out`` low. A chain never
-ends on the first stage of a synchronizer. With 3,019 flops the chains hold
-754 and 755 flops, against the limit of 1,600. The partition has one clock
+ends on the first stage of a synchronizer. With 3,233 flops the chains hold
+808 and 809 flops, against the limit of 1,600. The partition has one clock
 and one supply, so no chain crosses a domain. ``scan_en`` gets its buffer
 tree from design-rule repair, with a fanout of at most 8. The chains are set
 by ``SCAN_CHAINS = clk_dsp:0-3``, with the ports on the south side.
@@ -293,7 +296,7 @@ Abstract
 of one corner in a session of its own, from the flow's SDC with the
 ``set_driving_cell`` lines taken out (they name the slow library and would be
 counted into every arc). ``ABSTRACT_STAGE`` picks the database: at
-``3_place`` the clock pin still carries the whole clock net (4.6 pF at slow),
+``3_place`` the clock pin still carries the whole clock net (5.2 pF at slow),
 so those views serve the top's floorplan, not its timing, and at
 ``6_final`` the views take the propagated clock and the extracted wires.
 
@@ -302,7 +305,7 @@ Top
 
 The top's floorplan is built by ``flow/ubc_top`` from the partition's
 abstract, so its sizes follow the partition. With the partition above
-(974.88 x 975.24 um), the build of release 1.2 gives:
+(1,003.68 x 1,001.70 um), the build of release 1.3 gives:
 
 .. list-table::
    :header-rows: 1
@@ -314,22 +317,22 @@ abstract, so its sizes follow the partition. With the partition above
    * - margins, 10 um in whole sites and rows
      - 10.08 um east and west, 11.34 um north and south
    * - core width
-     - 4 x 974.88 + 3 x 30.24 = 3,990.24 um
+     - 4 x 1,003.68 + 3 x 30.24 = 4,105.44 um
    * - die width
-     - 3,990.24 + 2 x 10.08 = 4,010.40 um
+     - 4,105.44 + 2 x 10.08 = 4,125.60 um
    * - south strip, from the 3:1 ratio in whole rows
-     - 4,010.40 / 3 - 2 x 11.34 - 975.24 = 338.9 um, so 90 rows or 340.20 um
+     - 4,125.60 / 3 - 2 x 11.34 - 1,001.70 = 350.8 um, so 93 rows or 351.54 um
    * - die height
-     - 975.24 + 340.20 + 2 x 11.34 = 1,338.12 um (2.997:1)
+     - 1,001.70 + 351.54 + 2 x 11.34 = 1,375.92 um (2.998:1)
 
 The partitions stand against the north edge of the core, ``u_branch0`` at
 the west end, so that their pin zones face the strip. The strip holds the two
 grant SRAMs (784.48 x 118.78 um each) flush with its south edge, mirrored so
 that their pins face north, on either side of a gap of 160 um for the grant
 pins, and above them a band of at least 100 um of logic for the sequencer and
-the combiner (118.78 + 100 = 218.8 of the 340.2 um). Synthesis gives the top
-14,113 cells and 277,349 um2 of them besides the SRAMs, about a quarter
-(23.7%) of the 1,171,119 um2 of strip that the SRAMs leave.
+the combiner (118.78 + 100 = 218.8 of the 351.5 um). Synthesis gives the top
+14,113 cells and 277,349 um2 of them besides the SRAMs, a little over a fifth
+(22.1%) of the 1,256,865 um2 of strip that the SRAMs leave.
 
 No top cell stands in a channel. The channel between branches 1 and 2
 carries the output bus to the north pins, and the output skid registers

@@ -13,11 +13,11 @@ south edge, and the output leaves on the north edge between branches 1 and
 
 The picture is ``ubc_top`` after detailed placement: the four partitions, the
 two grant SRAMs at the south edge and the pins. ``make pictures`` draws it
-from the placed DEF of the build of release 1.2. The flow scripts are in
+from the placed DEF of the build of release 1.3. The flow scripts are in
 ``flow/ubc_top``. They find the partitions, the SRAMs and the pins by query,
 so every size below follows the abstract that the flow reads. The figures
-here are those of the build of release 1.2, with a partition abstract of
-974.88 x 975.24 um.
+here are those of the build of release 1.3, with a partition abstract of
+1,003.68 x 1,001.70 um.
 
 Die and strip
 -------------
@@ -42,22 +42,23 @@ wires, and every micron more would lower the strip by 4/3 um.
    * - item
      - value
    * - partition (from its abstract)
-     - 974.88 x 975.24 um
+     - 1,003.68 x 1,001.70 um
    * - channel
      - 30.24 um (63 sites)
    * - margin, east and west / north and south
      - 10.08 um (21 sites) / 11.34 um (3 rows)
    * - core
-     - 3,990.24 x 1,315.44 um
+     - 4,105.44 x 1,353.24 um
    * - die
-     - 4,010.40 x 1,338.12 um, 2.997 : 1
+     - 4,125.60 x 1,375.92 um, 2.998 : 1
    * - south strip
-     - 340.20 um (90 rows)
+     - 351.54 um (93 rows)
 
 The strip has to hold a grant SRAM (118.78 um), its 4 um halo and a logic
 band of at least 100 um above the SRAM's pins for the read registers, the
 hold cells and the sequencer, 222.78 um in all. ``floorplan.tcl`` stops the
-flow if the strip comes out lower than that.
+flow if the strip comes out lower than the SRAM and the band alone
+(218.78 um).
 
 Macros
 ------
@@ -71,27 +72,27 @@ Macros
      - y (um)
    * - ``u_branch0``
      - R0, pins south
-     - 10.08 to 984.96
-     - 351.54 to 1,326.78
+     - 10.08 to 1,013.76
+     - 362.88 to 1,364.58
    * - ``u_branch1``
      - R0
-     - 1,015.20 to 1,990.08
-     - 351.54 to 1,326.78
+     - 1,044.00 to 2,047.68
+     - 362.88 to 1,364.58
    * - ``u_branch2``
      - R0
-     - 2,020.32 to 2,995.20
-     - 351.54 to 1,326.78
+     - 2,077.92 to 3,081.60
+     - 362.88 to 1,364.58
    * - ``u_branch3``
      - R0
-     - 3,025.44 to 4,000.32
-     - 351.54 to 1,326.78
+     - 3,111.84 to 4,115.52
+     - 362.88 to 1,364.58
    * - grant SRAM ``u_grant_loader/u_grant0.u_macro``
      - MX, pins north
-     - 1,140.48 to 1,924.96
+     - 1,198.08 to 1,982.56
      - 11.34 to 130.12
    * - grant SRAM ``u_grant_loader/u_grant1.u_macro``
      - MX
-     - 2,085.60 to 2,870.08
+     - 2,143.20 to 2,927.68
      - 11.34 to 130.12
 
 The partitions stand in name order with equal channels. The grant SRAMs sit
@@ -135,16 +136,16 @@ Pins
        partition row
    * - ``grant_*`` (67)
      - south
-     - 1,934.96 to 2,075.60
+     - 1,992.56 to 2,133.20
      - the gap between the grant SRAMs, 10 um from each
    * - ``out_*`` (41)
      - north
-     - 1,991.08 to 2,019.32
+     - 2,048.68 to 2,076.92
      - over the output channel, 1 um from each partition
    * - ``scan_in``, ``scan_out`` bits 4b to 4b+3 (8 a partition)
      - south
      - 40 um below partition b, nearest its centre and clear of the SRAMs:
-       477.52, 1,090.48, 2,880.08 and 3,492.88 to 40 um further
+       491.92, 1,148.08, 2,937.68 and 3,593.68 to 40 um further
      - the partition's chains
    * - ring, TAP, ``clk_ring``, resets, ``test_mode``, ``scan_en``,
        ``scan_in``/``scan_out`` 16 to 19 (35)
@@ -192,7 +193,7 @@ them.
    * - port registers
      - 232
      - next to their pins (the output registers at the output channel's
-       mouth, 990 to 1,050 um below theirs)
+       mouth, 1,010 to 1,080 um below theirs)
 
 Power grid
 ----------
@@ -214,8 +215,8 @@ partition row only, so the output channel and the whole strip stay on
      - rails along the strip's rows, 0.44 um
      - VDD_AON, VSS
    * - TopMetal1
-     - pairs of 4 um straps 4 um apart at a pitch of 59.12 um (the partition
-       pitch of 1,005.12 um over 17), one pair centred in each channel
+     - pairs of 4 um straps 4 um apart at a pitch of 60.82 um (the partition
+       pitch of 1,033.92 um over 17), one pair centred in each channel
      - VSS, VDD_AON, outside the switched region
    * - TopMetal2
      - 10 um straps, 10 um apart, a VDD and VSS pair every 40 um over the
@@ -231,7 +232,7 @@ The partitions' supply pins are their TopMetal1 straps, which the TopMetal2
 straps cross and join by vias. The TopMetal1 straps over the strip end at the
 partition row, so the strip's grid and the row's grid meet only in the
 channels' TopMetal1 pairs. The grid builder keeps the switched region's
-straps apart from the rest, so ``pdn_finish.tcl`` bridges each of the 24 VSS
+straps apart from the rest, so ``pdn_finish.tcl`` bridges each of the 25 VSS
 straps across the 2 um gap at the region's edge. The ``VDD_AON`` straps end
 2 um west of branch 2 and the ``VDD_SW`` straps start at its edge.
 
@@ -244,7 +245,7 @@ lie over the middle of the strip and of the partition row (quarter and three
 quarters of the row for ``VDD_SW``), so that both grids have their own feed.
 ``pdn_finish.tcl`` moves every point onto the centre line of the nearest strap
 of its net and writes the list to ``grid_taps.csv`` in the flow's reports.
-In the build of release 1.2 the list holds:
+In the build of release 1.3 the list holds:
 
 .. list-table::
    :header-rows: 1
@@ -253,21 +254,23 @@ In the build of release 1.2 the list holds:
      - x (um)
      - y (um)
    * - VDD_AON
-     - 501.30, 1,503.90
-     - 161.54, 841.54
+     - 515.70, 1,547.10
+     - 192.88, 872.88
    * - VDD_SW
-     - 2,506.50, 3,509.10
-     - 601.54, 1,081.54
+     - 2,578.50, 3,609.90
+     - 632.88, 1,112.88
    * - VSS
-     - 668.40, 2,005.20, 3,342.00
-     - 181.54, 821.54
+     - 687.60, 2,062.80, 3,438.00
+     - 172.88, 852.88
 
-As an estimate on the placed top, with 20% activity on every top net (29 mW
-at the slow corner) and 40 mW taken for each partition, the worst static
-drop from these taps is 0.47% on ``VDD_AON`` (in the middle of the strip,
-570 um east of the nearest tap),
-0.14% on ``VDD_SW`` and 0.41% on ``VSS``, against the 0.8% of this level.
-Both powers are assumptions until the workload gives them.
+As an estimate on the first placement of the top, a die of 3,824.16 x
+1,273.86 um with taps of its own (``runs/toplayout-top-place.rst``), with 20%
+activity on every top net (29 mW at the slow corner) and 40 mW taken for
+each partition, the worst static drop was 0.47% on ``VDD_AON`` (in the middle
+of the strip, 570 um east of the nearest tap), 0.14% on ``VDD_SW`` and 0.41%
+on ``VSS``, against the 0.8% of this level. It has not been estimated again
+for the present die and taps. Both powers are assumptions until the workload
+gives them.
 
 Scan
 ----
@@ -295,15 +298,19 @@ upper half, and none ends on a synchronizer's first stage.
 Placement
 ---------
 
-Global placement runs at a target density of 0.45 (the strip is 28% full),
+Global placement runs at a target density of 0.45 (the strip is 26% full),
 routability-driven and not timing-driven. After slew repair one round of
 setup repair runs on the placement's wire estimate, because slew repair
 alone left the long wires of the strip as chains of small buffers
 (``runs/toplayout-placement-repair.rst``).
 
-At the slow corner with ideal clocks and the partition's placement-stage
-abstract, the placed top meets ``clk_dsp`` with 0.73 ns to spare. The long
-paths of the top, by name:
+At the slow corner with ideal clocks, the placed top of release 1.3 meets
+``clk_dsp`` with 0.76 ns to spare on the partition's final abstract. The same
+netlists placed on the partition's placement-stage abstract meet with
+0.75 ns. The long paths of the top, by name, come from the first placement
+of the top (``runs/toplayout-top-place.rst``), which met with 0.73 ns on a
+partition of 928.32 x 926.10 um. They have not been listed again for the
+present die:
 
 .. list-table::
    :header-rows: 1
@@ -325,11 +332,11 @@ paths of the top, by name:
    * - grant SRAM read to its register
      - 1.28
 
-A global route of the placed top leaves 168 gcell edges over the adjusted
-capacity, by 209 tracks in all, every one with free tracks left. The
-tightest gcell is at 93%, in the grant gap just above the east SRAM.
+A global route of that first placement left 168 gcell edges over the
+adjusted capacity, by 209 tracks in all, every one with free tracks left.
+The tightest gcell was at 93%, in the grant gap just above the east SRAM.
 
-These figures rest on an abstract of the partition's placement and on
-estimated wires. Hold, the clock tree and the antenna diodes at the
-partition pins (``antennas.tcl``, before global routing) are not part of this
-stage.
+These figures rest on estimated wires, and those of the first placement on
+an abstract of the partition's placement. Hold, the clock tree and the
+antenna diodes at the partition pins (``antennas.tcl``, before global
+routing) are not part of this stage.
