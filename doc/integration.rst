@@ -204,6 +204,27 @@ driving them and the clocks, resets and test controls with ``sg13g2_buf_8``,
 and every output with a 25 fF load. The resets are bounded by a maximum
 delay from the pin that ignores clock latency, with no hold check.
 
+Sample stream
+-------------
+
+The FFT block that drives ``fft<b>_*`` must start at most four subchannels
+in any 12 consecutive ``clk_dsp`` cycles, counting subchannel 0 of every
+symbol and every subchannel that follows a full one. An FFT that always
+sends whole symbols starts one subchannel every 32 cycles and never comes
+near this. The bound matters only when ``sym_start`` cuts symbols short
+within a few subcarriers of each other, for example while the FFT
+resynchronizes.
+
+Each branch keeps the phase, rate and gain of its leaves in one single-port
+SRAM, which every subchannel start reads and every leaf change writes. A
+leaf change in every cycle would need two accesses a cycle, so the bound is
+a property of the memory, not of a margin. Beyond the bound a leaf's state
+can be lost. The rate is kept and nothing locks up, but the output of the
+leaves concerned is not specified until their next update, and the
+testbench refuses such stimulus, so that case is not simulated. The full
+rule is in :doc:`interface`, "Sample stream", and :doc:`specification`,
+"Short subchannels and restarted symbols".
+
 Every port is registered at the pin with no logic in between, except
 ``out_ready``, which drives the load enable of the two-entry skid stage at
 the output registers. ``out_valid`` never depends on ``out_ready`` in the
