@@ -40,7 +40,7 @@ BRANCH_VIEWS = $(BUILD)/ubc_branch/views
 BRANCH_PLACED_VIEWS = $(BUILD)/ubc_branch/views-placed
 PLATFORM_REF = $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: all synth place place-top top-check-cases pictures equivalence early bench bench-mutants bench-bound-bad sim model check ci views signoff clean FORCE
+.PHONY: all synth place place-top top-check-cases pictures instance-count equivalence early bench bench-mutants bench-bound-bad sim model check ci views signoff clean FORCE
 all: synth
 
 # A stage runs again only when the content of its inputs changes. Its stamp
@@ -235,6 +235,10 @@ pictures: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	    PICTURE_LEFS="$(TOP_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_top/picture.tcl; \
 	done
 	$(KLAYOUT_PYTHON) scripts/picture_overview.py --gds $(TOP_RESULTS)/6_final.gds --out doc/images/top_overview.png
+
+# Instances of the routed design by kind, four partitions and the top
+instance-count: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	python3 scripts/instance_count.py --partition-def $(BRANCH_RESULTS)/6_final.def --top-def $(TOP_RESULTS)/6_final.def
 
 # Sign-off of both levels, the project's own checks on the same layouts and
 # the hand-off views. The partition's run starts while the top is laid out,
