@@ -44,14 +44,14 @@ slow and slightly pessimistic for hold at fast (``runs/toplayout-views.rst``).
 Outline, pins and blockages
 ---------------------------
 
-The die is 4,010.40 x 1,338.12 um (2.997:1), and the core runs from
-(10.08, 11.34) to (4,000.32, 1,326.78) um. The four partitions, 974.88 x
-975.24 um each, stand in a row against the north core edge with 30.24 um
-channels, and the top's logic and its two grant SRAMs fill the 340 um strip
-below them. The partitions' lower left corners are at x = 10.08, 1,015.20,
-2,020.32 and 3,025.44 um, y = 351.54 um. Each channel carries a placement
-blockage, and the switched region of ``VDD_SW`` covers the east pair from
-x = 2,020.32 um.
+The die is 4,125.60 x 1,375.92 um (2.998:1), and the core runs from
+(10.08, 11.34) to (4,115.52, 1,364.58) um. The four partitions, 1,003.68 x
+1,001.70 um each, stand in a row against the north core edge with 30.24 um
+channels, and the top's logic and its two grant SRAMs fill the 351.54 um
+strip below them. The partitions' lower left corners are at x = 10.08,
+1,044.00, 2,077.92 and 3,111.84 um, y = 362.88 um. Each channel carries a
+placement blockage, and the switched region of ``VDD_SW`` covers the east
+pair from x = 2,077.92 um.
 
 The pins below are read from the routed DEF of ``ubc_top``. Positions are pin
 centres in um from the lower left corner of the die. Pins on the north and
@@ -62,15 +62,15 @@ uses Metal3 (M3).
 group     pins                             count  edge   position (um)                     layers
 ========  ===============================  =====  =====  ================================  ======
 clock     ``clk_dsp``                      1      west   y = 39.5                          M3
-samples   ``fft<b>_*``                     104    west   y = 60.5 to 339.4                 M3
-control   ``clk_ring``, ``rst_*``,         35     south  x = 371.5 to 799.7                M2, M4
+samples   ``fft<b>_*``                     104    west   y = 111.7 to 339.4                M3
+control   ``clk_ring``, ``rst_*``,         35     south  x = 382.1 to 799.7                M2, M4
           ``test_mode``, ``scan_en``,
           ``ring_*``, ``tap_*``,
           ``scan_*[19:16]``
-scan      ``scan_*[4b+3:4b]`` under        32     south  x = 478.1, 1,127.0, 2,881.0       M2, M4
-          branch b                                       and 3,493.4, each within 3 um
-grants    ``grant_*``                      67     south  x = 1,935.4 to 2,075.5            M2, M4
-output    ``out_*``                        41     north  x = 1,992.0 to 2,011.2            M2, M4
+scan      ``scan_*[4b+3:4b]`` under        32     south  x = 492.5, 1,184.6, 2,938.6       M2, M4
+          branch b                                       and 3,594.2, each within 11 um
+grants    ``grant_*``                      67     south  x = 1,993.0 to 2,133.1            M2, M4
+output    ``out_*``                        41     north  x = 2,049.6 to 2,068.8            M2, M4
 ========  ===============================  =====  =====  ================================  ======
 
 The block leaves no room above it. Its signals use Metal1 to Metal5 over
@@ -87,8 +87,8 @@ Supplies
 ``VDD_SW`` feeds branches 2 and 3, and ``VSS`` is common. The UPF gives both
 supplies as 1.2 V, and the IR figures are taken at 1.08 V, the slow corner.
 The supply pins are the TopMetal2 straps, a VDD and VSS pair every 40 um
-over the die. In the partition row ``VDD_AON`` ends at x = 2,018.32 um and
-``VDD_SW`` starts at 2,020.32 um. ``VSS``, and ``VDD_AON`` over the strip, run
+over the die. In the partition row ``VDD_AON`` ends at x = 2,075.92 um and
+``VDD_SW`` runs from 2,077.92 to 4,115.52 um. ``VSS``, and ``VDD_AON`` over the strip, run
 the full width.
 
 The chip grid feeds the straps at the taps below, which are the only
@@ -100,9 +100,9 @@ these points, because the IR figures hold for this feed alone.
 ===========  =========  ==========================  ================
 net          layer      x (um)                      y (um)
 ===========  =========  ==========================  ================
-``VDD_AON``  TopMetal2  501.30, 1,503.90            161.54, 841.54
-``VDD_SW``   TopMetal2  2,506.50, 3,509.10          601.54, 1,081.54
-``VSS``      TopMetal2  668.40, 2,005.20, 3,342.00  181.54, 821.54
+``VDD_AON``  TopMetal2  515.70, 1,547.10            192.88, 872.88
+``VDD_SW``   TopMetal2  2,578.50, 3,609.90          632.88, 1,112.88
+``VSS``      TopMetal2  687.60, 2,062.80, 3,438.00  172.88, 852.88
 ===========  =========  ==========================  ================
 
 On the four-branch workload at the slow corner one partition takes
