@@ -339,3 +339,23 @@ its record in this folder. Figures are at the slow corner
      - 
      - 1,005,386 / 5,676,497 die, 52.0% start
      - layout-leaf-slots.rst
+   * - layout-route-slots, both levels of the four-slot RTL routed and closed in the new outline
+     - 0721fea
+     - GDS, both levels (layout flow's reports, then sign-off)
+     - +0.766 (partition), +0.701 (top)
+     - 0
+     - +0.099 / +0.144 (fast)
+     - 42 tracks / 580 tracks on 525 edges over adjusted capacity
+     - 0 (router)
+     - 1,005,386 / 5,676,496 die, 52.0% start
+     - layout-route-slots.rst
+   * - signoff-clean-5, make signoff on a clean clone of release 1.3, locked limits compared
+     - 0721fea
+     - GDS and full sign-off of both levels, checks, hand-off views
+     - +0.658 / +0.527
+     - 0
+     - +0.078 / +0.102 (fast)
+     - 0
+     - 0
+     - 1,005,386 / 5,676,496 die
+     - signoff-clean-5.rst
