@@ -9,7 +9,7 @@ on its north edge. It holds four instances of the hardened partition
 on ``VDD_SW``, a supply that the board may cut.
 
 Every figure here comes from the clean ``make signoff`` run of commit
-8952051, release 1.2 (``runs/signoff-clean-4.rst``), unless it names another
+0721fea, release 1.3 (``runs/signoff-clean-5.rst``), unless it names another
 run. Neither level is signed off (see "Open items").
 
 Views
@@ -106,10 +106,10 @@ net          layer      x (um)                      y (um)
 ===========  =========  ==========================  ================
 
 On the four-branch workload at the slow corner one partition takes
-18.13 mW (sign-off run of ``ubc_branch``) and the block 97.55 mW (sign-off
-run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 36.3 mW, and
-``VDD_AON`` the rest, about 61.3 mW. At 1.25 times the workload and 1.08 V
-that is about 42 mA, 71 mA and 113 mA on ``VDD_SW``, ``VDD_AON`` and
+18.73 mW (sign-off run of ``ubc_branch``) and the block 100.17 mW (sign-off
+run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 37.5 mW, and
+``VDD_AON`` the rest, about 62.7 mW. At 1.25 times the workload and 1.08 V
+that is about 43 mA, 73 mA and 116 mA on ``VDD_SW``, ``VDD_AON`` and
 ``VSS``.
 
 With ``VDD_SW`` off, ``make power-pair-off`` runs sign-off's power check on
@@ -117,9 +117,9 @@ the top in ``two_branch`` mode (``signoff/ubc_top-pair_off.toml``), on the
 same workload played with the pair held off from power-up
 (``+test=workload +workload_pair=0``). Sign-off counts every partition at its
 own run's power, so ``scripts/power_pair_off.py`` takes the two that are off
-out of the sum. The top's cells took 24.61 mW, its SRAMs 0.82 mW and the two
-partitions that stay on 36.26 mW, so ``VDD_AON`` carries 61.7 mW with the
-pair off, against 61.3 mW with it on.
+out of the sum. The top's cells took 24.75 mW, its SRAMs 0.82 mW and the two
+partitions that stay on 37.47 mW, so ``VDD_AON`` carries 63.0 mW with the
+pair off, against 62.7 mW with it on.
 The top's cells draw slightly more because the run's window holds less of
 the bring-up. The partitions are counted at their four-branch power, which
 holds for branches 0 and 1 since their work is the same in both modes.
@@ -132,9 +132,9 @@ where that is larger, from the two sign-off runs and scales it by 1.25.
 =========  ============  ===============  ===================  ===============
 rail       top alone     partition alone  both levels, x 1.25  left of 2%
 =========  ============  ===============  ===================  ===============
-VDD_AON    0.305%        0.052%           0.381%               1.62% (17.5 mV)
-VDD_SW     0.112%        0.052%           0.205%               1.80% (19.4 mV)
-VSS        0.200%        0.058%           0.322%               1.68% (18.1 mV)
+VDD_AON    0.301%        0.055%           0.377%               1.62% (17.5 mV)
+VDD_SW     0.116%        0.055%           0.214%               1.79% (19.3 mV)
+VSS        0.198%        0.051%           0.311%               1.69% (18.2 mV)
 run        sign-off of   sign-off of      ``make check-ir``    2% less the
            ``ubc_top``   ``ubc_branch``                        previous column
 =========  ============  ===============  ===================  ===============
@@ -160,18 +160,18 @@ this mean comes out of the port budgets.
 ================  ============  ============  =============  ==============
 corner            insertion     skew          mean clk_dsp   mean clk_ring
 ================  ============  ============  =============  ==============
-slow_1p08V_125C   3.526 ns      0.462 ns      3.151 ns       2.134 ns
-typ_1p20V_25C     2.255 ns      0.294 ns      2.021 ns       1.362 ns
-fast_1p32V_m40C   1.589 ns      0.233 ns      1.403 ns       0.925 ns
+slow_1p08V_125C   3.140 ns      0.357 ns      2.880 ns       2.008 ns
+typ_1p20V_25C     2.050 ns      0.255 ns      1.850 ns       1.292 ns
+fast_1p32V_m40C   1.442 ns      0.187 ns      1.283 ns       0.879 ns
 limit             5.1 ns        0.7 ns
 ================  ============  ============  =============  ==============
 
 Insertion (the latest late arrival) and skew (the spread of the mid
-arrivals) of ``clk_dsp`` are flat over all 15,156 register and SRAM clock
+arrivals) of ``clk_dsp`` are flat over all 16,012 register and SRAM clock
 pins of both levels, the same in every mode (``make check-clock-tree``). The
 specification's limits hold at slow and fast; typical is given for the
 chip's nominal timing. The mean arrivals come from the sign-off run of
-``ubc_top``, which puts all port registers within 0.114 ns of the mean. Both
+``ubc_top``. Both
 clocks are constrained with a setup uncertainty of 0.22 ns and a hold
 uncertainty of 0.05 ns in every mode, with 5% early and late derates on cells
 and nets (``constraints/ubc_top.common.sdc``).
@@ -376,26 +376,17 @@ Open items
   bar alone (24 of 30 at the top and 23 of 30 in the partition, against
   26), and the top's ``levels`` check follows the partition's verdict
   (``signoff/pending``).
-- In release 1.2, for subchannels cut short by ``sym_start``, a leaf that
-  comes back fewer than five cycles after its last pilot starts without that
-  pilot's update, the n - 2 rule is missed when pilots of one sequence come
-  closer than five cycles, and a third leaf leaving within about six cycles
-  drops the oldest left state. Each needs a ``sym_start`` within a few
-  subcarriers of the previous one, which an FFT that always sends whole
-  symbols never gives. The RTL after release 1.2 fixes this
-  (``runs/rtl-leaf-slots.rst``) and is not yet laid out to GDS. With it the
-  interface accepts at most four subchannel starts in any 12 cycles
-  (``doc/interface.rst``, "Sample stream"), so the chip must not restart
-  symbols more often than that.
+- The sample stream must keep to the start bound (see "Sample stream").
+  Beyond it a leaf's state can be lost, and that case is not simulated.
 - Flat timing takes the port budgets from the hand-off SDC, whose budgets
   count from the top's mean arrival as in the table above, and passes with
-  hold +0.049 ns at fast. Resolved again in the flat design, whose mean takes
-  in every partition register, the budgets of release 1.1 missed
-  ``scan_shift`` hold at fast by 12 ps on ``out_ready``
+  hold +0.078 ns at fast, inside the partition. Resolved again in the flat
+  design, whose mean takes in every partition register, the budgets of
+  release 1.1 missed ``scan_shift`` hold at fast by 12 ps on ``out_ready``
   (``runs/signoff-clean-2.rst``). The chip should clock the source of
   ``out_ready`` no earlier than the top's mean.
 - The UPF names the RTL hierarchy. ``make handoff`` resolves each of its
   elements in the flat netlist (``scripts/check_upf.py``), where
-  ``pair_iso`` is the output of ``u_pair_ctrl/rebuffer5933``.
+  ``pair_iso`` is the output of ``u_pair_ctrl/rebuffer5742``.
 - No test patterns have been generated, and capture (``test_mode`` high,
   ``scan_en`` low) is not timed as a mode of its own.

@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Tonalite-UBC is the design of commit 0721fea: the partition
+RTL that keeps every leaf state within the start bound, both levels laid
+out in the outline that 52% starting utilization gives for it, the hand-off
+views that ``make handoff`` builds from them, and the documents in
+``doc/``. Every figure here comes from one ``make signoff`` run on a clean
+clone of that commit with an empty build folder and the locked limits
+compared (``runs/signoff-clean-5.rst``) unless it names another run. The
+tag ``v1.3`` is on a later commit, which adds the records, the documents and
+``make instance-count`` and changes no file of the design, its
+constraints, flow or testbench. Release 1.2 stays buildable from its commit
+(tag ``v1.2``).
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- The group-state rule is given in cycles. A group uses the state after the
+  latest update whose pilot entered at least five cycles before its own,
+  never later than the one two groups back, which for whole symbols is the
+  n - 2 rule of earlier releases (:doc:`specification`, "Phase and gain
+  loop").
+- The sample stream accepts at most four subchannel starts in any 12
+  ``clk_dsp`` cycles. This is a requirement on the FFT block
+  (:doc:`integration`, "Sample stream"). Before, a ``sym_start`` was
+  accepted in any valid cycle with no limit on how often.
+- The phase loop keeps four slots for the states of leaves that were left,
+  in age order, with each update in flight tagged with its slot. Release 1.2
+  kept two.
+- Each fetch of the state engine keeps its own copy of the write-back
+  register's state from the read to the subchannel boundary, so that a leaf
+  fetched while its state passes through the register never loads an older
+  SRAM word.
+- The seven cases of ``hazards_open`` pass and run in the sign-off bench,
+  with new cases for pilot spacings of 1 to 6 cycles, returns after 2 to 7
+  cycles and the worst case of the bound (``runs/rtl-leaf-slots.rst``).
+- The partition grew from 18,269 to 20,628 cells after synthesis. Its core
+  is 994.08 x 994.14 um at 52.0%, the die 1,003.68 x 1,001.70 um, and the
+  top die 4,125.60 x 1,375.92 um (2.998:1). The locked die-area windows were
+  derived again for this netlist, and the grid taps of the top's IR analysis
+  follow the new grid (``runs/layout-route-slots.rst``).
+
+Verdicts
+~~~~~~~~
+
+Neither level is signed off. Sign-off gives SIGNOFF OPEN at both levels:
+``ubc_branch`` with 28 checks passed and the mutant bar open, ``ubc_top``
+with 28 checks passed and the mutant bar and ``levels`` open
+(``levels`` follows the partition's verdict). The locked limits were
+compared and passed (``lock``). DRC, LVS, antennas, routing, timing in every
+mode and corner, IR, power, gate simulation, equivalence, coverage and the
+die-outline goals passed at both levels. Setup slack is +0.658 ns in the
+partition and +0.527 ns at the top, hold +0.078 ns and +0.102 ns. Flat across
+both levels setup is +0.527 ns and hold +0.078 ns, and ``clk_dsp`` reaches
+every register and SRAM within 3.140 ns with 0.357 ns of skew at slow.
+The
+IR drop of both levels at 1.25 times the workload is 0.377% on ``VDD_AON``,
+0.214% on ``VDD_SW`` and 0.311% on ``VSS``. The block takes 100.17 mW on the
+workload and 63.04 mW on ``VDD_AON`` with the pair off.
+
+The exit criteria of the same run: the four-state simulation of the final
+netlist with the pair's outputs unknown passed (nothing unknown past the 116
+clamps, two-branch output equal to the model, four-branch output equal
+again after release and reset), and memory BIST passed in final-netlist
+simulation within 6,564 cycles and reported each of the 24 faults put into
+the SRAM models. Sign-off of both levels in every mode is not met, because
+the mutant bar is missed. ``make handoff`` rebuilt every view from this run,
+each LEF and Liberty view loaded, and the ten SDC cases timed within
+0.9 ps of sign-off.
+
+The routed design has 119,695 instances, four partitions and the top with
+14 SRAMs, against the specification's estimate of about 76,000
+(``runs/layout-route-slots.rst``, "Instances").
+
+Open items
+~~~~~~~~~~
+
+- The mutant bar of 26 of 30, missed at 24 of 30 at the top and 23 of 30 in
+  the partition, with the same survivors as before the layout
+  (``doc/verification.rst``).
+- Behaviour beyond the start bound, where states can be lost, is not
+  simulated.
+- The instance count of about 120,000 against the estimate of 76,000.
+- Not analysed: dynamic supply noise and test patterns.
+
 Release 1.2
 -----------
 

@@ -567,6 +567,11 @@ sign-off's own, with no other seed.
      - 18 of 20
      - 10.7 s
 
+The clean sign-off run of release 1.3 (commit 0721fea,
+``runs/signoff-clean-5.rst``) drew the same mutants on the same RTL with the
+bench of the "slots" rows and gave the same figures at both levels, with
+the same survivors. Its figures are the release's.
+
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
 twelve runs, taken with other jobs on the machine. The partition's count of
 30 leaves out one mutant that sign-off proved equivalent, and each control
