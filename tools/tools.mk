@@ -51,6 +51,22 @@ define layout_flow
 	  -o $(abspath $(call flow_results,$(1),$(2)))/1_2_yosys.sdc $(6) $(5)
 endef
 
+# A project script, or targets of the layout flow, on a variant of a
+# design's layout, with the flow's settings in the environment.
+# $(call flow_script,DESIGN,WORK,VARIANT,SCRIPT,LOG,VARIABLES)
+# $(call flow_targets,DESIGN,WORK,VARIANT,TARGETS,VARIABLES)
+define flow_script
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	  FLOW_VARIANT=$(3) RUN_SCRIPT=$(abspath $(4)) RUN_LOG_NAME_STEM=$(5) $(6) run
+endef
+
+define flow_targets
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	  WORK_HOME=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	  FLOW_VARIANT=$(3) $(5) $(4)
+endef
+
 # Timing view of the partition at one corner and its abstract, each corner
 # in a session of its own. $(call abstract_view,RESULTS,CORNER,LIBS,STAGE)
 define abstract_view
