@@ -110,10 +110,11 @@ check-ir:
 # Power with the pair off: sign-off's power check on the two_branch workload
 # with the pair held off, and the VDD_AON share of it
 SIGNOFF_PAIR_OFF ?= $(BUILD)/signoff/ubc_top-pair_off
+PAIR_OFF_CONFIG ?= signoff/ubc_top-pair_off.toml
 
 power-pair-off:
 	mkdir -p $(CHECKS_DIR)
-	signoff run -j 4 signoff/ubc_top-pair_off.toml --only power --out $(SIGNOFF_PAIR_OFF) > $(CHECKS_DIR)/power_pair_off.log 2>&1 || \
+	signoff run -j 4 $(PAIR_OFF_CONFIG) --only power --out $(SIGNOFF_PAIR_OFF) > $(CHECKS_DIR)/power_pair_off.log 2>&1 || \
 	  { tail -n 5 $(CHECKS_DIR)/power_pair_off.log; exit 1; }
 	python3 scripts/power_pair_off.py --top-run $(SIGNOFF_PAIR_OFF) --branch-run $(SIGNOFF_BRANCH)
 	! python3 scripts/power_pair_off.py --top-run tests/cases/power_bad --branch-run $(SIGNOFF_BRANCH) > $(CHECKS_DIR)/power_pair_off_bad.log

@@ -4,6 +4,13 @@
 # sign-off power, so the two that are off must be taken out of the sum.
 include = ["signoff/ubc_top.limits.toml", "signoff/ubc_top.common.toml"]
 
+design = "designs/ubc_top.json"
+
+[files]
+synth = "build/synth/ubc_top/ubc_top.v"
+def = "build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.def"
+gds = "build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.gds"
+
 [power]
 mode = "two_branch"
 workload = "test=workload +workload_pair=0"

@@ -1,16 +1,10 @@
-# Top level, every check but the power and its workload, which each
-# configuration of ubc_top gives
-design = "designs/ubc_top.json"
+# Top level, every check but the design, its layout files, and the power
+# and its workload, which each configuration of ubc_top gives
 
 # The kit's extra-rule decks read the whole merged layout in single-threaded
 # runs, and two of them took over 110 minutes on this die, near the default
 # time-out of 180 minutes a tool on a large die: every time-out is tripled.
 patience = 3
-
-[files]
-synth = "build/synth/ubc_top/ubc_top.v"
-def = "build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.def"
-gds = "build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.gds"
 
 [[mode]]
 name = "four_branch"

@@ -1,6 +1,13 @@
 # Top level, with the branch partition as a hardened block
 include = ["signoff/ubc_top.limits.toml", "signoff/ubc_top.common.toml"]
 
+design = "designs/ubc_top.json"
+
+[files]
+synth = "build/synth/ubc_top/ubc_top.v"
+def = "build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.def"
+gds = "build/ubc_top/flow/results/ihp-sg13g2/ubc_top/base/6_final.gds"
+
 # The chip grid feeds the TopMetal2 straps at these taps alone: four on
 # VDD_AON in the west half, four on VDD_SW over the switched region and six
 # on VSS over the whole width, evenly spaced in x, two rows in y. They are
