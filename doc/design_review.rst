@@ -286,3 +286,67 @@ read and a write-back for a leaf change in every cycle.
 
 The review did not read the sequencer's hazard flags, the coefficient
 store's path from write-back to read, nor the equalizer's arithmetic.
+
+Start-bound monitor
+-------------------
+
+The start-bound monitor of release 1.4 is an ECO on the routed top of
+release 1.3. The findings below are on its plan: the flag's crossings, the
+clock tree and scan, the ECO's frozen check, and a stream with no frame
+playing.
+
+.. list-table:: Review of the start-bound monitor
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The flag crosses three handshakes. Hooked to a nearby clock leaf and a
+       ``clk_dsp`` chain, the station's bit put a ``clk_ring`` flip-flop on a
+       ``clk_dsp`` chain, bit 11 of the ``FLAG_CLEAR`` copy (not in the 1.3
+       netlist, since nothing read it) sampled the ``clk_ring`` bus at every
+       ``clk_dsp`` edge, and without a snapshot bit the station sampled the
+       live flag, which can change inside its setup window.
+     - high
+     - All three bits: the ``FLAG_CLEAR`` copy, the ``clk_dsp`` status
+       snapshot and the station's snapshot, each clocked by the gated clock
+       of its own handshake and scanned in a chain of its own clock domain.
+     - the crossings check of ``signoff/ubc_top_eco.toml``, ``make
+       scan-top`` on the ECO's top (scan shift through every chain of its
+       netlist), and ``start_bound_snapshot`` of the patched bench (the flag
+       set in the cycles around a snapshot)
+   * - E2
+     - The top's tree has at most 8 sinks per clock leaf and the fanout
+       limit is 8, so 12 new flip-flops on one nearby leaf give it 13 to 20
+       loads.
+     - medium
+     - The new flip-flops are spread over leaves with spare fanout, or new
+       leaf buffers on the parent net are added and listed as clock-tree
+       exceptions.
+     - the fanout and clock checks of ``signoff/ubc_top_eco.toml``, and
+       ``make check-clock-tree`` (insertion and skew) on the ECO's top
+   * - E3
+     - With ``STATUS`` bit 11 in the station's read mux, part of the old read
+       logic goes dead and is removed, and the ``frozen`` placement check
+       fails on every removed cell of the 1.3 database.
+     - medium
+     - Removed cells, and any fill or decap taken out for room, are listed
+       under ``except`` with their reasons.
+     - the ``frozen`` check of ``signoff/ubc_top_eco.toml`` and its figures
+   * - E4
+     - A start defined by the grant read (``read_enable = port_first &
+       playing_next``) is not seen while no frame plays. After a reset with
+       no frame loaded, five ``sym_start`` in five cycles read no grant word
+       and the flag stayed 0.
+     - low
+     - A start is stream 0's ``port_first`` at the sample input, whether or
+       not a frame plays.
+     - ``start_bound_idle`` of the patched bench (five starts in 12 cycles
+       with no frame playing)
+
+The results of these checks and bench cases are in the run records of
+release 1.4 in ``runs/``.

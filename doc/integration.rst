@@ -231,6 +231,33 @@ the output registers. ``out_valid`` never depends on ``out_ready`` in the
 same cycle, and the loader still takes a grant word offered in the cycle
 after ``grant_ready`` falls.
 
+Start-bound flag
+----------------
+
+From release 1.4 the block reports a break of the bound. ``START_BOUND``
+(bit 11 of ``STATUS``, address 0x10 of ring station 4) is set when the FFT
+block has broken the start bound of the sample stream at least once since
+the flag was last cleared, that is, when five subchannel starts of stream 0
+fell within 12 consecutive ``clk_dsp`` cycles. Starts count whether or not a
+frame plays. A set flag means that a leaf whose subchannels came near the
+break may have lost its phase, rate and gain. The flag stays set until
+software clears it or ``rst_dsp_n`` is pulsed.
+
+Software should use it as follows:
+
+#. Once the stream from the FFT block has settled, clear the flag by writing
+   ``FLAG_CLEAR`` (address 0x02 of station 4) with bit 11 set, for example
+   0x0800, which leaves the other flags as they are.
+#. Poll ``STATUS`` and look at bit 11.
+#. Treat a set flag as a fault of the FFT block's stream, then clear it
+   again as in step 1.
+
+The clear crosses to ``clk_dsp`` by a handshake and ``STATUS`` is read from
+a snapshot, so a read soon after the clear can still show the flag as it
+was before. While the ``clk_dsp`` copy of the configuration is incomplete
+the flag reads 0. On release 1.3 bit 11 always reads 0, so a 0 there says
+nothing about the stream.
+
 Resets
 ------
 
@@ -378,6 +405,8 @@ Open items
   (``signoff/pending``).
 - The sample stream must keep to the start bound (see "Sample stream").
   Beyond it a leaf's state can be lost, and that case is not simulated.
+  From release 1.4 ``START_BOUND`` shows that the bound was broken (see
+  "Start-bound flag").
 - Flat timing takes the port budgets from the hand-off SDC, whose budgets
   count from the top's mean arrival as in the table above, and passes with
   hold +0.078 ns at fast, inside the partition. Resolved again in the flat

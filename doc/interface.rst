@@ -226,8 +226,9 @@ its pilot 28 arrived. The same holds for a symbol that ends by an idle gap.
 At most four subchannels may start, counting subchannel 0 of every symbol
 and every subchannel that follows a full one, in any 12 consecutive
 ``clk_dsp`` cycles. Beyond that a leaf's phase, rate and gain can be lost,
-though the rate is kept and nothing locks up. "Short subchannels and
-restarted symbols" in :doc:`specification` gives the full rule.
+though the rate is kept and nothing locks up, and ``START_BOUND`` is set
+(see "Top station"). "Short subchannels and restarted symbols" in
+:doc:`specification` gives the full rule.
 
 Grant stream
 ------------
@@ -399,15 +400,16 @@ Top station (station 4)
      - ``FLAG_CLEAR``
      - w
      - 0x0000
-     - a 1 clears the matching sticky flag of ``STATUS`` (bits 1 to 4); reads
-       0 and is sent as 0 in a reload
+     - a 1 clears the matching sticky flag of ``STATUS`` (bits 1 to 4 and
+       11); reads 0 and is sent as 0 in a reload
    * - 0x10
      - ``STATUS``
      - r
      -
      - bit 0 ``COPY_INCOMPLETE``, 1 ``UNDERRUN``, 2 ``ALIGN_ERROR``, 3
        ``DROP``, 4 ``GRANT_ERROR``, 5 ``PAIR_OFF``, bits 9:6 combiner mask
-       (bit 6 is branch 0), bit 10 a frame is playing
+       (bit 6 is branch 0), bit 10 a frame is playing, bit 11
+       ``START_BOUND``
    * - 0x11
      - ``DROP_COUNT``
      - r
@@ -425,6 +427,28 @@ a snapshot that the status handshake refreshes every few ``clk_ring`` cycles.
 The handshake stops while ``clk_dsp`` is in reset, so while the top copy is
 incomplete ``STATUS`` reads ``COPY_INCOMPLETE`` alone, and ``DROP_COUNT`` and
 ``FRAME_COUNT`` read 0.
+
+``START_BOUND`` shows that the sample stream broke the start bound of
+"Sample stream". A start is a position-0 event of stream 0 at the sample
+input, and it counts in the cycle in which its subcarrier is held in the
+stream 0 port register: a valid subcarrier with ``fft0_sym_start``, or
+position 0 of a subchannel after a full one (subcarrier 32, 64, ..., 480 of
+a symbol). Starts count whether or not a frame plays, in ``four_branch`` and
+``two_branch``, and also while the copy is incomplete. A start that is the
+fifth within 12 consecutive ``clk_dsp`` cycles sets the flag in its cycle,
+at the edge that ends that cycle. Four starts in any 12 cycles never set it,
+and neither do five spread over 13. For example, starts in cycles 0, 3, 6, 9
+and 11 set it in cycle 11, and starts in cycles 0, 3, 6, 9 and 12 leave it
+clear.
+
+The flag follows the rules of bits 1 to 4 above. It holds until a
+``FLAG_CLEAR`` write with bit 11 set, and a fifth start in the cycle of the
+clear leaves it set. ``rst_dsp_n`` clears the flag and the history of starts,
+so starts before the reset do not count with those after it. While the copy
+is incomplete the flag reads 0, and a flag set in that time shows once the
+copy is complete. Nothing is specified for it in ``scan_shift``.
+``START_BOUND`` and bit 11 of ``FLAG_CLEAR`` were added in release 1.4. In
+release 1.3 ``STATUS`` bit 11 reads 0.
 
 Branch stations (stations 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -57,6 +57,10 @@ Structure
      - both
      - ``clk_dsp`` copy of a station's registers, the receiving side of the
        transfers
+   * - ``ubc_start_monitor``
+     - top
+     - counts the subchannel starts of stream 0 and sets the sticky
+       ``START_BOUND`` flag when the stream breaks the start bound
    * - ``ubc_tap``
      - top
      - TAP: IDCODE, BYPASS, BIST control and status
@@ -421,6 +425,8 @@ were left in four slots until the write-back register takes them (see
 "Leaf state pipeline"), which covers every stream within the bound with no
 stall. Beyond it the oldest waiting state can be lost, and the rate is still
 kept and nothing locks up. Whole symbols start one subchannel in 32 cycles.
+A break of the bound is recorded in ``START_BOUND`` (see "Start-bound
+monitor").
 
 A subchannel that never started (the restart came in place of its
 subcarrier 0) has no grant read and no effect.
@@ -463,3 +469,89 @@ joined in metal. Every net leaving the pair passes a clamp-low AND gate on
 ``VDD_AON`` in the south strip below the partition's pin zone, enabled by
 ``pair_iso`` from ``ubc_pair_ctrl``; the pair's inputs need no clamp. The
 sequence that switches the pair is in :doc:`interface`.
+
+Start-bound monitor
+-------------------
+
+The start bound of "Short subchannels and restarted symbols" is a
+requirement on the FFT block, and in release 1.3 nothing showed whether the
+stream kept to it. Release 1.4 adds ``ubc_start_monitor`` to the top. It
+watches the starts of stream 0 and sets the sticky flag ``START_BOUND``
+(``STATUS`` bit 11) when five of them fall within 12 consecutive cycles. The
+monitor is added as an ECO on the routed top of release 1.3, so the
+partition, the datapath, every port and every other register stay as they
+were. Its RTL change is ``eco/rtl.patch``, which make applies to a copy of
+the sources.
+
+A start is the ``port_first`` event of ``ubc_sample_in``: the subcarrier of
+stream 0 in the port register sits at position 0 of a subchannel, because it
+carries ``sym_start`` or because it follows a full subchannel. The same
+event starts a grant read, but only while a frame plays. The monitor takes
+the event itself rather than the read, so starts count whether or not a
+frame plays and a grant word is read.
+
+Operation
+~~~~~~~~~
+
+We keep the starts of the last 11 cycles in a shift register (``history``,
+the latest in bit 0) and count its ones. A start in a cycle in which the
+count is already ``LIMIT`` (4) or more is the fifth within ``WINDOW`` (12)
+consecutive cycles, and the flag register is set at the edge that ends that
+cycle. For example, starts in cycles 0, 3, 6, 9 and 11 set the flag at the
+end of cycle 11. Starts in cycles 0, 3, 6, 9 and 12 do not, because in cycle
+12 the history covers cycles 1 to 11 and holds three starts.
+
+The flag stays set until a clear, and a set wins over a clear in the same
+cycle. The clear is bit 11 of the ``clk_dsp`` copy of ``FLAG_CLEAR``, taken
+in the one cycle that follows each load of that register, the same cycle in
+which bits 1 to 4 clear their flags. ``rst_dsp_n``, through the
+top's reset synchronizer, clears the flag and the history. The monitor
+counts in ``four_branch`` and ``two_branch`` alike. In ``scan_shift`` its
+registers hold scan data and the flag is not specified, so it is only
+meaningful after ``rst_dsp_n``.
+
+The monitor is 12 flip-flops (11 of history and the flag) and the gates of
+the count and the compare, on ``clk_dsp`` and ``VDD_AON``. It is placed
+in the south strip, near the sample port registers and the top's
+configuration copy. Its
+flip-flops join the clock tree at leaf buffers with spare fanout, or at new
+leaf buffers on the parent net, so that no clock net drives more than 8
+loads, and they join a ``clk_dsp`` scan chain of the top.
+
+Path to the ring
+~~~~~~~~~~~~~~~~
+
+The flag reaches ``STATUS`` through the top's existing status crossing, and
+its clear comes through the existing configuration crossing. Three
+flip-flops join these crossings, each clocked by the gated clock of its own
+handshake, so that none of them samples a bus while it changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 32 22
+
+   * - flip-flop
+     - instance
+     - clock
+     - reset
+   * - bit 11 of the ``clk_dsp`` copy of ``FLAG_CLEAR``
+     - ``u_cfg_sink``
+     - gated clock of the transfer of that register (``clk_dsp``)
+     - ``rst_dsp_n``, to 0
+   * - bit 42 of the ``clk_dsp`` status snapshot
+     - ``u_cfg_sink``
+     - gated clock of the snapshot handshake (``clk_dsp``)
+     - none, like the rest of the snapshot
+   * - bit 42 of the station's snapshot
+     - ``u_ring4``
+     - gated clock of the station's snapshot (``clk_ring``)
+     - ``rst_ring_n``, to 0
+
+The status word is 43 bits wide in release 1.4 (``STATUS_WIDTH`` 43 in the
+top's ``ubc_cfg_sink`` and ``ubc_ring_node``), with the flag in bit 42 above
+the 42 bits of release 1.3. The station's read mux returns bit 42 of its
+snapshot as ``STATUS`` bit 11, and 0 while the copy is incomplete, like the
+other flags. Release 1.3 synthesis removed bit 11 of the ``FLAG_CLEAR``
+copy because nothing read it, so the ECO puts it back. The two ``clk_dsp``
+flip-flops join a ``clk_dsp`` chain of the top, and the station's bit joins
+a ``clk_ring`` chain, so no chain crosses a clock domain.
