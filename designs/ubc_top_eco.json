@@ -1,0 +1,102 @@
+{
+  "top": "ubc_top",
+  "files": [
+    "build/eco/src/rtl/ubc_sync.v",
+    "build/eco/src/rtl/ubc_reset_sync.v",
+    "build/eco/src/rtl/ubc_clock_gate.v",
+    "build/eco/src/rtl/ubc_sram_256x48.v",
+    "build/eco/src/rtl/ubc_sram_64x64.v",
+    "build/eco/src/rtl/ubc_mbist.v",
+    "build/eco/src/rtl/ubc_cfg_sink.v",
+    "build/eco/src/rtl/ubc_branch_in.v",
+    "build/eco/src/rtl/ubc_state_engine.v",
+    "build/eco/src/rtl/ubc_coef_store.v",
+    "build/eco/src/rtl/ubc_pilot_est.v",
+    "build/eco/src/rtl/ubc_equalizer.v",
+    "build/eco/src/rtl/ubc_phase_loop.v",
+    "build/eco/src/rtl/ubc_branch.v",
+    "build/eco/src/rtl/ubc_sram_256x64.v",
+    "build/eco/src/rtl/ubc_sample_in.v",
+    "build/eco/src/rtl/ubc_grant_loader.v",
+    "build/eco/src/rtl/ubc_burst_seq.v",
+    "build/eco/src/rtl/ubc_reciprocal.v",
+    "build/eco/src/rtl/ubc_combiner.v",
+    "build/eco/src/rtl/ubc_pair_ctrl.v",
+    "build/eco/src/rtl/ubc_clamp.v",
+    "build/eco/src/rtl/ubc_ring_node.v",
+    "build/eco/src/rtl/ubc_tap.v",
+    "build/eco/src/rtl/ubc_start_monitor.v",
+    "build/eco/src/rtl/ubc_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ubc_tb",
+    "files": [
+      "build/eco/src/tb/ubc_ref_model.sv",
+      "build/eco/src/tb/ubc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=ring_stopped",
+      "+test=pair +then=mode_phases",
+      "+test=leaf_patterns +then=short_symbols",
+      "+test=backpressure",
+      "+test=first_symbol",
+      "+test=underrun +then=hazards",
+      "+test=misaligned",
+      "+test=bist +bist_resets",
+      "+test=review_a",
+      "+test=review_b"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/ubc_ref_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "ubc_branch"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ubc_top/config.mk",
+    "sdc": [
+      "constraints/ubc_top.four_branch.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
