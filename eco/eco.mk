@@ -118,3 +118,9 @@ eco-bench: $(ECO_SRC)/patched
 
 eco-bench-mutants: $(ECO_SRC)/patched
 	signoff run signoff/ubc_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ubc_top_eco.bench
+
+# Picture of the top after the ECO
+.PHONY: eco-pictures
+eco-pictures: $(ECO_RESULTS)/6_final.gds
+	PICTURE_DEF=$(abspath $(ECO_RESULTS))/6_final.def PICTURE_OUT=doc/images/top_eco_routed.png \
+	  PICTURE_LEFS="$(TOP_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_top/picture.tcl
