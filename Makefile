@@ -153,6 +153,8 @@ check: $(BRANCH_RESULTS)/3_place.def
 ci:
 	$(MAKE) bench-mutants
 	$(MAKE) bench-bound-bad
+	$(MAKE) eco-bench-mutants
+	$(MAKE) eco-bench-bad
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -271,6 +273,7 @@ include scripts/checks.mk
 include tb/netlist.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/bench.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/ubc_branch $(BUILD)/ubc_top $(BUILD)/equivalence $(BUILD)/signoff

@@ -124,3 +124,15 @@ eco-bench-mutants: $(ECO_SRC)/patched
 eco-pictures: $(ECO_RESULTS)/6_final.gds
 	PICTURE_DEF=$(abspath $(ECO_RESULTS))/6_final.def PICTURE_OUT=doc/images/top_eco_routed.png \
 	  PICTURE_LEFS="$(TOP_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/ubc_top/picture.tcl
+
+# Instances of the routed design after the ECO, four partitions and the top
+.PHONY: eco-instance-count
+eco-instance-count: $(ECO_RESULTS)/6_final.gds
+	python3 scripts/instance_count.py --partition-def $(BRANCH_RESULTS)/6_final.def --top-def $(ECO_RESULTS)/6_final.def
+
+# The project's checks on the top after the ECO, from the sign-off runs
+# that make signoff leaves
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) -k $(ECO_CHECK_VARIABLES) $(LAYOUT_CHECKS)
+	$(MAKE) -k -j 4 -O $(ECO_CHECK_VARIABLES) $(RUN_CHECKS)
