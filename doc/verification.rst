@@ -440,6 +440,88 @@ run by ``make ci``, applies ``tests/cases/bench_start_bound.patch``, which
 brings the bound case's groups 11 cycles apart, and must see the run fail
 with "stimulus out of bounds".
 
+Start-bound monitor (release 1.4)
+---------------------------------
+
+The bench of release 1.4 is ``eco/tb.patch`` on ``tb/``, which make
+applies to a copy under ``build/eco/src`` with the RTL patch. The
+reference model counts the starts of stream 0 in a 12-cycle window and
+holds ``START_BOUND``, which ``rst_dsp_n`` clears with the history. Every
+``STATUS`` read compares bit 11 with the model, and every run and every
+chained test ends with a read of ``STATUS`` in which the copy is complete
+and bit 11 equals the model, which is 0 in every run that keeps to the
+bound. Sign-off takes twelve runs at most, so the eight monitor tests are
+chained onto six existing runs, and ``+then=`` takes a list.
+
+The bench cannot see inside the design. In the cases where the exact cycle
+of the set matters, stream 1 drops the subcarrier of the fifth start, which
+sets ``ALIGN_ERROR`` in the same cycle, and every read must then show bit 11
+equal to bit 2. The start-bound check of the stimulus is off inside the
+monitor tests alone and on again at each restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - test (run it follows)
+     - what it checks
+     - review row
+   * - ``start_bound_idle`` (``misaligned``)
+     - five starts in 12 cycles with no frame since reset, in five layouts
+       and four phases, then after the frames have run out with the
+       co-start. The other bits stay steady, bit 11 rises once, never
+       before the fifth start, and reads 1 in every read sent more than 16
+       ``clk_ring`` cycles after it
+     - E4
+   * - ``start_bound_five`` (``misaligned``)
+     - the same layouts with a frame playing
+     -
+   * - ``start_bound_four`` (``misaligned``)
+     - four starts in 12, five spread over 13, a start every third cycle and
+       groups of four every 12 cycles, with and without a frame: bit 11
+       stays 0
+     -
+   * - ``start_bound_snapshot`` (``review_a``)
+     - the fifth start swept over 72 ``clk_dsp`` cycles against the polling
+       ``clk_ring`` edge: bit 11 equals bit 2 in every read
+     - E1
+   * - ``start_bound_clear`` (``review_b``)
+     - ``FLAG_CLEAR`` bit 11 alone clears the flag and leaves bits 1 to 4,
+       bits 1 to 4 leave bit 11, and 0x0804 swept over 64 leads across the
+       fifth start clears both flags or neither
+     -
+   * - ``start_bound_dsp_reset`` (``first_symbol``)
+     - ``STATUS`` reads 0x0001 during ``rst_dsp_n`` with the flag set, a ring
+       read in the first ``clk_ring`` cycle after it, four starts before a
+       reset and one after leave the flag 0
+     -
+   * - ``start_bound_ring_reset`` (``ring_stopped``)
+     - ``rst_ring_n`` alone in traffic: the flag survives and shows again
+     -
+   * - ``start_bound_pair`` (``backpressure``)
+     - the pair off and on with the flag set and clear, and the bound in
+       ``two_branch``
+     -
+
+``make eco-bench-bad``, run by ``make ci``, applies each of 15 bad copies
+in ``tests/cases`` (``eco_monitor_*.patch`` and ``bench_start_bound.patch``)
+to the patched sources and must see its named run fail with the expected
+message: windows of 11 and 13 cycles, every subcarrier counted, starts
+counted only while a frame plays, the flag set a cycle late, a clear that
+wins over a set, bits 3 and 11 of ``FLAG_CLEAR`` crossed, the station taking
+the live flag, the history kept through ``rst_dsp_n``, bit 11 shown while the
+copy is incomplete, ``rst_ring_n`` or the pair clearing the flag, and the
+stimulus bound broken outside the monitor tests.
+
+Not covered by these tests: the exact cycle of the set with no frame since
+reset (no branch joins the mask, so only the timing of the reads bounds
+it), a read of ``STATUS`` while only ``rst_ring_n`` keeps the copy
+incomplete, and ``scan_shift``, where nothing is specified. The clocking and
+scan of the three crossing flip-flops are for sign-off's crossings check and
+the scan shift simulation. The sweep that meets the cycle in which a clear
+and a set fall together depends on the clock phases of the run, so a later
+change of the RTL could move it off that cycle.
+
 Cases once kept out of the bench
 --------------------------------
 
