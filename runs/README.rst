@@ -359,3 +359,13 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 1,005,386 / 5,676,496 die
      - signoff-clean-5.rst
+   * - eco-start-bound, the start-bound monitor as an ECO on the routed top of release 1.3
+     - 6227ede
+     - GDS of the top after the ECO, trial sign-off without DRC and LVS
+     - +0.527 (top; new paths +3.06)
+     - 0
+     - +0.102 (fast; new paths +0.15)
+     - 8 after the first incremental pass, rerouted
+     - 0 (router)
+     - 5,676,496 die, 67 cells added, 5 removed
+     - eco-start-bound.rst
