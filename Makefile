@@ -20,7 +20,7 @@ TOP_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
 BRANCH_UNITS = ubc_branch_in ubc_state_engine ubc_coef_store ubc_pilot_est ubc_equalizer \
   ubc_phase_loop ubc_mbist ubc_cfg_sink
 TOP_UNITS = ubc_sample_in ubc_grant_loader ubc_burst_seq ubc_combiner ubc_pair_ctrl ubc_clamp \
-  ubc_ring_node ubc_tap ubc_mbist
+  ubc_ring_node ubc_tap ubc_mbist ubc_start_monitor
 
 # Trial sizes of the partition, such as make synth BRANCH_PARAMETERS=SMOOTH_TAPS=5.
 # What the top builds is the default of rtl/ubc_branch.v.
@@ -153,8 +153,7 @@ check: $(BRANCH_RESULTS)/3_place.def
 ci:
 	$(MAKE) bench-mutants
 	$(MAKE) bench-bound-bad
-	$(MAKE) eco-bench-mutants
-	$(MAKE) eco-bench-bad
+	$(MAKE) monitor-bench-bad
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -242,14 +241,11 @@ pictures: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 instance-count: $(BRANCH_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	python3 scripts/instance_count.py --partition-def $(BRANCH_RESULTS)/6_final.def --top-def $(TOP_RESULTS)/6_final.def
 
-# Sign-off of the partition and of the top after the ECO of release 1.4,
-# the project's own checks on the same layouts and the hand-off views. The
-# routed top of release 1.3 is rebuilt as the ECO's start; its own sign-off
-# is release 1.3's and is not repeated. The partition's run starts while
-# the top is laid out, the checks that read only the layouts run beside the
-# top's run, and those that read a sign-off run's netlist, extraction or IR
-# come after it. Every step runs even when an earlier one fails, and the
-# target fails if any did.
+# Sign-off of both levels, the project's own checks on the same layouts and
+# the hand-off views. The partition's run starts while the top is laid out,
+# the checks that read only the layouts run beside the top's run, and those
+# that read a sign-off run's netlist, extraction or IR come after it. Every
+# step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 LAYOUT_CHECKS = check-top-floorplan check-grid-taps check-grid-taps-bad check-antenna check-antenna-bad netlist-checks netlist-bist-faults \
   bist-faults bist-faults-bad top-check-cases
@@ -258,12 +254,12 @@ RUN_CHECKS = check-flat-timing check-clock-tree check-ir checks-bad handoff powe
 signoff: $(BRANCH_VIEWS)/ubc_branch_slow.lib
 	mkdir -p $(BUILD)/logs
 	status=0; \
-	$(MAKE) eco-layout > $(BUILD)/logs/top_layout.log 2>&1 & top_layout=$$!; \
+	$(MAKE) $(TOP_RESULTS)/6_final.def > $(BUILD)/logs/top_layout.log 2>&1 & top_layout=$$!; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/ubc_branch.toml --record --out $(BUILD)/signoff/ubc_branch || status=1; \
 	wait $$top_layout || { tail -n 30 $(BUILD)/logs/top_layout.log; exit 1; }; \
-	$(MAKE) -k $(ECO_CHECK_VARIABLES) $(LAYOUT_CHECKS) > $(BUILD)/logs/layout_checks.log 2>&1 & layout_checks=$$!; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/ubc_top_eco.toml --record --out $(BUILD)/signoff/ubc_top || status=1; \
-	$(MAKE) -k -j 4 -O $(ECO_CHECK_VARIABLES) $(RUN_CHECKS) || status=1; \
+	$(MAKE) -k $(LAYOUT_CHECKS) > $(BUILD)/logs/layout_checks.log 2>&1 & layout_checks=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/ubc_top.toml --record --out $(BUILD)/signoff/ubc_top || status=1; \
+	$(MAKE) -k -j 4 -O $(RUN_CHECKS) || status=1; \
 	wait $$layout_checks || status=1; \
 	cat $(BUILD)/logs/layout_checks.log; \
 	exit $$status
@@ -272,8 +268,7 @@ signoff: $(BRANCH_VIEWS)/ubc_branch_slow.lib
 include scripts/checks.mk
 include tb/netlist.mk
 include scripts/handoff.mk
-include eco/eco.mk
-include eco/bench.mk
+include tb/monitor_bad.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/ubc_branch $(BUILD)/ubc_top $(BUILD)/equivalence $(BUILD)/signoff

@@ -25,6 +25,7 @@
     "rtl/ubc_clamp.v",
     "rtl/ubc_ring_node.v",
     "rtl/ubc_tap.v",
+    "rtl/ubc_start_monitor.v",
     "rtl/ubc_top.v"
   ],
   "inc": [],
@@ -63,16 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=ring_stopped",
+      "+test=ring_stopped +then=start_bound_ring_reset",
       "+test=pair +then=mode_phases",
       "+test=leaf_patterns +then=short_symbols",
-      "+test=backpressure",
-      "+test=first_symbol",
+      "+test=backpressure +then=start_bound_pair",
+      "+test=first_symbol +then=start_bound_dsp_reset",
       "+test=underrun +then=hazards",
-      "+test=misaligned",
+      "+test=misaligned +then=start_bound_idle,start_bound_five,start_bound_four",
       "+test=bist +bist_resets",
-      "+test=review_a",
-      "+test=review_b"
+      "+test=review_a +then=start_bound_snapshot",
+      "+test=review_b +then=start_bound_clear"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,7 +9,8 @@ module ubc_cfg_sink #(
   parameter REGS = 2,
   parameter [16*REGS-1:0] DEFAULTS = {16'h7FF0, 16'h6462},
   parameter ADDR_WIDTH = (REGS > 2) ? 2 : 1,
-  parameter SNAPSHOT = 0
+  parameter SNAPSHOT = 0,
+  parameter STATUS_WIDTH = 42
 ) (
   input                   clk,
   input                   rst_n,
@@ -24,10 +25,10 @@ module ubc_cfg_sink #(
   // snapshot side, used by the top's copy only
   /* verilator lint_off UNUSEDSIGNAL */
   input                   st_req,
-  input  [41:0]           status_in,
+  input  [STATUS_WIDTH-1:0] status_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output                  st_ack,
-  output [41:0]           st_data
+  output [STATUS_WIDTH-1:0] st_data
 );
 
 // request and register select
@@ -106,7 +107,7 @@ generate
     wire       snap_req_sync;
     wire       snap_clk;
     reg        ack;
-    reg [41:0] data;
+    reg [STATUS_WIDTH-1:0] data;
 
     ubc_sync u_snap_sync (
       .clk   (clk),
@@ -138,7 +139,7 @@ generate
     assign st_data = data;
   end else begin : no_snapshot
     assign st_ack = 1'b0;
-    assign st_data = 42'd0;
+    assign st_data = {STATUS_WIDTH{1'b0}};
   end
 endgenerate
 

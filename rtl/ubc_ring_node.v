@@ -11,7 +11,8 @@ module ubc_ring_node #(
   parameter [16*REGS-1:0] DEFAULTS = {16'h7FF0, 16'h6462},
   parameter [REGS-1:0] WRITE_ONLY = {REGS{1'b0}},
   parameter TOP = 0,
-  parameter ADDR_WIDTH = (REGS > 2) ? 2 : 1
+  parameter ADDR_WIDTH = (REGS > 2) ? 2 : 1,
+  parameter STATUS_WIDTH = 42
 ) (
   input                       clk,
   input                       rst_n,
@@ -33,7 +34,7 @@ module ubc_ring_node #(
   output                      st_req,
   /* verilator lint_off UNUSEDSIGNAL */
   input                       st_ack,
-  input      [41:0]           st_data,
+  input      [STATUS_WIDTH-1:0] st_data,
   input                       pair_off,
   /* verilator lint_on UNUSEDSIGNAL */
   output                      ring_pair_off
@@ -188,7 +189,7 @@ generate
     wire       pair_off_sync;
     wire       snap_ack_sync;
     wire       snap_clk;
-    reg [41:0] snap;
+    reg [STATUS_WIDTH-1:0] snap;
     reg        request;
     reg        pair_off_q;
 
@@ -215,7 +216,7 @@ generate
 
     always @(posedge snap_clk or negedge rst_n) begin
       if (!rst_n)
-        snap <= 42'd0;
+        snap <= {STATUS_WIDTH{1'b0}};
       else
         snap <= st_data;
     end
@@ -237,9 +238,13 @@ generate
 
     // The snapshot stops while clk_dsp is in reset, so an incomplete copy
     // shows the reset values instead of the last snapshot.
-    wire [41:0] shown = incomplete ? 42'd0 : snap;
+    wire [STATUS_WIDTH-1:0] shown = incomplete ? {STATUS_WIDTH{1'b0}} : snap;
+    // Bit 42 of the snapshot, where there is one, is STATUS bit 11.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] shown_wide = {{(64-STATUS_WIDTH){1'b0}}, shown};
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign status_words[15:0] = {5'b00000, shown[9:0], incomplete};
+    assign status_words[15:0] = {4'b0000, shown_wide[42], shown[9:0], incomplete};
     assign status_words[31:16] = shown[25:10];
     assign status_words[47:32] = shown[41:26];
   end else begin : branch_status_word

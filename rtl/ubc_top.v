@@ -83,8 +83,8 @@ module ubc_top (
     wire        top_cfg_ack;
     wire        status_req;
     wire        status_ack;
-    wire [41:0] status_data;
-    wire [41:0] status;
+    wire [42:0] status_data;
+    wire [42:0] status;
 
     wire        pair_on = cfg_regs[0];
     wire [15:0] power_floor = cfg_regs[31:16];
@@ -93,11 +93,13 @@ module ubc_top (
     wire        align_clear = flag_write & cfg_regs[34];
     wire        drop_clear = flag_write & cfg_regs[35];
     wire        grant_error_clear = flag_write & cfg_regs[36];
+    wire        start_bound_clear = flag_write & cfg_regs[43];
 
     ubc_cfg_sink #(
         .REGS(3),
         .DEFAULTS(48'h0000_0001_0000),
-        .SNAPSHOT(1)
+        .SNAPSHOT(1),
+        .STATUS_WIDTH(43)
     ) u_cfg_sink (
         .clk(clk_dsp),
         .rst_n(rst_dsp_sync_n),
@@ -548,7 +550,21 @@ module ubc_top (
         .drop_count(drop_count)
     );
 
-    assign status = {frame_count, drop_count, playing, combine_mask, pair_off, grant_error, drop, align_error, underrun};
+    // Start bound of the sample stream: STATUS bit 11, FLAG_CLEAR bit 11
+    wire start_bound;
+
+    ubc_start_monitor #(
+        .WINDOW(12),
+        .LIMIT(4)
+    ) u_start_monitor (
+        .clk(clk_dsp),
+        .rst_n(rst_dsp_sync_n),
+        .start(port_first),
+        .clear(start_bound_clear),
+        .flag(start_bound)
+    );
+
+    assign status = {start_bound, frame_count, drop_count, playing, combine_mask, pair_off, grant_error, drop, align_error, underrun};
 
     // Ring, top station first
     wire [7:0] ring4_data;
@@ -571,7 +587,8 @@ module ubc_top (
         .REGS(3),
         .DEFAULTS(48'h0000_0001_0000),
         .WRITE_ONLY(3'b100),
-        .TOP(1)
+        .TOP(1),
+        .STATUS_WIDTH(43)
     ) u_ring4 (
         .clk(clk_ring),
         .rst_n(rst_ring_sync_n),

@@ -590,6 +590,11 @@ package ubc_ref_pkg;
 
   localparam int MAX_INSTANCES = 512;
 
+  // Subchannel starts of stream 0: at most four in any 12 consecutive cycles,
+  // and the fifth sets START_BOUND
+  localparam int START_WINDOW = 12;
+  localparam int STARTS_ALLOWED = 4;
+
   function automatic bit same_config(loop_config_t a, loop_config_t b);
     return a.kp == b.kp && a.ki == b.ki && a.kgr == b.kgr && a.kge == b.kge &&
            a.freeze == b.freeze && a.err_limit == b.err_limit;
@@ -641,6 +646,11 @@ package ubc_ref_pkg;
     ubc_word expected [$];
     int words_generated;
 
+    // Start-bound monitor
+    longint start_cycles [$];
+    int window_starts;
+    bit start_bound;
+
     function new();
       grants = new;
       instance_total = 0;
@@ -663,6 +673,8 @@ package ubc_ref_pkg;
       words_generated = 0;
       idle_run = 0;
       last_traffic_cycle = -1000;
+      window_starts = 0;
+      start_bound = 0;
     endfunction
 
     // Instances
@@ -830,6 +842,9 @@ package ubc_ref_pkg;
       grants.reset();
       in_symbol = 0;
       expected.delete();
+      start_cycles.delete();
+      window_starts = 0;
+      start_bound = 0;
       pending.delete();
       power_floor = ring_power_floor;
       for (int b = 0; b < BRANCHES; b++) begin
@@ -897,6 +912,7 @@ package ubc_ref_pkg;
       subchannel = position / SUBCHANNEL_LENGTH;
       offset = position % SUBCHANNEL_LENGTH;
       if (offset == 0) begin
+        count_start();
         apply_due();
         grants.entry(subchannel, entry_leaf, entry_burst, entry_guard);
         spawn_candidates();
@@ -909,6 +925,16 @@ package ubc_ref_pkg;
             check_quiet(instance_branch[live_list[k]], instance_created[live_list[k]]);
         end
       end
+    endfunction
+
+    // A start counts whether or not a frame plays
+    function void count_start();
+      while (start_cycles.size() > 0 && start_cycles[0] <= cycle - START_WINDOW)
+        void'(start_cycles.pop_front());
+      start_cycles.push_back(cycle);
+      window_starts = start_cycles.size();
+      if (window_starts > STARTS_ALLOWED)
+        start_bound = 1;
     endfunction
 
     function void process(int x_i [BRANCHES], int x_q [BRANCHES]);
