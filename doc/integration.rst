@@ -228,8 +228,7 @@ rule is in :doc:`interface`, "Sample stream", and :doc:`specification`,
 Every port is registered at the pin with no logic in between, except
 ``out_ready``, which drives the load enable of the two-entry skid stage at
 the output registers. ``out_valid`` never depends on ``out_ready`` in the
-same cycle, and the loader still takes a grant word offered in the cycle
-after ``grant_ready`` falls.
+same cycle.
 
 Start-bound flag
 ----------------

@@ -182,7 +182,9 @@ flight. The pair's outputs pass a clamp in the top.
      - acknowledge of the transfer
    * - ``ret_i[15:0]``, ``ret_q[15:0]``, ``ret_power[15:0]``, ``ret_valid``
      - out
-     - weighted symbol and channel power, to the combiner
+     - weighted symbol and channel power, to the combiner. ``ret_valid`` is
+       set 24 cycles after each subcarrier of a non-guard subchannel enters
+       the input register, and low otherwise
    * - ``init_done``
      - out
      - the branch is ready to join the combiner mask
@@ -206,8 +208,10 @@ subchannel ``n / 32`` at position ``n % 32``; positions 0, 4, ..., 28 are
 pilots. A ``sym_start`` in the middle of a symbol ends that symbol and starts
 a new one. Valid subcarriers after subcarrier 511 and before the next
 ``sym_start``, and valid subcarriers before the first ``sym_start`` after
-reset, are outside any symbol: they are treated as guard and set the sticky
-``ALIGN_ERROR`` flag (the first case does; the start after reset does not).
+reset, are outside any symbol: they are treated as guard (nothing is sent and
+no update is made), but they start no subchannel, so a leaf's sequence goes on
+across them. Those of the first case also set the sticky ``ALIGN_ERROR`` flag,
+and those before the first ``sym_start`` after reset do not.
 
 The four streams must be aligned. The top compares ``valid`` and
 ``sym_start`` of every stream in the combiner mask with those of stream 0 in
@@ -223,6 +227,8 @@ previous subcarrier, and cuts the subchannel in progress short. The
 subcarriers of a cut subchannel are sent and its pilots update the leaf's
 state as in a full subchannel, and its coefficient is written back only if
 its pilot 28 arrived. The same holds for a symbol that ends by an idle gap.
+A valid subcarrier that follows 64 or more idle cycles is outside the symbol,
+and one that follows 63 or fewer continues it.
 At most four subchannels may start, counting subchannel 0 of every symbol
 and every subchannel that follows a full one, in any 12 consecutive
 ``clk_dsp`` cycles. Beyond that a leaf's phase, rate and gain can be lost,
@@ -250,22 +256,24 @@ Entry e of a word is bits ``8e + 7`` to ``8e``:
    * - 7
      - guard: no leaf, nothing is sent
 
-A word is taken in a cycle with ``grant_valid`` and ``grant_ready`` both
-high. ``grant_ready`` is a register; the loader has a two-entry skid, so a
-word offered in the cycle after ``grant_ready`` falls is still taken. The
-word with ``grant_last`` ends a frame. A frame is accepted only when
-``grant_last`` comes on its 256th word. Otherwise (``grant_last`` early, or a
-256th word without it) every word up to and including the next
-``grant_last`` is discarded, the sticky ``GRANT_ERROR`` flag is set, and the
-next frame starts at address 0. A discarded frame never plays. Words that
-follow a reset are counted from address 0, so the tail of a frame cut by a
-reset is always shorter than 256 words and is discarded. A frame is ready in
-the cycle after its last word is written, so a ``sym_start`` in the same
-cycle as that word does not start it.
+A word is taken in a cycle with ``grant_valid`` and ``grant_ready`` both high.
+``grant_ready`` is a register, and the loader's two-entry skid holds the words
+taken before it falls. A word offered while ``grant_ready`` is low is not
+taken and stays on offer until it is. The word with ``grant_last`` ends a
+frame. A frame is accepted only when ``grant_last`` comes on its 256th word.
+Otherwise (``grant_last`` early, or a 256th word without it) every word up to
+and including the next ``grant_last`` is discarded, the sticky ``GRANT_ERROR``
+flag is set, and the next frame starts at address 0. A discarded frame never
+plays. Words that follow a reset are counted from address 0, so the tail of a
+frame cut by a reset is always shorter than 256 words and is discarded. A
+frame whose last word is taken in cycle n is ready for a ``sym_start`` at the
+sample port in cycle n + 2 or later. A ``sym_start`` in cycle n or n + 1 does
+not start it.
 
 The loader writes only a free buffer. With both buffers holding frames
-(one playing, one ready), ``grant_ready`` stays low until the playing frame
-has ended. Frames may be sent back to back at one word per cycle.
+(one playing, one ready), the loader takes at most two words of the next
+frame into its skid, and ``grant_ready`` is low while it holds them, until the
+playing frame has ended. Frames may be sent back to back at one word per cycle.
 
 Frame playback
 --------------
@@ -319,7 +327,8 @@ with the pair off.
 
 A frame is four bytes in four consecutive cycles with ``ring_in_valid`` high;
 a cycle with valid low ends a frame, and an incomplete frame is passed on but
-ignored by every station.
+ignored by every station. Frames may follow one another with no idle cycle,
+and every four valid bytes in a row are a frame.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +369,9 @@ end of ``rst_ring_n``. While the copy reports itself incomplete
 register has been loaded since that reset) the station repeats the full
 reload. A write and the transfer of the same register may overlap: the
 transfer in flight completes with the old value and a new transfer follows,
-so the copy always ends with the last value written.
+so the copy always ends with the last value written. Bits of a read-write
+(rw) register that hold no field are stored and read back as written, and
+have no effect.
 
 The cycle at which a new value takes effect is set by the synchronizers and
 is not tied to the sample stream. A change of ``LOOP_GAIN`` or ``LOOP_CTRL``
@@ -542,6 +553,11 @@ every subcarrier of a symbol is combined with one mask, and the clamps close
 only after the last subcarrier combined with the pair has left the
 combiner's input register.
 
+A request that changes back before its sequence has finished does not cancel
+it. After ``PAIR_ON`` 0 and then 1, the pair leaves the mask, is isolated and
+reset, so it loses its state, and then comes on again at once.
+``ring_pair_off`` and ``PAIR_OFF`` need not rise.
+
 No symbol is in progress when no valid subcarrier has entered the top's
 sample port for 64 cycles and the branch and combiner pipelines hold no
 valid subcarrier. A symbol that stops in the middle is then over; when its
@@ -559,11 +575,16 @@ the board must cut ``VDD_SW`` only while ``PAIR_ON`` is 0 and
 the host restores ``VDD_SW`` before it writes ``PAIR_ON`` = 1. It crosses to
 ``clk_ring`` through a synchronizer, so it falls two to three ``clk_ring``
 cycles after ``pair_rst`` is released, and possibly after ``pair_iso``.
+``ring_pair_off`` is low during ``rst_ring_n`` and follows the pair again from
+the third ``clk_ring`` edge after the reset ends.
 
 A branch raises ``init_done`` when its sweep is over, its configuration copy
 is complete, and the first subchannel boundary after a ``sym_start`` has
-loaded its active state from its own SRAM. A branch joins the mask only after
-that, so branches 0 and 1 likewise join at a symbol boundary after reset.
+loaded its active state from its own SRAM. Until its sweep is over, its
+configuration copy is complete and it has seen a ``sym_start``, a branch
+treats every subchannel whose state fetch (edge 4) falls in that time as
+guard. A branch joins the mask only after ``init_done``, so branches 0 and 1
+likewise join at a symbol boundary after reset.
 
 Test access port
 ----------------
@@ -590,8 +611,8 @@ Shift registers shift toward bit 0 and take ``tap_tdi`` into their top bit.
      - 32 bits, 0x10B0C001 (version 1, part 0x0B0C, no manufacturer code)
    * - 0010
      - ``BIST_CTRL``
-     - 1 bit, written at Update-DR: 1 runs memory BIST in both levels, 0
-       ends it
+     - 1 bit, captures its present value, written at Update-DR: 1 runs
+       memory BIST in both levels, 0 ends it
    * - 0011
      - ``BIST_STATUS``
      - 10 bits, read: bit 0 top done, 1 top fail, then done and fail of

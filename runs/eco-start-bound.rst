@@ -21,10 +21,7 @@ runs the ECO in four stages, each saved as a database under
    final checks, and the GDS merge.
 
 The figures below are from the ECO's first complete run in the
-development build, on the scripts of commit 6227ede. The clean run of that
-commit made the same plan, the same list of rerouted nets and the same DEF
-(compared from ``DIEAREA`` on), and its sign-off figures are in
-``signoff-clean-6.rst``.
+development build, on the scripts of commit 6227ede.
 
 The patch
 ---------
@@ -138,7 +135,7 @@ Frozen check and targets
      - at most 180
      - 146
 
-The targets were set from the patch before the clean run: 67 cells of the
+The targets were set from the patch before the ECO's first run: 67 cells of the
 plan and up to 13 hold cells, the 5 dead gates, no start cell moved, and
 the 121 rerouted nets with the neighbours that the router rips up. The check
 does not count fill and decap cells, so the 214 decap cells taken out for
