@@ -362,16 +362,17 @@ Registers
 
 Configuration registers live on ``clk_ring`` in the stations. The ``clk_dsp``
 copy of each is loaded by a four-phase request and acknowledge handshake, one
-register per transfer, with the data held by the station. A station sends a
-register after every write to it, and sends all of its registers after the
-end of ``rst_ring_n``. While the copy reports itself incomplete
-(``COPY_INCOMPLETE``, set by the copy's reset and cleared only when every
-register has been loaded since that reset) the station repeats the full
-reload. A write and the transfer of the same register may overlap: the
-transfer in flight completes with the old value and a new transfer follows,
-so the copy always ends with the last value written. Bits of a read-write
-(rw) register that hold no field are stored and read back as written, and
-have no effect.
+register per transfer, with the data held by the station. A ring reset leaves
+the held data as it is, so a transfer that the reset cuts short loads the
+value that was sent. A station sends a register after every write to it, and
+sends all of its registers after the end of ``rst_ring_n``. While the copy
+reports itself incomplete (``COPY_INCOMPLETE``, set by the copy's reset and
+cleared only when every register has been loaded since that reset) the station
+repeats the full reload. A write and the transfer of the same register may
+overlap: the transfer in flight completes with the old value and a new
+transfer follows, so the copy always ends with the last value written. Bits of
+a read-write (rw) register that hold no field are stored and read back as
+written, and have no effect.
 
 The cycle at which a new value takes effect is set by the synchronizers and
 is not tied to the sample stream. A change of ``LOOP_GAIN`` or ``LOOP_CTRL``
@@ -432,12 +433,14 @@ Top station (station 4)
      -
      - frames accepted since reset, modulo 2^16
 
-A sticky flag that is set and cleared in the same ``clk_dsp`` cycle stays
-set. ``rst_dsp_n`` clears the flags and counters. The station reads them from
-a snapshot that the status handshake refreshes every few ``clk_ring`` cycles.
+A sticky flag that is set and cleared in the same ``clk_dsp`` cycle stays set.
+``rst_dsp_n`` clears the flags and counters. The station reads them from a
+snapshot that the status handshake refreshes every few ``clk_ring`` cycles.
 The handshake stops while ``clk_dsp`` is in reset, so while the top copy is
 incomplete ``STATUS`` reads ``COPY_INCOMPLETE`` alone, and ``DROP_COUNT`` and
-``FRAME_COUNT`` read 0.
+``FRAME_COUNT`` read 0. The handshake goes on through ``rst_ring_n``, so the
+age of at most 16 ``clk_ring`` cycles holds from the first cycle after that
+reset as well.
 
 ``START_BOUND`` shows that the sample stream broke the start bound of
 "Sample stream". A start is a position-0 event of stream 0 at the sample

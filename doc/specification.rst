@@ -452,10 +452,15 @@ and the fast corner. ``clk_ring`` feeds the ring stations and the TAP only; it
 never enters a partition.
 
 Each clock domain has its own reset synchronizer (``ubc_reset_sync``),
-bypassed by ``test_mode``. Configuration crosses from ``clk_ring`` to
-``clk_dsp`` by the four-phase handshake of :doc:`interface`, through two-flop
-synchronizers, with the data held stable by the ring side. Status crosses
-back through synchronizers and the same kind of handshake. BIST requests and
+bypassed by ``test_mode``. ``rst_dsp_n`` has a second one on ``clk_ring``
+(``u_status_reset``), which resets the stations' status mirrors alone, so
+that they go on through ``rst_ring_n``. Configuration crosses from
+``clk_ring`` to ``clk_dsp`` by the four-phase handshake of :doc:`interface`,
+through two-flop synchronizers, with the data held stable by the ring side.
+The station's hold register (``cfg_addr``, ``cfg_data``) has no reset, so a
+ring reset that cuts a transfer short leaves the word that the copy may still
+be loading. Status crosses back through synchronizers and the same kind of
+handshake. BIST requests and
 results cross through synchronizers as levels. Every crossing is bounded by
 ``set_max_delay`` of one ``clk_dsp`` period with ``-ignore_clock_latency``
 and ``set_false_path -hold``.
@@ -511,12 +516,9 @@ registers hold scan data and the flag is not specified, so it is only
 meaningful after ``rst_dsp_n``.
 
 The monitor is 12 flip-flops (11 of history and the flag) and the gates of
-the count and the compare, on ``clk_dsp`` and ``VDD_AON``. It is placed
-in the south strip, near the sample port registers and the top's
-configuration copy. Its
-flip-flops join the clock tree at leaf buffers with spare fanout, or at new
-leaf buffers on the parent net, so that no clock net drives more than 8
-loads, and they join a ``clk_dsp`` scan chain of the top.
+the count and the compare, on ``clk_dsp`` and ``VDD_AON``, laid out with
+the rest of the top. Its flip-flops are on the ``clk_dsp`` tree and in a
+``clk_dsp`` scan chain of the top.
 
 Path to the ring
 ~~~~~~~~~~~~~~~~
@@ -545,13 +547,12 @@ handshake, so that none of them samples a bus while it changes:
    * - bit 42 of the station's snapshot
      - ``u_ring4``
      - gated clock of the station's snapshot (``clk_ring``)
-     - ``rst_ring_n``, to 0
+     - none, like the rest of the station's snapshot
 
-The status word is 43 bits wide in release 1.4 (``STATUS_WIDTH`` 43 in the
-top's ``ubc_cfg_sink`` and ``ubc_ring_node``), with the flag in bit 42 above
-the 42 bits of release 1.3. The station's read mux returns bit 42 of its
-snapshot as ``STATUS`` bit 11, and 0 while the copy is incomplete, like the
-other flags. Release 1.3 synthesis removed bit 11 of the ``FLAG_CLEAR``
-copy because nothing read it, so the ECO puts it back. The two ``clk_dsp``
-flip-flops join a ``clk_dsp`` chain of the top, and the station's bit joins
-a ``clk_ring`` chain, so no chain crosses a clock domain.
+The status word of the top is 43 bits wide (``STATUS_WIDTH`` 43 in the
+top's ``ubc_cfg_sink`` and ``ubc_ring_node``), with the flag in bit 42; the
+partition's copies keep the default of 42. The station's read mux returns
+bit 42 of its snapshot as ``STATUS`` bit 11, and 0 while the copy is
+incomplete, like the other flags. Like every register of the top, the three
+flip-flops are in scan chains of their own clock, so no chain crosses a
+clock domain.

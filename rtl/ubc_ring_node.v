@@ -16,6 +16,7 @@ module ubc_ring_node #(
 ) (
   input                       clk,
   input                       rst_n,
+  input                       status_rst_n,
   input                       scan_en,
   input      [7:0]            ring_in_data,
   input                       ring_in_valid,
@@ -193,44 +194,54 @@ generate
     reg        request;
     reg        pair_off_q;
 
-    ubc_sync #(.WIDTH(2)) u_flag_sync (
+    // The status mirror runs on through rst_ring_n, so a read in the
+    // first cycle after the reset gets a recent snapshot. Only the clk_dsp
+    // reset, released on clk, restarts its handshake.
+    ubc_sync u_flag_sync (
       .clk   (clk),
       .rst_n (rst_n),
-      .d     ({pair_off, cfg_complete}),
-      .q     ({pair_off_sync, complete_sync})
+      .d     (pair_off),
+      .q     (pair_off_sync)
+    );
+
+    ubc_sync u_complete_sync (
+      .clk   (clk),
+      .rst_n (status_rst_n),
+      .d     (cfg_complete),
+      .q     (complete_sync)
     );
 
     ubc_sync u_snap_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (status_rst_n),
       .d     (st_ack),
       .q     (snap_ack_sync)
     );
 
     ubc_clock_gate u_snap_gate (
       .clk         (clk),
-      .enable      ((request & snap_ack_sync) | in_reset),
+      .enable      (request & snap_ack_sync),
       .test_enable (scan_en),
       .gclk        (snap_clk)
     );
 
-    always @(posedge snap_clk or negedge rst_n) begin
-      if (!rst_n)
-        snap <= {STATUS_WIDTH{1'b0}};
-      else
-        snap <= st_data;
-    end
+    always @(posedge snap_clk)
+      snap <= st_data;
 
     // The request follows the inverted acknowledge, so a new snapshot is
     // asked for as soon as the last one has finished.
-    always @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always @(posedge clk or negedge status_rst_n) begin
+      if (!status_rst_n)
         request <= 1'b0;
-        pair_off_q <= 1'b0;
-      end else begin
+      else
         request <= ~snap_ack_sync;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        pair_off_q <= 1'b0;
+      else
         pair_off_q <= pair_off_sync;
-      end
     end
 
     assign st_req = request;
@@ -252,7 +263,7 @@ generate
 
     ubc_sync #(.WIDTH(4)) u_flag_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (status_rst_n),
       .d     ({branch_status, cfg_complete}),
       .q     ({status_sync, complete_sync})
     );
@@ -338,23 +349,20 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // transfer hold register
+// No reset: a ring reset can fall while the copy is still taking the word
+// of a transfer, so the word stays until the next transfer starts.
 wire hold_clk;
 
 ubc_clock_gate u_hold_gate (
   .clk         (clk),
-  .enable      (start | in_reset),
+  .enable      (start),
   .test_enable (scan_en),
   .gclk        (hold_clk)
 );
 
-always @(posedge hold_clk or negedge rst_n) begin
-  if (!rst_n) begin
-    cfg_addr <= {ADDR_WIDTH{1'b0}};
-    cfg_data <= 16'h0000;
-  end else begin
-    cfg_addr <= pick_index;
-    cfg_data <= pick_value;
-  end
+always @(posedge hold_clk) begin
+  cfg_addr <= pick_index;
+  cfg_data <= pick_value;
 end
 
 endmodule

@@ -70,6 +70,16 @@ module ubc_top (
         .rst_n_out(rst_ring_sync_n)
     );
 
+    // The stations' status mirrors restart with the clk_dsp side only
+    wire rst_status_sync_n;
+
+    ubc_reset_sync u_status_reset (
+        .clk(clk_ring),
+        .rst_n_in(rst_dsp_n),
+        .test_mode(test_mode),
+        .rst_n_out(rst_status_sync_n)
+    );
+
     // Top configuration copy and status
     // Only some bits of the three registers carry fields.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -592,6 +602,7 @@ module ubc_top (
     ) u_ring4 (
         .clk(clk_ring),
         .rst_n(rst_ring_sync_n),
+        .status_rst_n(rst_status_sync_n),
         .scan_en(scan_en),
         .ring_in_data(ring_in_data),
         .ring_in_valid(ring_in_valid),
@@ -615,6 +626,7 @@ module ubc_top (
     ) u_ring0 (
         .clk(clk_ring),
         .rst_n(rst_ring_sync_n),
+        .status_rst_n(rst_status_sync_n),
         .scan_en(scan_en),
         .ring_in_data(ring4_data),
         .ring_in_valid(ring4_valid),
@@ -638,6 +650,7 @@ module ubc_top (
     ) u_ring1 (
         .clk(clk_ring),
         .rst_n(rst_ring_sync_n),
+        .status_rst_n(rst_status_sync_n),
         .scan_en(scan_en),
         .ring_in_data(ring0_data),
         .ring_in_valid(ring0_valid),
@@ -661,6 +674,7 @@ module ubc_top (
     ) u_ring2 (
         .clk(clk_ring),
         .rst_n(rst_ring_sync_n),
+        .status_rst_n(rst_status_sync_n),
         .scan_en(scan_en),
         .ring_in_data(ring1_data),
         .ring_in_valid(ring1_valid),
@@ -684,6 +698,7 @@ module ubc_top (
     ) u_ring3 (
         .clk(clk_ring),
         .rst_n(rst_ring_sync_n),
+        .status_rst_n(rst_status_sync_n),
         .scan_en(scan_en),
         .ring_in_data(ring2_data),
         .ring_in_valid(ring2_valid),

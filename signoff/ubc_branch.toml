@@ -116,7 +116,7 @@ reason = "request of the four-phase configuration transfer from the branch's rin
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_addr", "cfg_data"]
-reason = "held by the ring station from request to acknowledge, and loaded on the synchronized request"
+reason = "held by the ring station's hold register, which no reset clears, from the request until the station's next transfer starts; loaded on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"

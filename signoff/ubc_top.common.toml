@@ -73,13 +73,13 @@ reason = "each partition releases its rst_n through its own reset synchronizer"
 scheme = "other"
 from = ["u_ring*.cfg_req", "u_ring*.cfg_addr", "u_ring*.cfg_data", "u_tap.bist_run"]
 to = ["u_branch*.cfg_req", "u_branch*.cfg_addr", "u_branch*.cfg_data", "u_branch*.bist_run"]
-reason = "synchronized inside the partition, where cfg_addr and cfg_data are held until the acknowledge"
+reason = "synchronized inside the partition; cfg_addr and cfg_data stay in the station's hold register, which no reset clears, until its next transfer starts"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_dsp_n", "rst_ring_n"]
 modes = ["four_branch", "two_branch"]
-reason = "each reset is asserted asynchronously and released by its own domain's reset synchronizer"
+reason = "each reset is asserted asynchronously and released by a reset synchronizer on the clock of the registers it resets (rst_dsp_n also by u_status_reset on clk_ring, for the stations' status mirrors)"
 
 [[crossing]]
 scheme = "other"
@@ -113,7 +113,7 @@ reason = "acknowledge and status levels into the two-flop synchronizers of the r
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring*.cfg_addr", "u_ring*.cfg_data"]
-reason = "held by the station from request to acknowledge, and loaded into the top's copy on the synchronized request"
+reason = "held by the station's hold register, which no reset clears, from the request until the station's next transfer starts; loaded into the top's copy on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
