@@ -369,3 +369,13 @@ its record in this folder. Figures are at the slow corner
      - 0 (router)
      - 5,676,496 die, 67 cells added, 5 removed
      - eco-start-bound.rst
+   * - signoff-clean-6, make signoff on a clean clone of release 1.4 (ECO), locked limits compared
+     - 6227ede
+     - GDS and full sign-off of the partition and of the top after the ECO, checks, hand-off views
+     - +0.658 / +0.527
+     - 0
+     - +0.078 / +0.102 (fast)
+     - 0
+     - 0
+     - 1,005,386 / 5,676,496 die
+     - signoff-clean-6.rst
