@@ -290,10 +290,11 @@ store's path from write-back to read, nor the equalizer's arithmetic.
 Start-bound monitor
 -------------------
 
-The start-bound monitor of release 1.4 is an ECO on the routed top of
-release 1.3. The findings below are on its plan: the flag's crossings, the
-clock tree and scan, the ECO's frozen check, and a stream with no frame
-playing.
+The start-bound monitor was first added in release 1.4 as an ECO on the
+routed top of release 1.3, and from release 1.5 the top is laid out again
+with it from the RTL. The findings below are on the ECO's plan: the flag's
+crossings, the clock tree and scan, the ECO's frozen check, and a stream
+with no frame playing. E2 and E3 belong to the ECO alone.
 
 .. list-table:: Review of the start-bound monitor
    :header-rows: 1
@@ -315,10 +316,10 @@ playing.
      - All three bits: the ``FLAG_CLEAR`` copy, the ``clk_dsp`` status
        snapshot and the station's snapshot, each clocked by the gated clock
        of its own handshake and scanned in a chain of its own clock domain.
-     - the crossings check of ``signoff/ubc_top_eco.toml``, ``make
-       scan-top`` on the ECO's top (scan shift through every chain of its
-       netlist), and ``start_bound_snapshot`` of the patched bench (the flag
-       set in the cycles around a snapshot)
+     - the crossings check of ``signoff/ubc_top.toml``, ``make
+       scan-top`` (scan shift through every chain of the top's netlist),
+       and ``start_bound_snapshot`` of the bench (the flag set in the cycles
+       around a snapshot)
    * - E2
      - The top's tree has at most 8 sinks per clock leaf and the fanout
        limit is 8, so 12 new flip-flops on one nearby leaf give it 13 to 20
@@ -345,8 +346,8 @@ playing.
      - low
      - A start is stream 0's ``port_first`` at the sample input, whether or
        not a frame plays.
-     - ``start_bound_idle`` of the patched bench (five starts in 12 cycles
-       with no frame playing)
+     - ``start_bound_idle`` of the bench (five starts in 12 cycles with no
+       frame playing)
 
 The results of these checks and bench cases are in the run records of
-release 1.4 in ``runs/``.
+releases 1.4 and 1.5 in ``runs/``.

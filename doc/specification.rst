@@ -483,10 +483,8 @@ requirement on the FFT block, and in release 1.3 nothing showed whether the
 stream kept to it. Release 1.4 adds ``ubc_start_monitor`` to the top. It
 watches the starts of stream 0 and sets the sticky flag ``START_BOUND``
 (``STATUS`` bit 11) when five of them fall within 12 consecutive cycles. The
-monitor is added as an ECO on the routed top of release 1.3, so the
 partition, the datapath, every port and every other register stay as they
-were. Its RTL change is ``eco/rtl.patch``, which make applies to a copy of
-the sources.
+were.
 
 A start is the ``port_first`` event of ``ubc_sample_in``: the subcarrier of
 stream 0 in the port register sits at position 0 of a subchannel, because it

@@ -440,12 +440,10 @@ run by ``make ci``, applies ``tests/cases/bench_start_bound.patch``, which
 brings the bound case's groups 11 cycles apart, and must see the run fail
 with "stimulus out of bounds".
 
-Start-bound monitor (release 1.4)
----------------------------------
+Start-bound monitor
+-------------------
 
-The bench of release 1.4 is ``eco/tb.patch`` on ``tb/``, which make
-applies to a copy under ``build/eco/src`` with the RTL patch. The
-reference model counts the starts of stream 0 in a 12-cycle window and
+The reference model counts the starts of stream 0 in a 12-cycle window and
 holds ``START_BOUND``, which ``rst_dsp_n`` clears with the history. Every
 ``STATUS`` read compares bit 11 with the model, and every run and every
 chained test ends with a read of ``STATUS`` in which the copy is complete
@@ -503,15 +501,16 @@ monitor tests alone and on again at each restart.
        ``two_branch``
      -
 
-``make eco-bench-bad``, run by ``make ci``, applies each of 15 bad copies
-in ``tests/cases`` (``eco_monitor_*.patch`` and ``bench_start_bound.patch``)
-to the patched sources and must see its named run fail with the expected
-message: windows of 11 and 13 cycles, every subcarrier counted, starts
-counted only while a frame plays, the flag set a cycle late, a clear that
-wins over a set, bits 3 and 11 of ``FLAG_CLEAR`` crossed, the station taking
-the live flag, the history kept through ``rst_dsp_n``, bit 11 shown while the
-copy is incomplete, ``rst_ring_n`` or the pair clearing the flag, and the
-stimulus bound broken outside the monitor tests.
+``make monitor-bench-bad``, run by ``make ci``, applies each of the 13 bad
+copies in ``tests/cases`` (``eco_monitor_*.patch``, one of them on two runs)
+to a copy of the sources and must see its named run fail with the expected
+message, as ``make bench-bound-bad`` does with ``bench_start_bound.patch``.
+The bad copies are windows of 11 and 13 cycles, every subcarrier counted,
+starts counted only while a frame plays, the flag set a cycle late, a clear
+that wins over a set, bits 3 and 11 of ``FLAG_CLEAR`` crossed, the station
+taking the live flag, the history kept through ``rst_dsp_n``, bit 11 shown
+while the copy is incomplete, ``rst_ring_n`` or the pair clearing the flag,
+and the stimulus bound broken outside the monitor tests.
 
 Not covered by these tests: the exact cycle of the set with no frame since
 reset (no branch joins the mask, so only the timing of the reads bounds
