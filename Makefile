@@ -154,6 +154,7 @@ ci:
 	$(MAKE) bench-mutants
 	$(MAKE) bench-bound-bad
 	$(MAKE) monitor-bench-bad
+	$(MAKE) ring-reset-bad
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -268,7 +269,7 @@ signoff: $(BRANCH_VIEWS)/ubc_branch_slow.lib
 include scripts/checks.mk
 include tb/netlist.mk
 include scripts/handoff.mk
-include tb/monitor_bad.mk
+include tb/bench_bad.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/ubc_branch $(BUILD)/ubc_top $(BUILD)/equivalence $(BUILD)/signoff

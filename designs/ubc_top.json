@@ -63,7 +63,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets +then=ring_reset_transfer,ring_reset_reads",
       "+test=ring_stopped +then=start_bound_ring_reset",
       "+test=pair +then=mode_phases",
       "+test=leaf_patterns +then=short_symbols",

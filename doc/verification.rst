@@ -270,9 +270,10 @@ for the three that follow another.
        ``COPY_INCOMPLETE``), ``grant_ready`` held low after ``rst_dsp_n``,
        flags and counters cleared, the pair taken off by the ring reset, the
        TAP reset by ``rst_ring_n``. Two ring bytes offered at the two edges
-       before the ring's synchronizer releases must not come out
+       before the ring's synchronizer releases must not come out.
+       Chained: ``ring_reset_transfer`` and ``ring_reset_reads`` (below)
      - R2, R6
-     - 33,523
+     - 107,000 with the chained tests
    * - ``ring_stopped``
      - ``clk_dsp`` stopped while guard plays; two writes each of
        ``POWER_FLOOR``, ``LOOP_GAIN`` of branch 0 and ``LOOP_CTRL`` of branch 1;
@@ -432,6 +433,39 @@ for the three that follow another.
 The twelve runs, with ``bist_resets``, ``short_symbols``, ``mode_phases``
 and ``hazards`` chained into four of them, take about 367,000 cycles
 together.
+
+Two tests chained onto ``resets`` cover a ring reset in the middle of the
+ring's work. ``ring_reset_transfer`` writes branch 0's ``LOOP_CTRL`` with
+the value it holds while frames play, and lets ``rst_ring_n`` fall at 54
+points 0.5 ns apart across the copy's request synchronizer (from 5.75 ns
+before the first ``clk_dsp`` edge after the request to 20.75 ns after it),
+three times inside that window with a reset of 40 ``clk_ring`` cycles, and
+at 29 points 20 ns apart over the whole transfer. The output is compared
+with the model throughout, and a failed step is named by its offset. Then,
+with the streams idle, a new value of ``LOOP_GAIN``, ``LOOP_CTRL`` or
+``POWER_FLOOR`` is in transfer when the reset falls (36 points 10 ns apart),
+and traffic afterwards must show the defaults that the reset sent.
+``ring_reset_reads`` reads ``STATUS``, ``DROP_COUNT`` and ``FRAME_COUNT`` of
+station 4 and branch 0's ``STATUS`` in the first and second ``clk_ring``
+cycle after a reset of two cycles, and in the first cycle after a long
+reset in which a grant frame is taken, so that ``FRAME_COUNT`` changes
+during it. The bench keeps the status it expects in every ``clk_ring``
+cycle, and each read of station 4 must equal one of the values of the last
+16 cycles, with one cycle more allowed on either side because the model
+runs a few ``clk_dsp`` cycles ahead of the status registers.
+
+``make ring-reset-bad``, run by ``make ci``, applies four bad copies of
+``rtl/ubc_ring_node.v`` in ``tests/cases`` (``ring_reset_*.patch``): the
+hold register cleared by the ring reset, the station's snapshot cleared by
+it, the snapshot handshake stopped by it, and a branch station that reads 0
+for 15 cycles after it. Each must fail its test with the expected message.
+The first two are the faults that these tests were written for. The bench
+places the fine steps from the request's latency in ``clk_ring`` edges after
+the frame (5 at station 4, one more for each station behind it), which it
+cannot see inside the design; if that latency changes, only the 20 ns steps
+still cross the window. A copy of ``PAIR_CTRL`` zeroed by the reset looks
+the same as a correct one, since the reset asks the pair off anyway, so the
+top copy is checked through ``POWER_FLOOR`` alone.
 
 Every run also checks its own stimulus against the bound of
 :doc:`interface` ("Sample stream"): it fails when more than four subchannels

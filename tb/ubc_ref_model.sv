@@ -795,8 +795,14 @@ package ubc_ref_pkg;
       if (start >= 0 && value != power_floor)
         check_pipeline(start);
       ring_power_floor = value;
-      if (value == power_floor)
+      if (value == power_floor) begin
+        foreach (pending[k])
+          if (pending[k].target == 4) begin
+            pending.delete(k);
+            break;
+          end
         return;
+      end
       change.target = 4;
       change.loop = branch_config[0];
       change.power_floor = value;

@@ -106,9 +106,13 @@ module ubc_tb;
   ubc_random grant_random;
 
   int value_errors = 0;
+  // The first failure since a sequence cleared it, for its own report
+  string failure_text = "";
 
   function automatic void fail(string message);
     errors++;
+    if (failure_text == "")
+      failure_text = message;
     if (errors - value_errors <= 40)
       $display("ERROR %t cycle %0d: %s", $realtime, cycle, message);
   endfunction
@@ -117,6 +121,8 @@ module ubc_tb;
   function automatic void fail_value(string message);
     value_errors++;
     errors++;
+    if (failure_text == "")
+      failure_text = message;
     if (value_errors <= 12)
       $display("ERROR %t cycle %0d: %s", $realtime, cycle, message);
   endfunction
@@ -1452,6 +1458,27 @@ module ubc_tb;
     end
   endtask
 
+  // Frames in flight are lost in rst_ring_n
+  function automatic void ring_host_reset();
+    ring_frames.delete();
+    ring_result.delete();
+    ring_tx.delete();
+    ring_frames_done = ring_frame_counter;
+    ring_in_frame = 0;
+  endfunction
+
+  // The ring registers at their defaults, which the stations send again
+  function automatic void ring_registers_reset();
+    mirror_pair_ctrl = 0;
+    mirror_power_floor = POWER_FLOOR_DEFAULT;
+    model.schedule_floor(POWER_FLOOR_DEFAULT, cycle + SETTLE, cycle);
+    for (int b = 0; b < 4; b++) begin
+      mirror_loop_gain[b] = LOOP_GAIN_DEFAULT;
+      mirror_loop_ctrl[b] = LOOP_CTRL_DEFAULT;
+      model.schedule_branch(b, loop_config(LOOP_GAIN_DEFAULT, LOOP_CTRL_DEFAULT), cycle + SETTLE, cycle);
+    end
+  endfunction
+
   // rst_ring_n alone, with the frame given started in the first cycle after it
   int ring_reset_value;
 
@@ -1463,11 +1490,7 @@ module ubc_tb;
     #0.5;
     rst_ring_n = 0;
     repeat (4) @(posedge clk_ring);
-    ring_frames.delete();
-    ring_result.delete();
-    ring_tx.delete();
-    ring_frames_done = ring_frame_counter;
-    ring_in_frame = 0;
+    ring_host_reset();
     // Two bytes offered at the edges before the synchronizer releases are
     // not taken, so they never come out
     ring_tx.push_back({2'b11, 8'h48});
@@ -1477,14 +1500,7 @@ module ubc_tb;
     // The reset ends when its synchronizer releases, two edges after the pin
     repeat (2) @(posedge clk_ring);
     #0.5;
-    mirror_pair_ctrl = 0;
-    mirror_power_floor = POWER_FLOOR_DEFAULT;
-    model.schedule_floor(POWER_FLOOR_DEFAULT, cycle + SETTLE, cycle);
-    for (int b = 0; b < 4; b++) begin
-      mirror_loop_gain[b] = LOOP_GAIN_DEFAULT;
-      mirror_loop_ctrl[b] = LOOP_CTRL_DEFAULT;
-      model.schedule_branch(b, loop_config(LOOP_GAIN_DEFAULT, LOOP_CTRL_DEFAULT), cycle + SETTLE, cycle);
-    end
+    ring_registers_reset();
     set_target(3, cycle + 3000);
     if (op == 1) begin
       ring_write(station, address, data);
@@ -3604,6 +3620,360 @@ module ubc_tb;
     expect_running(15, "the pair on sets no START_BOUND");
   endtask
 
+  // rst_ring_n against a configuration transfer
+  // A station takes a write with its last byte and raises the request to its
+  // clk_dsp copy at the next edge. Counted from the edge at which the port
+  // register takes byte 0, that is edge 5 at the top station and one more for
+  // each station behind it. The number is what simulation shows. The checks
+  // hold for any latency, but the fine steps are placed by it.
+  localparam int REQUEST_EDGE_TOP = 5;
+  localparam int TRANSFER_HOLD = 8;
+  localparam int TRANSFER_SETTLE = 40;
+  localparam int TRANSFER_FRAMES = 6;
+  // Each rst_dsp_n after a failed step spends branch instances of the model
+  localparam int TRANSFER_RESYNCS = 48;
+
+  realtime dsp_rise_time = 0;
+
+  always @(posedge clk_dsp)
+    dsp_rise_time = $realtime;
+
+  function automatic int request_edge(int station);
+    return station == TOP ? REQUEST_EDGE_TOP : REQUEST_EDGE_TOP + 1 + station;
+  endfunction
+
+  // The first rising edge of the running clk_dsp after the time given
+  function automatic realtime next_dsp_edge(realtime after);
+    realtime rise;
+    rise = dsp_rise_time;
+    while (rise <= after)
+      rise = rise + period_ns;
+    return rise;
+  endfunction
+
+  int transfer_frame = 0;
+
+  // The MAC always has a frame to send, so that frames play throughout
+  function automatic void keep_frames_coming();
+    if (mac_busy || mac_jobs.size() > 0)
+      return;
+    queue_frame(transfer_frame);
+    transfer_frame = (transfer_frame + 1) % TRANSFER_FRAMES;
+  endfunction
+
+  task automatic ring_reset_at(realtime fall, int hold);
+    #(fall - $realtime);
+    rst_ring_n = 0;
+    ring_host_reset();
+    repeat (hold) @(posedge clk_ring);
+    #0.5;
+    rst_ring_n = 1;
+    repeat (2) @(posedge clk_ring);
+    #0.5;
+    ring_registers_reset();
+  endtask
+
+  int step_errors;
+  int steps_run = 0;
+  int steps_failed = 0;
+
+  // A write to a station, and rst_ring_n falling at the offset given from
+  // the request, or from the first clk_dsp edge after the request
+  task automatic reset_in_transfer(int station, int address, int data, realtime offset, bit from_dsp_edge,
+                                   int hold, output string step);
+    realtime request;
+    realtime sampled;
+    realtime fall;
+    ring_idle();
+    keep_frames_coming();
+    @(posedge clk_ring);
+    request = $realtime + 40.0 * (1 + request_edge(station));
+    sampled = next_dsp_edge(request);
+    fall = (from_dsp_edge ? sampled : request) + offset;
+    step = $sformatf("rst_ring_n fell %0.2f ns after the request of station %0d for register %h (%0.2f ns after the first clk_dsp edge after it), held %0d clk_ring cycles",
+                     fall - request, station, 8'(address), fall - sampled, hold);
+    #1;
+    step_errors = errors;
+    failure_text = "";
+    fork
+      ring_write(station, address, data);
+      ring_reset_at(fall, hold);
+    join
+  endtask
+
+  // A failed step names itself. The leaf states then differ from the
+  // model's, so rst_dsp_n starts the datapath again from its sweep.
+  task automatic end_step(string step, string what);
+    steps_run++;
+    if (errors == step_errors)
+      return;
+    steps_failed++;
+    errors++;
+    $display("ERROR %t cycle %0d: %s (%s): %0d checks failed, the first: %s", $realtime, cycle, step, what,
+             errors - step_errors - 1, failure_text);
+    if (steps_failed > TRANSFER_RESYNCS)
+      return;
+    queue_frame(transfer_frame);
+    dsp_reset(50.0);
+    wait_settled(12000, {what, ", again after rst_dsp_n"});
+    wait_symbols(1);
+  endtask
+
+  // The streams stop after a whole symbol and stay idle for longer than the
+  // pipeline, so that a transfer may change the copy
+  task automatic streams_quiet();
+    auto_symbols = 0;
+    while (plan_valid.size() > 0 || segments.size() > 0)
+      @(negedge clk_dsp);
+    wait_dsp(100);
+  endtask
+
+  // Branch 0 writes LOOP_CTRL with the value it holds, with traffic, while
+  // rst_ring_n falls at every point of the transfer, finely across the
+  // request's synchronizer. The output must stay exactly the model's with
+  // the default loop parameters. Then, with the streams idle, a new value of
+  // LOOP_GAIN, LOOP_CTRL or POWER_FLOOR is in transfer when the reset falls,
+  // and traffic afterwards must show the defaults that the reset sent.
+  task automatic run_ring_reset_transfer();
+    string step;
+    string what;
+    int quiet_station [3] = '{0, 0, TOP};
+    int quiet_address [3] = '{'h00, 'h01, 'h01};
+    int quiet_value [3] = '{'h1111, 'h7FF1, 'hFFFF};
+    symbol_length = 64;
+    for (int f = 0; f < TRANSFER_FRAMES; f++)
+      frame_random(f, 0, 127, 0, 11, 3, 0, 16);
+    auto_symbols = 1;
+    bring_up(0);
+    wait_dsp(int'(SETTLE));
+    keep_frames_coming();
+    keep_frames_coming();
+    wait_settled(12000, "before the resets in transfers");
+    wait_symbols(4);
+
+    // Fine steps across the synchronizer
+    what = "sweep across the request's synchronizer";
+    for (int k = 0; k < 54 && steps_failed <= TRANSFER_RESYNCS; k++) begin
+      reset_in_transfer(0, 'h01, LOOP_CTRL_DEFAULT, -5.75 + 0.5 * k, 1, TRANSFER_HOLD, step);
+      wait_ring(TRANSFER_SETTLE);
+      end_step(step, what);
+    end
+
+    // Long resets inside it
+    what = "long resets inside the request's synchronizer";
+    for (int k = 0; k < 3 && steps_failed <= TRANSFER_RESYNCS; k++) begin
+      reset_in_transfer(0, 'h01, LOOP_CTRL_DEFAULT, 1.25 + 5.5 * k, 1, 40, step);
+      wait_ring(TRANSFER_SETTLE);
+      end_step(step, what);
+    end
+
+    // Coarse steps over the whole transfer
+    what = "sweep across the whole transfer";
+    for (int k = 0; k < 29 && steps_failed <= TRANSFER_RESYNCS; k++) begin
+      reset_in_transfer(0, 'h01, LOOP_CTRL_DEFAULT, -237.5 + 20.0 * k, 0, TRANSFER_HOLD, step);
+      wait_ring(TRANSFER_SETTLE);
+      end_step(step, what);
+    end
+
+    // New values with the streams idle, each register every 30 ns
+    what = "new values in transfer with the streams idle";
+    for (int k = 0; k < 36 && steps_failed <= TRANSFER_RESYNCS; k++) begin
+      streams_quiet();
+      reset_in_transfer(quiet_station[k % 3], quiet_address[k % 3], quiet_value[k % 3], -17.5 + 10.0 * k, 0, 4, step);
+      wait_ring(TRANSFER_SETTLE);
+      auto_symbols = 1;
+      wait_symbols(4);
+      end_step(step, what);
+    end
+
+    if (steps_failed > TRANSFER_RESYNCS)
+      fail($sformatf("resets in transfers stopped after %0d failed steps", steps_failed));
+    note($sformatf("resets in transfers: %0d steps, %0d failed", steps_run, steps_failed));
+    expect_configuration("after the resets in transfers");
+    expect_running(3, "after the resets in transfers");
+  endtask
+
+  // Reads in the first cycles after rst_ring_n
+  // The status is kept in the clk_dsp domain, which rst_ring_n leaves
+  // running, so a read must return a value of the last 16 clk_ring cycles
+  // from the first cycle after the reset on. The bench keeps the status that
+  // it expects in each clk_ring cycle. It holds while the combiner mask is
+  // settled and the pair stays off or on.
+  localparam int HISTORY_CYCLES = 32;
+  // Station 4 takes the value read at the end of the third clk_ring cycle
+  // after the one in which byte 0 is at ring_in
+  localparam int READ_TAKEN_TOP = 3;
+
+  int history_status [HISTORY_CYCLES];
+  int history_drops [HISTORY_CYCLES];
+  int history_frames [HISTORY_CYCLES];
+
+  function automatic int expected_status();
+    return top_status(flag_underrun || model.grants.underrun, flag_align, flag_drop,
+                      flag_grant || model.grants.grant_error, target_mask == 3, target_mask,
+                      model.grants.playing != null) | (model.start_bound << 11);
+  endfunction
+
+  always @(negedge clk_ring) begin
+    history_status[ring_cycle % HISTORY_CYCLES] = expected_status();
+    history_drops[ring_cycle % HISTORY_CYCLES] = words_dropped > 65535 ? 65535 : words_dropped;
+    history_frames[ring_cycle % HISTORY_CYCLES] = model.grants.frame_count;
+  end
+
+  function automatic int history_value(int address, longint ring);
+    case (address)
+      'h10: return history_status[ring % HISTORY_CYCLES];
+      'h11: return history_drops[ring % HISTORY_CYCLES];
+      default: return history_frames[ring % HISTORY_CYCLES];
+    endcase
+  endfunction
+
+  // A value of station 4 read with byte 0 sent in the ring cycle given. The
+  // model runs a few clk_dsp cycles ahead of the status registers, so one
+  // cycle more is allowed on either side.
+  function automatic void check_recent(int address, int value, longint sent, string what);
+    longint taken;
+    int care;
+    string values;
+    int last;
+    taken = sent + READ_TAKEN_TOP;
+    care = address == 'h10 ? 'h0FFF : 'hFFFF;
+    values = "";
+    last = -1;
+    for (longint ring = taken - STATUS_AGE - 1; ring <= taken + 1; ring++) begin
+      int expected;
+      expected = history_value(address, ring);
+      if (((value ^ expected) & care) == 0)
+        return;
+      if (expected != last)
+        values = {values, values == "" ? "" : " ", $sformatf("%h", expected[15:0])};
+      last = expected;
+    end
+    fail($sformatf("%s: station 4 register %h reads %h, not a value of the last 16 clk_ring cycles (%s)",
+                   what, 8'(address), value[15:0], values));
+  endfunction
+
+  task automatic read_recent(int station, int address, string what);
+    int value;
+    longint sent;
+    sent = ring_cycle;
+    ring_read(station, address, value);
+    if (station == TOP)
+      check_recent(address, value, sent, what);
+    else if ((value & 'h000F) != 'h0002)
+      fail($sformatf("%s: station %0d register 10 reads %h, expected INIT_DONE alone", what, station, value[15:0]));
+  endtask
+
+  // Reads sent back to back, one every five cycles from the next falling edge
+  task automatic poll_recent(int address, int count, string what);
+    ring_frame_t frame;
+    longint first;
+    first = ring_cycle;
+    for (int k = 0; k < count; k++) begin
+      frame = ring_frame(2, TOP, address, 0, 4);
+      ring_frames.push_back(frame);
+      ring_frames_sent++;
+      for (int j = 0; j < 4; j++)
+        ring_tx.push_back({2'b01, frame.sent[j]});
+      ring_tx.push_back(10'h0);
+    end
+    for (int wait_count = 0; ring_result.size() < count; wait_count++) begin
+      @(negedge clk_ring);
+      if (wait_count == 60 + 5 * count) begin
+        fail($sformatf("%s: reads of register %h did not come back", what, 8'(address)));
+        ring_frames.delete();
+        ring_result.delete();
+        ring_frames_done = ring_frame_counter;
+        return;
+      end
+    end
+    for (int k = 0; k < count; k++) begin
+      frame = ring_result.pop_front();
+      check_recent(address, {frame.seen[2], frame.seen[3]}, first + 5 * k, $sformatf("%s, read %0d", what, k + 1));
+    end
+  endtask
+
+  int read_frame = 2;
+
+  // rst_ring_n for the cycles given, or with a frame taken in it for as long
+  // as the frame takes to load and 24 cycles more, so that FRAME_COUNT
+  // changes well before the reset ends. A read goes out in the cycle given
+  // after the end, the first being 1.
+  task automatic read_after_ring_reset(int station, int address, int start, int hold, bit take_frame, string what);
+    int frames;
+    ring_idle();
+    if (take_frame)
+      while (model.grants.buffers_full() || mac_busy || mac_jobs.size() > 0)
+        @(negedge clk_dsp);
+    @(posedge clk_ring);
+    #0.5;
+    rst_ring_n = 0;
+    ring_host_reset();
+    if (take_frame) begin
+      frames = model.grants.frame_count;
+      queue_frame(read_frame);
+      read_frame = read_frame == FRAMES - 1 ? 2 : read_frame + 1;
+      for (int k = 0; k < 200 && model.grants.frame_count == frames; k++)
+        @(posedge clk_ring);
+      if (model.grants.frame_count == frames)
+        fail($sformatf("bench: %s: no frame taken in 200 clk_ring cycles of rst_ring_n", what));
+      repeat (24) @(posedge clk_ring);
+    end else
+      repeat (hold) @(posedge clk_ring);
+    #0.5;
+    rst_ring_n = 1;
+    repeat (1 + start) @(posedge clk_ring);
+    #0.5;
+    ring_registers_reset();
+    read_recent(station, address, what);
+  endtask
+
+  // Reads of station 4's status words and of branch 0's STATUS in the first
+  // and second cycle after a reset of two cycles, and in the first after a
+  // long one, with two branches playing frames, DROP set and DROP_COUNT not 0
+  task automatic run_ring_reset_reads();
+    int stations [4] = '{TOP, TOP, TOP, 0};
+    int addresses [4] = '{'h10, 'h11, 'h12, 'h10};
+    string names [4] = '{"STATUS", "DROP_COUNT", "FRAME_COUNT", "branch 0 STATUS"};
+    symbol_length = 32;
+    for (int f = 0; f < FRAMES; f++)
+      frame_random(f, 0, 127, 0, 11, 3, 0, 16);
+    auto_symbols = 1;
+    bring_up(0);
+    wait_dsp(int'(SETTLE));
+    queue_frame(0);
+    queue_frame(1);
+    wait_settled(12000, "before the ring resets");
+    wait_symbols(8);
+
+    // DROP and DROP_COUNT from a stall
+    words_dropped = 0;
+    drop_mode = 1;
+    ready_mode = 2;
+    wait_dsp(80);
+    ready_mode = 0;
+    wait_symbols(6);
+    drop_mode = 0;
+    flag_drop = 1;
+    if (words_dropped == 0)
+      fail("bench: no subcarrier dropped by the stall");
+    expect_register(TOP, 'h11, words_dropped, 'hFFFF, "DROP_COUNT before the ring resets");
+    expect_running(3, "before the ring resets");
+
+    // Short and long resets for each register
+    foreach (addresses[r]) begin
+      for (int start = 1; start <= 2; start++)
+        read_after_ring_reset(stations[r], addresses[r], start, 2, 0,
+                              $sformatf("%s read in the %s cycle after a rst_ring_n of two cycles", names[r],
+                                        start == 1 ? "first" : "second"));
+      read_after_ring_reset(stations[r], addresses[r], 1, 0, 1,
+                            $sformatf("%s read in the first cycle after a long rst_ring_n with a frame taken in it", names[r]));
+      if (stations[r] == TOP)
+        poll_recent(addresses[r], 6, $sformatf("%s after the long rst_ring_n", names[r]));
+    end
+    expect_running(3, "after the ring resets");
+  endtask
+
   // Bench state back to power-up for a test that follows another one
   string then_name;
 
@@ -3821,6 +4191,8 @@ module ubc_tb;
       "start_bound_dsp_reset": run_start_bound_dsp_reset();
       "start_bound_ring_reset": run_start_bound_ring_reset();
       "start_bound_pair": run_start_bound_pair();
+      "ring_reset_transfer": run_ring_reset_transfer();
+      "ring_reset_reads": run_ring_reset_reads();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

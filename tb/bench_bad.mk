@@ -1,6 +1,6 @@
-# Bad copies of the sources for the start-bound checks of the bench. Each
-# copy takes one patch from tests/cases, and its run must fail with the
-# message given, or the target fails.
+# Bad copies of the sources for the start-bound and ring-reset checks of the
+# bench. Each copy takes one patch from tests/cases, and its run must fail
+# with the message given, or the target fails.
 
 MONITOR_BAD = $(BUILD)/monitor_bad
 
@@ -30,3 +30,10 @@ monitor-bench-bad:
 	$(call monitor_bad_case,incomplete_shown,tests/cases/eco_monitor_incomplete_shown.patch,+test=start_bound_dsp_reset,STATUS during rst_dsp_n with START_BOUND set)
 	$(call monitor_bad_case,ring_reset_clears,tests/cases/eco_monitor_ring_reset_clears.patch,+test=start_bound_ring_reset,START_BOUND not shown again)
 	$(call monitor_bad_case,pair_off_clears,tests/cases/eco_monitor_pair_off_clears.patch,+test=start_bound_pair,START_BOUND with the pair off)
+
+.PHONY: ring-reset-bad
+ring-reset-bad:
+	$(call monitor_bad_case,hold_cleared,tests/cases/ring_reset_hold_cleared.patch,+test=resets +then=ring_reset_transfer,request's synchronizer.: [1-9][0-9]* checks failed)
+	$(call monitor_bad_case,snapshot_cleared,tests/cases/ring_reset_snapshot_cleared.patch,+test=resets +then=ring_reset_reads,after a rst_ring_n of two cycles: station 4 register 1[0-2] reads 0000, not a value of the last 16)
+	$(call monitor_bad_case,mirror_stops,tests/cases/ring_reset_mirror_stops.patch,+test=resets +then=ring_reset_reads,FRAME_COUNT read in the first cycle after a long rst_ring_n.*not a value of the last 16)
+	$(call monitor_bad_case,branch_status_late,tests/cases/ring_reset_branch_status_late.patch,+test=resets +then=ring_reset_reads,station 0 register 10 reads 0000.*expected INIT_DONE alone)
