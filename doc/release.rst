@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Tonalite-UBC is the design of commit 6227ede: the
+start-bound monitor (``START_BOUND``, ``STATUS`` bit 11, cleared by
+``FLAG_CLEAR`` bit 11) added to the routed top of release 1.3 as an ECO,
+with the partition of release 1.3 unchanged. The RTL and bench changes were
+patches in ``eco/`` that make applied to a copy of the sources, and the
+ECO's scripts edited the routed database of 1.3 in stages
+(``runs/eco-start-bound.rst``). Its figures come from one ``make signoff``
+run on a clean clone of that commit with the locked limits compared
+(``runs/signoff-clean-6.rst``). The ECO's scripts and patches run at commit
+5954163; release 1.5 lays the top out again from the RTL and no longer uses
+them.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- ``ubc_start_monitor`` in the top: 12 flip-flops on ``clk_dsp``, the flag
+  set when stream 0 starts a fifth subchannel within 12 cycles.
+- The ECO added 67 cells (15 flip-flops, 50 gates and 2 buffers), removed 5
+  dead gates, moved no cell of 1.3 and rerouted 146 nets, against targets
+  of at most 80, 5, 0 and 180. The frozen check against the routed top of
+  1.3 passed, 7 of 7.
+
+Verdicts
+~~~~~~~~
+
+Neither level is signed off. Sign-off gives SIGNOFF OPEN at both levels,
+``ubc_branch`` with 28 checks passed and ``ubc_top`` after the ECO with 29
+passed, each open on the mutant bar (23 and 24 of 30), and the top also on
+``levels``, which follows the partition's verdict. DRC, LVS and every
+timing mode passed. Setup slack at the top stayed +0.527 ns and hold
++0.102 ns, and the monitor's new paths had +3.06 ns of setup at slow and
++0.15 ns of hold at fast (development build). Every project check passed
+in the same run.
+
 Release 1.3
 -----------
 
