@@ -379,3 +379,13 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 1,005,386 / 5,676,496 die
      - signoff-clean-6.rst
+   * - rtl-ring-reset, the ring stations kept through rst_ring_n, and the top laid out again from the RTL
+     - b393758, 3af6b8d
+     - bench before and after the fix; GDS of both levels, sign-off without DRC and mutants, project checks (development build)
+     - +0.658 / +0.736
+     - 0
+     - +0.078 / +0.072 (fast)
+     - 0
+     - 
+     - 1,005,386 / 5,676,496 die, 119,783 instances
+     - rtl-ring-reset.rst
