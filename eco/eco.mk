@@ -1,6 +1,8 @@
 # Release 1.4: the start-bound monitor as an ECO on the routed top of
 # release 1.3. The patches apply to a copy of rtl/ and tb/ under $(ECO),
 # which is synthesized, simulated and signed off in place of the sources.
+# The patches are already in rtl/ and tb/ from release 1.5, and the
+# Makefile no longer includes this file; the ECO runs at commit 5954163.
 
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
