@@ -1863,6 +1863,12 @@ module ubc_tb;
       expect_register(b, 'h10, 'h0002, 'h000F, "pair running in test_mode while asked off");
     expect_register(TOP, 'h10, top_status(0, 0, 0, 0, 0, 3, 1), 'h07DF, "top status in test_mode");
 
+    // rst_dsp_n with test_mode high until after it ends. pair_rst is off,
+    // so the pair is held by rst_dsp_n alone and must sweep again.
+    queue_frame(0);
+    dsp_reset(5000.0);
+    expect_pair_restart("rst_dsp_n ended in test_mode");
+
     // rst_dsp_n in test_mode resets the pair too. test_mode falls before
     // the reset ends, so the release goes through the synchronizers.
     queue_frame(2);
@@ -1880,6 +1886,94 @@ module ubc_tb;
     wait_settled(8000, "after rst_dsp_n in test_mode");
     wait_symbols(2);
     expect_running(3, "after rst_dsp_n in test_mode");
+  endtask
+
+  // STATUS of stations 2 and 3 from the first clk_ring cycle after a
+  // rst_dsp_n that test_mode kept pair_rst out of. Every read that reaches
+  // its station before the 256-cycle sweep can be over must show INIT_DONE
+  // clear, and the later ones must reach INIT_DONE alone without going back.
+  localparam int PAIR_POLLS = 8;
+
+  task automatic expect_pair_restart(string what);
+    ring_frame_t frame;
+    realtime released;
+    realtime sweep_end;
+    realtime reached;
+    int judged = 0;
+    int values [$];
+    int stations [$];
+    int latest [4] = '{0, 0, 'h0001, 'h0001};
+    int value;
+    int station;
+    string trace;
+
+    released = $realtime;
+    sweep_end = released + 256 * period_ns;
+    for (int k = 0; k < PAIR_POLLS; k++) begin
+      frame = ring_frame(2, 2 + k % 2, 'h10, 0, 4);
+      ring_frames.push_back(frame);
+      ring_frames_sent++;
+      for (int j = 0; j < 4; j++)
+        ring_tx.push_back({2'b01, frame.sent[j]});
+      ring_tx.push_back(10'h0);
+    end
+    for (int wait_count = 0; ring_result.size() < PAIR_POLLS; wait_count++) begin
+      @(negedge clk_ring);
+      if (wait_count == 60 + 5 * PAIR_POLLS) begin
+        fail($sformatf("%s: STATUS reads of the pair did not come back", what));
+        ring_frames.delete();
+        ring_result.delete();
+        ring_frames_done = ring_frame_counter;
+        return;
+      end
+    end
+
+    // Read k leaves within 5k + 1 cycles of the release, and its data bytes
+    // pass the station at most 2 + RING_LATENCY cycles after that
+    for (int k = 0; k < PAIR_POLLS; k++) begin
+      frame = ring_result.pop_front();
+      value = {frame.seen[2], frame.seen[3]};
+      values.push_back(value);
+      stations.push_back(2 + k % 2);
+      reached = released + (5 * k + 3 + RING_LATENCY) * 40.0;
+      if (reached < sweep_end) begin
+        judged++;
+        if (value[1])
+          fail($sformatf("%s: station %0d STATUS reads %h in read %0d, sent at most %0d clk_ring cycles after the reset, before the sweep can be over",
+                         what, 2 + k % 2, value[15:0], k + 1, 5 * k + 1));
+      end
+    end
+    if (judged < 4)
+      fail($sformatf("bench: only %0d pair reads pass their station before the sweep can be over", judged));
+
+    // Then until both show INIT_DONE alone
+    for (int attempt = 0; attempt < 40 && !(latest[2] == 'h0002 && latest[3] == 'h0002); attempt++)
+      for (station = 2; station < 4; station++) begin
+        ring_read(station, 'h10, value);
+        values.push_back(value);
+        stations.push_back(station);
+        latest[station] = value;
+      end
+
+    // COPY_INCOMPLETE may only clear and INIT_DONE may only rise
+    trace = "";
+    latest = '{0, 0, 'h0001, 'h0001};
+    for (int k = 0; k < values.size(); k++) begin
+      station = stations[k];
+      value = values[k];
+      trace = {trace, $sformatf(" %0d:%h", station, value[15:0])};
+      if ((value & 'hFFFC) != 0 || value == 'h0003)
+        fail($sformatf("%s: station %0d STATUS reads %h", what, station, value[15:0]));
+      if (value[0] && !latest[station][0])
+        fail($sformatf("%s: station %0d shows COPY_INCOMPLETE again after it had cleared", what, station));
+      if (!value[1] && latest[station][1])
+        fail($sformatf("%s: station %0d lost INIT_DONE with no reset", what, station));
+      latest[station] = value;
+    end
+    note($sformatf("%s, pair STATUS:%s", what, trace));
+    for (station = 2; station < 4; station++)
+      if (latest[station] != 'h0002)
+        fail($sformatf("%s: station %0d did not come back to INIT_DONE alone", what, station));
   endtask
 
   task automatic run_leaf_patterns();
