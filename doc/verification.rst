@@ -685,7 +685,16 @@ sign-off's own, with no other seed.
 The clean sign-off run of release 1.3 (commit 0721fea,
 ``runs/signoff-clean-5.rst``) drew the same mutants on the same RTL with the
 bench of the "slots" rows and gave the same figures at both levels, with
-the same survivors. Its figures are the release's.
+the same survivors.
+
+The top's RTL of release 1.5, with the start-bound monitor and the ring
+stations' fix, moved the top's draw again. The clean run of commit 3af6b8d
+(``runs/signoff-clean-7.rst``) caught 23 of 30 at the top and 18 of 20 in
+control, with survivor 21 new. The ``pair`` run's check of a ``rst_dsp_n``
+that ends in ``test_mode`` (commit aa04c94) catches it, and sign-off's
+bench, coverage and mutants on that bench give 24 of 30 and 18 of 20, lines
+98.6% and branches 95.5%. The partition's RTL and draw are unchanged, at 23
+of 30 and 18 of 20.
 
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
 twelve runs, taken with other jobs on the machine. The partition's count of
@@ -694,7 +703,8 @@ count of 20 leaves out one to five, or a hung one at the top, which counts
 as caught.
 
 Both levels still miss the bar of 26 for all modules, at 24 and 23 of 30,
-and meet the control bar. The table gives every survivor of the current
+and meet the control bar. The top's survivors of the current draw are 6,
+17, 18, 20, 23 and 25, and 98 and 107 in control. The table gives every survivor of the current
 draw, the caught mutants that the newest hazard cases were written for, the
 runs aimed at each and why it stays. The numbers are those of the current
 draw. Survivors that earlier draws also had keep their explanation.
@@ -767,12 +777,32 @@ draw. Survivors that earlier draws also had keep their explanation.
      - the sum and history registers load in every cycle instead of at
        pilots only. The raw estimate in front of them changes only at
        pilots, so they hold the same values whenever they are used
-   * - top 24
-     - the clamp of ``ret_power`` bit 14 of branch 2 stuck closed
+   * - top 21
+     - ``rst_dsp_n`` stuck at 1 in the pair's reset (``rst_dsp_n &
+       !pair_rst``)
+     - ``pair``
+     - caught. With ``test_mode`` still high when ``rst_dsp_n`` ends, the
+       pair must sweep again, so stations 2 and 3 read ``INIT_DONE`` clear
+       in the reads that reach them before the sweep can be over. The
+       mutant's pair was never reset and reads 0x0002 from the first read.
+       Reads during the reset cannot show this, because the stations'
+       status mirrors read 0x0001 while ``rst_dsp_n`` is low, and a
+       ``test_mode`` that falls before the reset ends lets pair control set
+       ``pair_rst``, which resets the mutant's pair too
+   * - top 25 (24 in the draw of release 1.3)
+     - the clamp of ``ret_power`` bit 14 of branch 2 stuck closed (bit 46
+       of ``u_clamp2``)
      - every run
      - ``ret_power`` never exceeds 8,192. The power term is at most 8,192
        and G never exceeds 16,384, since the gain law cannot raise a gain
        of 16,384 or less above 16,384 and the sweep starts it there
+   * - top 98 (control)
+     - ``take`` stuck at 1 in the register select of ``u_branch3``'s copy
+     - ``resets``, ``ring_stopped``, ``pair``, ``mode_phases``
+     - the same case as top 18. For the pair the copy also loads the held
+       word as soon as ``pair_rst`` is released, and ``COPY_INCOMPLETE``
+       may clear one transfer earlier after a reset. The instant a transfer
+       lands is left to the synchronizers
    * - top 107 (control), partition 95 (control)
      - the phase loop's ``active_leaf`` loaded in every cycle, not only at
        a load
