@@ -389,3 +389,13 @@ its record in this folder. Figures are at the slow corner
      - 
      - 1,005,386 / 5,676,496 die, 119,783 instances
      - rtl-ring-reset.rst
+   * - signoff-clean-7, make signoff on a clean clone of release 1.5, locked limits compared
+     - 3af6b8d
+     - GDS and full sign-off of both levels, checks, hand-off views
+     - +0.658 / +0.736
+     - 0
+     - +0.078 / +0.072 (fast)
+     - 0
+     - 0
+     - 1,005,386 / 5,676,496 die
+     - signoff-clean-7.rst

@@ -68,8 +68,9 @@ out again from the RTL with the monitor and the fix, by the layout scripts
 of release 1.3. The partition's
 RTL text changed only by the status width parameter of ``ubc_cfg_sink``,
 whose default keeps the partition as it was. Its synthesized netlist, DEF,
-GDS and views came out with the same SHA-256 as before the change, and its
-pictures byte for byte the same.
+LEF and Liberty views came out with the same SHA-256 as before the change,
+and its pictures byte for byte the same (in the clean run its GDS differed
+only in the date fields of its records).
 
 Figures of the development build of 3af6b8d, from the layout flow's
 reports, a sign-off run without DRC and mutants, and the project's checks:
