@@ -9,7 +9,7 @@ on its north edge. It holds four instances of the hardened partition
 on ``VDD_SW``, a supply that the board may cut.
 
 Every figure here comes from the clean ``make signoff`` run of commit
-0721fea, release 1.3 (``runs/signoff-clean-5.rst``), unless it names another
+3af6b8d, release 1.5 (``runs/signoff-clean-7.rst``), unless it names another
 run. Neither level is signed off (see "Open items").
 
 Views
@@ -62,8 +62,8 @@ uses Metal3 (M3).
 group     pins                             count  edge   position (um)                     layers
 ========  ===============================  =====  =====  ================================  ======
 clock     ``clk_dsp``                      1      west   y = 39.5                          M3
-samples   ``fft<b>_*``                     104    west   y = 111.7 to 339.4                M3
-control   ``clk_ring``, ``rst_*``,         35     south  x = 382.1 to 799.7                M2, M4
+samples   ``fft<b>_*``                     104    west   y = 60.5 to 291.5                 M3
+control   ``clk_ring``, ``rst_*``,         35     south  x = 383.0 to 799.7                M2, M4
           ``test_mode``, ``scan_en``,
           ``ring_*``, ``tap_*``,
           ``scan_*[19:16]``
@@ -106,10 +106,10 @@ net          layer      x (um)                      y (um)
 ===========  =========  ==========================  ================
 
 On the four-branch workload at the slow corner one partition takes
-18.73 mW (sign-off run of ``ubc_branch``) and the block 100.17 mW (sign-off
+18.73 mW (sign-off run of ``ubc_branch``) and the block 100.04 mW (sign-off
 run of ``ubc_top``). ``VDD_SW`` carries two partitions, about 37.5 mW, and
-``VDD_AON`` the rest, about 62.7 mW. At 1.25 times the workload and 1.08 V
-that is about 43 mA, 73 mA and 116 mA on ``VDD_SW``, ``VDD_AON`` and
+``VDD_AON`` the rest, about 62.6 mW. At 1.25 times the workload and 1.08 V
+that is about 43 mA, 72 mA and 116 mA on ``VDD_SW``, ``VDD_AON`` and
 ``VSS``.
 
 With ``VDD_SW`` off, ``make power-pair-off`` runs sign-off's power check on
@@ -117,9 +117,9 @@ the top in ``two_branch`` mode (``signoff/ubc_top-pair_off.toml``), on the
 same workload played with the pair held off from power-up
 (``+test=workload +workload_pair=0``). Sign-off counts every partition at its
 own run's power, so ``scripts/power_pair_off.py`` takes the two that are off
-out of the sum. The top's cells took 24.75 mW, its SRAMs 0.82 mW and the two
-partitions that stay on 37.47 mW, so ``VDD_AON`` carries 63.0 mW with the
-pair off, against 62.7 mW with it on.
+out of the sum. The top's cells took 24.65 mW, its SRAMs 0.82 mW and the two
+partitions that stay on 37.46 mW, so ``VDD_AON`` carries 62.9 mW with the
+pair off, against 62.6 mW with it on.
 The top's cells draw slightly more because the run's window holds less of
 the bring-up. The partitions are counted at their four-branch power, which
 holds for branches 0 and 1 since their work is the same in both modes.
@@ -132,8 +132,8 @@ where that is larger, from the two sign-off runs and scales it by 1.25.
 =========  ============  ===============  ===================  ===============
 rail       top alone     partition alone  both levels, x 1.25  left of 2%
 =========  ============  ===============  ===================  ===============
-VDD_AON    0.301%        0.055%           0.377%               1.62% (17.5 mV)
-VDD_SW     0.116%        0.055%           0.214%               1.79% (19.3 mV)
+VDD_AON    0.309%        0.055%           0.387%               1.61% (17.4 mV)
+VDD_SW     0.116%        0.055%           0.213%               1.79% (19.3 mV)
 VSS        0.198%        0.051%           0.311%               1.69% (18.2 mV)
 run        sign-off of   sign-off of      ``make check-ir``    2% less the
            ``ubc_top``   ``ubc_branch``                        previous column
@@ -160,14 +160,14 @@ this mean comes out of the port budgets.
 ================  ============  ============  =============  ==============
 corner            insertion     skew          mean clk_dsp   mean clk_ring
 ================  ============  ============  =============  ==============
-slow_1p08V_125C   3.140 ns      0.357 ns      2.880 ns       2.008 ns
-typ_1p20V_25C     2.050 ns      0.255 ns      1.850 ns       1.292 ns
-fast_1p32V_m40C   1.442 ns      0.187 ns      1.283 ns       0.879 ns
+slow_1p08V_125C   3.269 ns      0.412 ns      2.975 ns       1.703 ns
+typ_1p20V_25C     2.123 ns      0.302 ns      1.910 ns       1.108 ns
+fast_1p32V_m40C   1.513 ns      0.253 ns      1.323 ns       0.767 ns
 limit             5.1 ns        0.7 ns
 ================  ============  ============  =============  ==============
 
 Insertion (the latest late arrival) and skew (the spread of the mid
-arrivals) of ``clk_dsp`` are flat over all 16,012 register and SRAM clock
+arrivals) of ``clk_dsp`` are flat over all 16,026 register and SRAM clock
 pins of both levels, the same in every mode (``make check-clock-tree``). The
 specification's limits hold at slow and fast; typical is given for the
 chip's nominal timing. The mean arrivals come from the sign-off run of

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Tonalite-UBC is the design of commit 3af6b8d: the top laid
+out again from its RTL with the start-bound monitor of release 1.4 and a
+fix of the ring stations at the end of ``rst_ring_n``, with the partition of
+release 1.3 unchanged. Every figure here comes from one ``make signoff`` run
+on a clean clone of that commit with the locked limits compared
+(``runs/signoff-clean-7.rst``) unless it names another run. Later commits
+add a bench check aimed at a surviving mutant, records and documents, and
+change no file of the design, its constraints or flow.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+- The ring stations' transfer hold register (``cfg_addr``, ``cfg_data``)
+  has no reset, so a ring reset during a transfer no longer loads 0x0000
+  into slot 0 of a ``clk_dsp`` copy.
+- The stations' status mirrors (the snapshot and its handshake, the
+  copy-complete and branch-status synchronizers) are reset by ``rst_dsp_n``
+  released on ``clk_ring`` by a new reset synchronizer, ``u_status_reset``,
+  and run on through ``rst_ring_n``. A read in the first ``clk_ring`` cycle
+  after a ring reset of any length returns the status of the last 16
+  cycles.
+- The monitor's RTL and bench are in ``rtl/`` and ``tb/``, and the top is
+  laid out with them from the RTL by the layout scripts of release 1.3. The
+  ECO of release 1.4 is kept in ``eco/`` outside the build and runs at
+  commit 5954163.
+- The outline, partition positions, grid and grid taps are those of
+  release 1.3. The pins follow the new placement: the sample pins on the
+  west edge lie at y = 60.5 to 291.5 um (111.7 to 339.4 um in release 1.3)
+  and the first control pin moved by 0.9 um (``doc/integration.rst``).
+- New bench cases ``ring_reset_transfer`` and ``ring_reset_reads``
+  (``runs/rtl-ring-reset.rst``), and a check in ``pair`` that a
+  ``rst_dsp_n`` ending in ``test_mode`` restarts the pair.
+
+Verdicts
+~~~~~~~~
+
+Neither level is signed off. Sign-off gives SIGNOFF OPEN at both levels:
+``ubc_branch`` with 28 checks passed and the mutant bar open, ``ubc_top``
+with 28 checks passed and the mutant bar and ``levels`` open (``levels``
+follows the partition's verdict).
+The locked limits were compared and passed (``lock``). DRC, LVS, antennas,
+routing, timing in every mode and corner, IR, power, gate simulation,
+equivalence, coverage and the die-outline goals passed at both levels.
+Setup slack is +0.658 ns in the partition and +0.736 ns at the top, hold
++0.078 ns and +0.072 ns. Flat across both levels setup is +0.658 ns and
+hold +0.072 ns, and ``clk_dsp`` reaches every register and SRAM within
+3.269 ns with 0.412 ns of skew at slow. The IR drop of both levels at 1.25
+times the workload is 0.387% on ``VDD_AON``, 0.213% on ``VDD_SW`` and
+0.311% on ``VSS``. The block takes 100.04 mW on the workload and 62.93 mW
+on ``VDD_AON`` with the pair off. Every project check passed in the same
+run and failed on its bad input.
+
+Open items
+~~~~~~~~~~
+
+- The mutant bar of 26 of 30: 23 of 30 at the top in the clean run, 24 with
+  the later bench check, and 23 of 30 in the partition
+  (``doc/verification.rst``).
+- Behaviour beyond the start bound, where states can be lost, is not
+  simulated.
+- A ring reset while ``clk_dsp`` is stopped in the middle of a transfer's
+  handshake can lose the first transfer after the reset (from the
+  station's handshake, not simulated).
+- The instance count of about 120,000 against the estimate of 76,000.
+- Not analysed: dynamic supply noise and test patterns.
+
 Release 1.4
 -----------
 
