@@ -11,7 +11,9 @@ release 1.3 unchanged. Every figure here comes from one ``make signoff`` run
 on a clean clone of that commit with the locked limits compared
 (``runs/signoff-clean-7.rst``) unless it names another run. Later commits
 add a bench check aimed at a surviving mutant, records and documents, and
-change no file of the design, its constraints or flow.
+change no file of the design, its constraints or flow. A second clean run,
+of commit 57f5668 with that check, gave the same layout and figures, and 24
+of 30 mutants at the top (``runs/signoff-clean-8.rst``).
 
 Changes since 1.4
 ~~~~~~~~~~~~~~~~~
@@ -59,8 +61,8 @@ run and failed on its bad input.
 Open items
 ~~~~~~~~~~
 
-- The mutant bar of 26 of 30: 23 of 30 at the top in the clean run, 24 with
-  the later bench check, and 23 of 30 in the partition
+- The mutant bar of 26 of 30: 24 of 30 at the top (23 before the later
+  bench check) and 23 of 30 in the partition
   (``doc/verification.rst``).
 - Behaviour beyond the start bound, where states can be lost, is not
   simulated.

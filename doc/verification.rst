@@ -691,10 +691,10 @@ The top's RTL of release 1.5, with the start-bound monitor and the ring
 stations' fix, moved the top's draw again. The clean run of commit 3af6b8d
 (``runs/signoff-clean-7.rst``) caught 23 of 30 at the top and 18 of 20 in
 control, with survivor 21 new. The ``pair`` run's check of a ``rst_dsp_n``
-that ends in ``test_mode`` (commit aa04c94) catches it, and sign-off's
-bench, coverage and mutants on that bench give 24 of 30 and 18 of 20, lines
-98.6% and branches 95.5%. The partition's RTL and draw are unchanged, at 23
-of 30 and 18 of 20.
+that ends in ``test_mode`` (commit aa04c94) catches it, and the clean run of
+commit 57f5668 (``runs/signoff-clean-8.rst``) gives 24 of 30 and 18 of 20,
+lines 98.6% and branches 95.5%. The partition's RTL and draw are unchanged, at
+23 of 30 and 18 of 20.
 
 Run times are sign-off's ``rtl_simulation_s``, the simulation time of the
 twelve runs, taken with other jobs on the machine. The partition's count of

@@ -399,3 +399,13 @@ its record in this folder. Figures are at the slow corner
      - 0
      - 1,005,386 / 5,676,496 die
      - signoff-clean-7.rst
+   * - signoff-clean-8, make signoff on a clean clone with the pair run's test_mode reset check, locked limits compared
+     - 57f5668
+     - GDS and full sign-off of both levels, checks, hand-off views
+     - +0.658 / +0.736
+     - 0
+     - +0.078 / +0.072 (fast)
+     - 0
+     - 0
+     - 1,005,386 / 5,676,496 die
+     - signoff-clean-8.rst
