@@ -38,6 +38,8 @@ Changes since 1.4
 - New bench cases ``ring_reset_transfer`` and ``ring_reset_reads``
   (``runs/rtl-ring-reset.rst``), and a check in ``pair`` that a
   ``rst_dsp_n`` ending in ``test_mode`` restarts the pair.
+- ``doc/interface.rst``, "Clock domains and resets", gives a limit on a
+  ring reset while ``clk_dsp`` is stopped.
 
 Verdicts
 ~~~~~~~~
@@ -66,9 +68,6 @@ Open items
   (``doc/verification.rst``).
 - Behaviour beyond the start bound, where states can be lost, is not
   simulated.
-- A ring reset while ``clk_dsp`` is stopped in the middle of a transfer's
-  handshake can lose the first transfer after the reset (from the
-  station's handshake, not simulated).
 - The instance count of about 120,000 against the estimate of 76,000.
 - Not analysed: dynamic supply noise and test patterns.
 
