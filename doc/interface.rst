@@ -525,10 +525,11 @@ Both
 ``clk_dsp`` stopped
    The ring keeps working. Transfers wait for their acknowledge and
    complete when the clock runs again, ending with the last values written.
-   ``rst_ring_n`` must not be asserted while ``clk_dsp`` is stopped. A
-   transfer that the ring reset cuts short can take the place of the first
-   register that the station sends after the reset, and that register is
-   then not loaded.
+   While ``clk_dsp`` is stopped, ``rst_ring_n`` must not be asserted unless
+   ``rst_dsp_n`` is also asserted before the clock runs again, as at
+   power-up. Without ``rst_dsp_n``, a transfer that the ring reset cuts
+   short can take the place of the first register that the station sends
+   after the reset, and that register is then not loaded.
 
 A reset during memory BIST or during the SRAM sweep that follows a reset is
 covered in "BIST, resets and the sweep" under "Memory BIST".

@@ -68,6 +68,8 @@ Open items
   (``doc/verification.rst``).
 - Behaviour beyond the start bound, where states can be lost, is not
   simulated.
+- A ring reset while ``clk_dsp`` is stopped together with ``rst_dsp_n``, as
+  at power-up, is not simulated.
 - The instance count of about 120,000 against the estimate of 76,000.
 - Not analysed: dynamic supply noise and test patterns.
 

@@ -606,6 +606,15 @@ Not covered by the bench
      - the specification lets states be lost there and asks only that the
        rate is kept and nothing locks up. The bench refuses such stimulus,
        so this is not simulated
+   * - ``rst_ring_n`` while ``clk_dsp`` is stopped, with ``rst_dsp_n``
+       asserted before the clock runs again (:doc:`interface`, "Clock
+       domains and resets")
+     - not simulated. The bench runs ``clk_dsp`` from time 0 and stops it
+       only in ``ring_stopped``, where neither reset is asserted. The case
+       rests on the RTL: ``rst_dsp_n`` clears the copy's acknowledge and
+       request synchronizer in ``ubc_cfg_sink`` and the partition's
+       registered ``cfg_ack`` asynchronously, and the stations then reload
+       every ``clk_dsp`` copy
 
 Coverage and mutants
 --------------------
